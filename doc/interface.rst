@@ -79,7 +79,7 @@ Ports
      - clk, pclk
      - Scan chains 0 to 23 on ``clk`` (slice *s* owns chains 4s to 4s+3, the packer 16 to 19, the top 20 to 23), chain 24 on ``pclk``
 
-Every input is registered at the port and every output leaves a register, with buffers only in between. The one exception is ``axi_awready`` and ``axi_wready``, which also drive the load enables of the AW and W output registers directly, so that a beat is presented again in the cycle after it is accepted.
+Every input is registered at the port and every output leaves a register, with buffers only in between. The APB port is the first exception: to complete an access without wait states, its response registers are loaded at the end of the setup phase from the request inputs, which have 6 ns there. The second exception is ``axi_awready`` and ``axi_wready``, which also drive the load enables of the AW and W output registers directly, so that a beat is presented again in the cycle after it is accepted.
 
 Shader writes
 -------------
@@ -270,7 +270,7 @@ All registers reset to 0 on ``presetn``, apart from ``COMP_SEL``. ``STATUS`` bit
 Configuration
 ~~~~~~~~~~~~~
 
-``COMP_SEL``, ``BUF_*`` and ``COMP_MAP`` can be written only while ``CTRL.ENABLE`` is 0. A write to them while it is 1 completes with ``apb_pslverr`` 1 and changes nothing. The fabric copies them into its own registers when it starts capture.
+``COMP_SEL``, ``BUF_*`` and ``COMP_MAP`` can be written only while ``CTRL.ENABLE`` is 0. A write to them while it is 1 completes with ``apb_pslverr`` 1 and changes nothing. The fabric copies them into its own registers when it starts capture. A slice that is armed or draining at that moment keeps the ``COMP_SEL`` it had, and takes the new one for its next workgroup.
 
 Commands
 ~~~~~~~~

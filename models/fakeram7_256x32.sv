@@ -1,0 +1,26 @@
+// Simulation model of the 256 x 32 single-port SRAM macro.
+module fakeram7_256x32 (
+  output logic [31:0] rd_out,
+  input  logic [7:0] addr_in,
+  input  logic we_in,
+  input  logic [31:0] wd_in,
+  input  logic clk,
+  input  logic ce_in
+);
+
+  logic [31:0] mem [256];
+
+  // Read data is unknown after a cycle without chip enable, so that a design
+  // that samples it then shows up in simulation.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule

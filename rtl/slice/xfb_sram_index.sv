@@ -1,0 +1,67 @@
+// Index triplets of a slice, with the read register beside the macro.
+module xfb_sram_index (
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic write,
+  input  logic [7:0] write_row,
+  input  logic [31:0] write_data,
+
+  input  logic read,
+  input  logic [7:0] read_row,
+  input  logic freeze,
+  output logic [23:0] read_data
+);
+
+  logic [7:0] address;
+  logic enable;
+  logic [7:0] last_row;
+  logic last_read;
+  logic [23:0] macro_data;
+  logic [7:0] unused_macro_data;
+
+  // PORT SELECT
+  // A frozen port reads its last row again, so that the macro output
+  // stays valid until the read register takes it.
+  always_comb begin
+    if (write) begin
+      address = write_row;
+      enable = 1'b1;
+    end else if (freeze) begin
+      address = last_row;
+      enable = last_read;
+    end else begin
+      address = read_row;
+      enable = read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_read <= 1'b0;
+    end else begin
+      last_read <= enable && !write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_row <= address;
+  end
+
+  // READ REGISTER
+  always_ff @(posedge clk) begin
+    if (last_read && !freeze) begin
+      read_data <= macro_data;
+    end
+  end
+
+  fakeram7_256x32 u_ram (
+    .rd_out  ({unused_macro_data, macro_data}),
+    .addr_in (address),
+    .we_in   (write),
+    .wd_in   (write_data),
+    .clk     (clk),
+    .ce_in   (enable)
+  );
+
+endmodule

@@ -1,0 +1,66 @@
+// Vertex bank of a slice, with the read register beside the macro.
+module xfb_sram_vertex (
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic write,
+  input  logic [5:0] write_row,
+  input  logic [255:0] write_data,
+
+  input  logic read,
+  input  logic [5:0] read_row,
+  input  logic freeze,
+  output logic [255:0] read_data
+);
+
+  logic [5:0] address;
+  logic enable;
+  logic [5:0] last_row;
+  logic last_read;
+  logic [255:0] macro_data;
+
+  // PORT SELECT
+  // A frozen port reads its last row again, so that the macro output
+  // stays valid until the read register takes it.
+  always_comb begin
+    if (write) begin
+      address = write_row;
+      enable = 1'b1;
+    end else if (freeze) begin
+      address = last_row;
+      enable = last_read;
+    end else begin
+      address = read_row;
+      enable = read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_read <= 1'b0;
+    end else begin
+      last_read <= enable && !write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_row <= address;
+  end
+
+  // READ REGISTER
+  always_ff @(posedge clk) begin
+    if (last_read && !freeze) begin
+      read_data <= macro_data;
+    end
+  end
+
+  fakeram7_64x256 u_ram (
+    .rd_out  (macro_data),
+    .addr_in (address),
+    .we_in   (write),
+    .wd_in   (write_data),
+    .clk     (clk),
+    .ce_in   (enable)
+  );
+
+endmodule

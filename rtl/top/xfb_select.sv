@@ -1,0 +1,129 @@
+// Result select from the four slices to the packer, and the hold copies that freeze it.
+module xfb_select
+  import xfb_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  input  logic                          packer_hold,
+  output logic [1:0]                    hold_pair,        // slices 0 and 2, slices 1 and 3
+  output logic                          hold_sequencer,
+
+  input  logic [3:0]                    slice_valid,
+  input  logic [3:0]                    slice_last,
+  input  logic [3:0]                    slice_empty,
+  input  logic [3:0][RES_BITS-1:0]      slice_data,
+
+  output logic                          res_valid,
+  output logic                          res_last,
+  output logic                          res_empty,
+  output logic [RES_BITS-1:0]           res_data,
+  output logic                          last_passed,
+  output logic                          results_in_flight
+);
+
+  // HOLD
+  // The packer's hold is registered twice. The second stage is copied beside
+  // each slice pair, the last select register and the sequencer, and the
+  // copies carry the same value in every cycle.
+  logic hold_stage;
+  logic hold_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_stage <= 1'b0;
+      hold_pair <= 2'b00;
+      hold_select <= 1'b0;
+      hold_sequencer <= 1'b0;
+    end else begin
+      hold_stage <= packer_hold;
+      hold_pair[0] <= hold_stage;
+      hold_pair[1] <= hold_stage;
+      hold_select <= hold_stage;
+      hold_sequencer <= hold_stage;
+    end
+  end
+
+  // PAIR REGISTERS
+  // Slices drive 0 while not valid, and the AND with valid keeps a stale or
+  // unknown bus out of the OR.
+  logic [1:0]                pair_valid;
+  logic [1:0]                pair_last;
+  logic [1:0]                pair_empty;
+  logic [1:0][RES_BITS-1:0]  pair_data;
+
+  for (genvar p = 0; p < 2; p++) begin : g_pair
+    localparam int A = p;
+    localparam int B = p + 2;
+
+    logic                arrive;
+    logic                load;
+    logic [RES_BITS-1:0] merged;
+
+    assign arrive = slice_valid[A] || slice_valid[B];
+    assign load = !hold_pair[p] && (arrive || pair_valid[p]);
+    assign merged = ({RES_BITS{slice_valid[A]}} & slice_data[A]) | ({RES_BITS{slice_valid[B]}} & slice_data[B]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pair_valid[p] <= 1'b0;
+        pair_last[p] <= 1'b0;
+        pair_empty[p] <= 1'b0;
+      end else if (load) begin
+        pair_valid[p] <= arrive;
+        pair_last[p] <= (slice_valid[A] && slice_last[A]) || (slice_valid[B] && slice_last[B]);
+        pair_empty[p] <= (slice_valid[A] && slice_empty[A]) || (slice_valid[B] && slice_empty[B]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        pair_data[p] <= merged;
+      end
+    end
+  end
+
+  // PACKER INPUT REGISTER
+  logic                arrive_last;
+  logic                load_last;
+  logic [RES_BITS-1:0] merged_last;
+
+  assign arrive_last = pair_valid[0] || pair_valid[1];
+  assign load_last = !hold_select && (arrive_last || res_valid);
+  assign merged_last = ({RES_BITS{pair_valid[0]}} & pair_data[0]) | ({RES_BITS{pair_valid[1]}} & pair_data[1]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+      res_last <= 1'b0;
+      res_empty <= 1'b0;
+    end else if (load_last) begin
+      res_valid <= arrive_last;
+      res_last <= (pair_valid[0] && pair_last[0]) || (pair_valid[1] && pair_last[1]);
+      res_empty <= (pair_valid[0] && pair_empty[0]) || (pair_valid[1] && pair_empty[1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_last) begin
+      res_data <= merged_last;
+    end
+  end
+
+  assign last_passed = res_valid && res_last;
+  assign results_in_flight = pair_valid[0] || pair_valid[1] || res_valid;
+
+`ifndef SYNTHESIS
+  // CHECKS
+  one_slice_presents: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    $onehot0(slice_valid)
+  ) else $error("two slices present results in one cycle: %b", slice_valid);
+
+  one_pair_presents: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    !(pair_valid[0] && pair_valid[1])
+  ) else $error("both pair registers hold a result");
+`endif
+
+endmodule
