@@ -1,0 +1,27 @@
+include = "signoff/xfb_top.limits.toml"
+design = "designs/xfb_top.json"
+
+[files]
+synth = "build/xfb_top/synth/synth.v"
+def = "build/xfb_top/pnr/final.def"
+gds = "build/xfb_top/pnr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xfb_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xfb_top.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
