@@ -1,0 +1,80 @@
+# MODE
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
+if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
+if {$mode ni {func shift}} { error "xfb_packer.sdc: unknown mode $mode" }
+
+# CLOCK
+if {$mode eq "func"} { set clk_period 888 } else { set clk_period 10000 }
+
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# MODE PINS
+if {$mode eq "func"} { set static 0 } else { set static 1 }
+# scan_en is static: 0 in functional mode, 1 in shift.
+set_case_analysis $static [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# DRIVERS AND LOADS
+# Timing views are written without the driver, which would be counted into every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# PORT GROUPS
+set control_in {rst_n clk_en cmd_start cmd_restart cmd_stop}
+set config_in {cfg_base cfg_size cfg_stride cfg_active cfg_comp_en cfg_comp_buf cfg_comp_off}
+set result_in {res_valid res_last res_empty res_data}
+set status_out {hold capturing drained busy axi_error stopped ovf_pulse tri_generated tri_written}
+set axi_in {axi_awready axi_wready axi_bid axi_bresp axi_bvalid}
+set axi_out {
+  axi_awid axi_awaddr axi_awlen axi_awsize axi_awburst axi_awlock axi_awcache axi_awprot axi_awqos axi_awvalid
+  axi_wdata axi_wstrb axi_wlast axi_wvalid
+  axi_bready
+}
+set scan_inputs {scan_en scan_in}
+set scan_outputs {scan_out}
+
+# PORT BUDGETS
+# Inputs come from top registers beside the packer and outputs go to top
+# registers beside it. The AXI ports are the top's, behind its port buffers.
+source /opt/signoff/sdc.tcl
+set fabric [at_mean_arrival clk]
+
+if {$mode eq "func"} {
+  set_input_delay {*}$fabric -max 250 [get_ports [concat $control_in $config_in $result_in]]
+  set_input_delay {*}$fabric -min 0 [get_ports [concat $control_in $config_in $result_in]]
+  set_output_delay {*}$fabric -max 200 [get_ports $status_out]
+  set_output_delay {*}$fabric -min 0 [get_ports $status_out]
+
+  set_input_delay {*}$fabric -max 495 [get_ports $axi_in]
+  set_input_delay {*}$fabric -min 0 [get_ports $axi_in]
+  set_output_delay {*}$fabric -max 495 [get_ports $axi_out]
+  set_output_delay {*}$fabric -min 0 [get_ports $axi_out]
+
+  # Scan data is unobserved in functional mode and gets 40% of the period.
+  set_input_delay {*}$fabric -max [expr {0.4 * $clk_period}] [get_ports $scan_inputs]
+  set_input_delay {*}$fabric -min 0 [get_ports $scan_inputs]
+  set_output_delay {*}$fabric -max [expr {0.4 * $clk_period}] [get_ports $scan_outputs]
+  set_output_delay {*}$fabric -min 0 [get_ports $scan_outputs]
+} else {
+  # Shift: the top's 4 ns and up to 1 ns of its routing to the packer.
+  set all_in [get_ports [concat $control_in $config_in $result_in $axi_in $scan_inputs]]
+  set all_out [get_ports [concat $status_out $axi_out $scan_outputs]]
+  set_input_delay {*}$fabric -max 5000 $all_in
+  set_input_delay {*}$fabric -min 0 $all_in
+  set_output_delay {*}$fabric -max 5000 $all_out
+  set_output_delay {*}$fabric -min 0 $all_out
+}

@@ -1,0 +1,190 @@
+Timing constraints
+==================
+
+The unit has two clocks, the fabric clock ``clk`` (888 ps) and the APB clock ``pclk`` (10 ns), which are asynchronous. Each level has one constraint file in ``constraints/`` that serves both modes. The mode is read from the variable ``SIGNOFF_MODE`` (a Tcl or environment variable), and a file read without it gives the functional mode. Times are in ps and loads in fF, as the kit's Liberty has them.
+
+Every port budget counts from the mean clock arrival at the level's registers, as the sign-off timing asks. Before clock tree synthesis this is the ideal clock edge. The layout flow reads the files again after the tree is built, with ``clock_tree_built`` set to 1, and the port delays then take a reference pin near the mean arrival.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``pclk``
+     - ``scan_en``, ``test_mode``
+     - Uncertainty, setup and hold
+   * - ``func``
+     - 888 ps
+     - 10 ns
+     - 0, held by case analysis
+     - ``clk`` 27 and 8 ps, ``pclk`` 300 and 8 ps
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1, held by case analysis
+     - as in ``func``
+
+Both clocks keep their own ports in shift, so they stay asynchronous there too. The partitions have ``clk`` and ``scan_en`` only. Cells and nets are derated by 5% early and late at every level. The slice's SRAM macros have a typical view only and are derated by 10% on their cell delays. Every input is driven by ``BUFx4_ASAP7_75t_R``, clocks included, and every output carries 4 fF.
+
+Top ports
+---------
+
+The top's budgets are the specification's, and are written in the file as they stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``, in and out
+     - ``shift``, in and out
+   * - ``sw_*``
+     - ``clk``
+     - 400 ps
+     - 4 ns
+   * - ``wgd_*``
+     - ``clk``
+     - 360 ps
+     - 4 ns
+   * - ``axi_*``
+     - ``clk``
+     - 445 ps
+     - 4 ns
+   * - ``apb_*``
+     - ``pclk``
+     - 4 ns
+     - 4 ns
+   * - ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``
+     - ``clk``
+     - 40% of the period (355.2 ps)
+     - 4 ns
+   * - ``scan_in[24]``, ``scan_out[24]``
+     - ``pclk``
+     - 40% of the period (4 ns)
+     - 4 ns
+   * - ``rst_n``, ``test_mode``
+     - ``clk``
+     - reset bound, case analysis
+     - 4 ns
+   * - ``presetn``
+     - ``pclk``
+     - reset bound
+     - 4 ns
+
+Every minimum delay is 0. In shift the reset synchronizers are bypassed, so ``rst_n`` and ``presetn`` are timed like data against their clocks.
+
+Partition budgets
+-----------------
+
+A partition is closed on its own, so its ports get the share of the cycle that the top uses outside it. We derive that share from the top's structure. Every partition input comes from a top register placed beside the partition, and every output leaves a register inside it and goes to a top register beside it. There are two exceptions. The slices' ``res_*`` outputs cross the die to the select pipeline in the south strip, and the north slices' buses run about 250 um over the south slices on M7. The packer's AXI ports are the top's AXI ports, with only the top's port buffers between them.
+
+The delays below were measured in OpenSTA on the kit's slow-corner RVT Liberty with the 5% late derate. The wire is 250 um of M7 at the platform's 12.5 ohm/um and 0.147 fF/um, in two segments of 125 um, each driven by a ``BUFx4_ASAP7_75t_R``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Delay
+   * - Clock to output of ``DFFHQNx1_ASAP7_75t_R``
+     - 68 ps
+   * - Setup of ``DFFHQNx1_ASAP7_75t_R`` (sharp input, slow input)
+     - 28 ps, 38 ps
+   * - ``BUFx4_ASAP7_75t_R`` on a short net (rise, fall)
+     - 38 ps, 52 ps
+   * - 250 um of M7 with two buffers, pin to register input
+     - 188 ps
+   * - Skew allowance between a top register and the partition's registers
+     - 100 ps
+
+The skew allowance is the limit on skew across the hierarchy. A top register and the partition's mean arrival can lie that far apart in flat timing, and the partition's budget must absorb it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 12 28
+
+   * - Ports
+     - Outside the partition
+     - Budget
+     - Left inside (861 ps less the budget)
+   * - Inputs from a top register beside it (slice ``rst_n``, ``clk_en``, ``wr_*``, ``comp_sel``, ``arm``, ``arm_count``, ``go`` and ``hold``, packer ``rst_n``, ``clk_en``, ``cfg_*``, ``cmd_*`` and ``res_*``)
+     - 68 + 50 + 100 = 218 ps
+     - 250 ps
+     - 611 ps
+   * - Outputs to a top register beside it (packer ``hold``, ``capturing``, ``drained``, ``busy``, ``axi_error``, ``stopped``, ``ovf_pulse`` and ``tri_*``)
+     - 50 + 28 + 100 = 178 ps
+     - 200 ps
+     - 661 ps
+   * - Slice results ``res_*`` across the die
+     - 188 + 38 + 100 = 326 ps
+     - 350 ps
+     - 511 ps
+   * - Packer ``axi_*``, in and out
+     - 445 ps at the top port and 50 ps of port buffer
+     - 495 ps
+     - 366 ps
+   * - ``scan_*`` in ``func``
+     - unobserved
+     - 355.2 ps
+     -
+   * - Every port in ``shift``
+     - the top's 4 ns and up to 1 ns of its routing
+     - 5 ns
+     -
+
+The 861 ps is the period less the setup uncertainty. Every minimum delay at a partition port is 0. A negative minimum would cover the skew allowance for hold as well, but it would put hold buffers on every input pin, so hold across the partition boundary is left to the flat timing of the whole unit. The AXI budget counts from the packer's own mean arrival and takes no skew allowance, because the top's reference for its AXI ports is its own mean arrival and the top balances its tree to the packer's clock pin.
+
+Three budgets are tight. The raw ``axi_awready`` and ``axi_wready`` drive the load enables of the AW and W output registers, and these have 366 ps inside the packer for their fan-out and the gate or register setup. The root clock gate sits at the partition's clock pin, ahead of the tree, so ``clk_en`` has its 611 ps less the tree's latency. Inferred clock gates sit part way down the tree and lose part of that latency in the same way, which matters where ``hold`` reaches their enables in the slice.
+
+Crossings and resets
+--------------------
+
+Every path between ``clk`` and ``pclk`` ends at a synchronizer or at a register qualified by one (see the Specification, section Resets and crossings). Each is bounded by one period of the receiving clock, counted without clock latency, and has no hold check. The resets are asynchronous inputs in the functional mode. They reach only the first stages of their synchronizers, and get the same kind of bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Bound (``func``, ``shift``)
+     - Hold
+   * - ``clk`` registers and ports
+     - ``pclk`` registers
+     - 10 ns, 10 ns
+     - false path
+   * - ``pclk`` registers and ports
+     - ``clk`` registers
+     - 888 ps, 10 ns
+     - false path
+   * - ``rst_n``
+     - ``clk`` registers (``u_reset_fabric``)
+     - 888 ps, timed as data
+     - false path in ``func``
+   * - ``rst_n``
+     - ``pclk`` registers (``u_reset_fabric_apb``)
+     - 10 ns, timed as data
+     - false path in ``func``
+   * - ``presetn``
+     - ``pclk`` registers (``u_reset_apb``)
+     - 10 ns, timed as data
+     - false path in ``func``
+
+The reset ports carry an input delay of 0 without a reference pin, so that the timer does not report them as unconstrained, and the bound counts from the port itself. The crossing bounds are set ahead of the port budgets, because measuring the mean arrival times the whole design, and the timer warns that an 888 ps and a 10 ns clock have no common period if their crossings are not yet bounded.
+
+Besides these, the only exceptions are the case analysis on ``scan_en`` and ``test_mode``. No path inside one clock has a multicycle or false path.
+
+Use in the layout flow
+----------------------
+
+The layout flow reads the same files. With ``clock_tree_built`` set to 1 the files also set every clock propagated. The partitions' timing views must be written without the input drivers, whose delay would be counted into every arc of the view, so the partition files leave ``set_driving_cell`` out when ``timing_view`` is set to 1.
+
+Checks and open points
+----------------------
+
+The files were read in OpenSTA on the synthesized netlists of all three levels, in both modes, with and without ``clock_tree_built``. Every name matched a port or a library cell, and each bound and false path was seen to cover paths in ``report_checks``. ``check_setup -verbose`` is clean for the slice and the packer in ``func``. At the top, the 649 AXI outputs and ``scan_out[19:0]`` are reported unconstrained, because the partitions were black boxes without timing views. That is judged again once the views exist.
+
+- In ``shift``, OpenSTA passes no clock through a clock gate whose test enable is held at 1, so the partitions' registers behind the root gate are reported unconstrained there (3,102 endpoints in the slice). The sign-off timing times them, but our own OpenSTA check of the partitions' shift mode is incomplete.
+- Synthesis ties the test enable of the clock gates that it infers to 0. The Specification, section Clock gating, asks for ``scan_en`` there, so scan stitching must connect those pins to ``scan_en``. Until it does, shift through gated registers fails.
+- The budgets rest on the skew limit across the hierarchy and on the top placing its boundary registers beside the partitions. Flat timing of the routed unit is the check of both.
