@@ -48,8 +48,8 @@
       "rtl/top/xfb_top.sv",
       "tb/xfb_model_pkg.sv",
       "tb/xfb_tb_frontend.sv",
-      "tb/xfb_tb_apb.sv",
       "tb/xfb_tb_axi.sv",
+      "tb/xfb_tb_apb.sv",
       "tb/xfb_tb.sv"
     ],
     "inc": [],
@@ -64,6 +64,7 @@
       "+test=axi +seed=6",
       "+test=overflow +seed=7",
       "+test=resets +seed=8",
+      "+test=resets +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
       "+test=crossings +seed=9",
       "+test=apb +seed=10",
       "+test=random +seed=11"
