@@ -1,0 +1,217 @@
+Floor plan
+==========
+
+The capture unit is laid out in three levels. The slice and the packer are placed and written out as abstracts, and the top places four slices and the packer from those abstracts as hardened blocks. All sizes below are derived from the synthesized netlists by the floor plan script, so they move when synthesis does. The figures in this document come from one run of ``make place-xfb_top cuts-xfb_top`` on the netlists of the project's synthesis script (slice 11,189 cells, packer 39,449, top 17,740), which also places both partitions first. The flow itself is described in ``flow/flow.mk`` and the scripts beside it.
+
+All levels use the slow corner (SS) for placement and its timing reports. Partitions route signals on M2 to M6 and have their supply pins on M6. The top routes signals on M2 to M7 and over a partition only on M7, which is vertical. M8 and M9 carry the top's power grid. No level routes signals on M1.
+
+Slice
+-----
+
+The slice holds four vertex banks (``fakeram7_64x256``, 33.25 x 46.8 um), the primitive SRAM (``fakeram_256x64``, 16.72 x 42 um) and the index SRAM (``fakeram7_256x32``, 8.36 x 42 um). Every SRAM has all its pins on its left edge on M4.
+
+The banks stand in one row along the north edge as two facing pairs. In each pair the left bank is mirrored (MY), so that both pin edges face a 10 um gap. The gap holds the read registers and leaves room for the hold buffers that the SRAM inputs need later (about five for each input). The primitive and index SRAMs close the logic band along the south edge at its west and east ends, with their pins facing the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Lower left (um)
+     - Orientation
+   * - ``g_bank[0].u_vertex.u_ram``
+     - ``fakeram7_64x256``
+     - 1.080, 45.504
+     - MY
+   * - ``g_bank[1].u_vertex.u_ram``
+     - ``fakeram7_64x256``
+     - 44.334, 45.504
+     - R0
+   * - ``g_bank[2].u_vertex.u_ram``
+     - ``fakeram7_64x256``
+     - 78.678, 45.504
+     - MY
+   * - ``g_bank[3].u_vertex.u_ram``
+     - ``fakeram7_64x256``
+     - 121.932, 45.504
+     - R0
+   * - ``u_primitive.u_ram``
+     - ``fakeram_256x64``
+     - 1.080, 1.104
+     - MY
+   * - ``u_index.u_ram``
+     - ``fakeram7_256x32``
+     - 146.934, 1.104
+     - R0
+
+The macros set the outline. The core is as wide as four banks, two pin gaps and a 1.08 um gap between the backs of the middle banks (154.08 um), and as tall as a bank, the primitive SRAM and two halos (90.96 um). Both are rounded up to the rows and sites, and a 1.08 um margin is added on each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 156.384 x 93.420 um
+   * - Core
+     - 154.224 x 91.260 um
+   * - Macros
+     - 7,277.8 um2
+   * - Standard cells with scan flops, at the floor plan
+     - 2,025.4 um2, 29.8% of the core minus macros
+   * - Standard cells after detailed placement
+     - 2,288.8 um2, 33.7%
+
+The target of 52% standard cells in the core minus macros cannot be reached, because the netlist needs less area than the macros leave free. Even with the pin gaps closed, the banks alone are wider than the outline that 52% would allow. We keep the macro-bound outline, since it matches the top's slice rows, and the floor plan check's utilization item stays unmet for the slice for that reason. The free area is taken up later by the hold buffers at the SRAM inputs (1,172 inputs, about 430 um2 at five BUFx2 each) and by the clock tree. The placement density is set to 0.62, ten points above the target, so that the cells stay close to the pins and the banks.
+
+Every signal pin is on the south edge, between the primitive and index SRAMs (x from 18.88 to 145.85 um), alternately on M3 and M5. The pin placer sets their order, and the pins are then spread evenly over that stretch, so that the north slices' buses come down over the south slices at an even density on M7. Each scan chain's two ports sit together at the middle of its quarter of the stretch.
+
+Packer
+------
+
+The packer is the east column of the die and has no macros. Its height is that of the two slice rows and the channel between them (2 x 93.42 + 11.88 = 198.72 um). Its width follows from its cells at 50% of the core after placement, and it is never narrower than 45 um. The floor plan counts the netlist's cells with their scan flops and 8.5% on top for the spares and the buffers of placement repair, which is what the first placement added. The placement density is 0.60.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 88.128 x 198.720 um
+   * - Core
+     - 85.968 x 196.560 um
+   * - Standard cells with scan flops, at the floor plan
+     - 7,759.3 um2, 45.9% of the core
+   * - Standard cells after detailed placement
+     - 8,427.7 um2, 49.9%
+
+The crossbar is bit-sliced along the height: bit *b* of every result dword, lane and partial beat belongs to slice *b*, with bit 0 at the bottom. The pins follow the same order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - East, lower part
+     - ``axi_wdata`` and ``axi_wstrb``, in 32 bit slices of 5.6 um each: slice *b* holds ``axi_wdata[32l + b]`` of the 16 lanes *l*, and the strobes of byte *b* / 8 in the first slice of each byte
+   * - East, top 16 um
+     - The AW and B channels, ``axi_wlast``, ``axi_wvalid`` and ``axi_wready``
+   * - West
+     - ``res_data[32k + b]`` of the 26 dwords *k* for bits 16 to 31, beside their bit slices, fed up the channel west of the packer
+   * - South (foot)
+     - ``res_data`` bits 0 to 15, the other result and command inputs, configuration, status, clock, reset and scan
+
+Top
+---
+
+The top places slices 0 and 1 on the north row, slices 2 and 3 below them and the packer as the east column. Its own logic sits in a strip along the south edge. The slices are all R0, with their pins on their south edges. A slice lies on the top's M3 and M5 tracks (x on a 0.432 um grid), and the packer also has its M4 and M6 pins on the top's tracks (y on a 0.192 um grid).
+
+The die's width is the sum of the partitions and the channels with a 2.16 um margin on each side. Its height follows from the 3:2 outline, and the strip takes what is left below the slice rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 422.064 x 281.880 um (1.497 : 1)
+   * - Core
+     - 417.744 x 277.560 um
+   * - Strip height
+     - 78.34 um
+   * - Gap between the slice columns
+     - 2.16 um, no top wires
+   * - Row channel, between the slice rows
+     - 11.99 um
+   * - Packer channel, west of the packer
+     - 11.66 um
+   * - Packer to the die's east edge
+     - 5.18 um, for the AXI wires and port buffers
+   * - Standard cells after detailed placement
+     - 4,025.6 um2, 10.1% of the core minus the partitions
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Lower left (um)
+     - Orientation
+   * - ``u_slice0``
+     - 2.160, 186.240
+     - R0
+   * - ``u_slice1``
+     - 160.704, 186.240
+     - R0
+   * - ``u_slice2``
+     - 2.160, 80.832
+     - R0
+   * - ``u_slice3``
+     - 160.704, 80.832
+     - R0
+   * - ``u_packer``
+     - 328.752, 80.832
+     - R0
+
+The strip's utilization is low and set by routing, as the wider packer column adds height that only the strip can take. The placement density is 0.50.
+
+Both channels are closed while the top's logic is placed, so that all of it goes to the strip. Each partition input's register, together with any buffers between it and the pin, is then moved just outside the pin that it drives: into the row channel for the north slices, into the strip for the south slices and the packer's foot, and into the packer channel for the packer's west pins. In an earlier run without this step (the same scripts and a top netlist from the same synthesis script), the placer put the first level of the select pipeline into the row channel, and the north slices' result buses ran along the channel, where the global router found up to 170% of its tracks asked for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - West, at the strip's west end
+     - ``sw_*``, ``wgd_*``, ``clk``, ``rst_n``
+   * - East
+     - ``axi_*``, each on the layer and track of the packer pin that it faces
+   * - South
+     - ``apb_*``, ``scan_*``, ``pclk``, ``presetn``, ``test_mode``
+
+Cuts
+----
+
+The table gives the free tracks and the wires at each cut of the top. Free tracks are the routing tracks of the layers named that cross the cut and are not taken by a supply wire. A wire is a net with pins on both sides of the cut and all its pins within the band that the cut crosses. The counts come from ``make cuts-xfb_top`` (``reports/cuts.rpt``) after detailed placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Free tracks
+     - Total
+     - Wires
+   * - Strip, between the slice columns
+     - M2 1,752, M4 1,639, M6 1,049
+     - 4,440
+     - 1,067
+   * - Row channel, between the slice columns
+     - M2 275, M4 250, M6 169
+     - 694
+     - 51
+   * - Packer channel, level with the row channel
+     - M3 324, M5 226, M7 162
+     - 712
+     - 414
+   * - M7 over ``u_slice2``, at half its height
+     - M7 2,151
+     - 2,151
+     - 1,162
+   * - M7 over ``u_slice3``, at half its height
+     - M7 2,151
+     - 2,151
+     - 981
+   * - Packer foot
+     - M3 2,448, M5 1,836
+     - 4,284
+     - 789
+
+M7 over the south slices carries the north slices' result buses and their inputs, at about half its free tracks. The packer channel carries the upper half of the packer's result bus at 58% of its tracks. A global route of the top, with the platform's 25% derating on every layer, leaves 12 gcell edges short of free tracks, at the two mouths of the packer channel (into the strip and into the row channel) and along its east side. That route was run by hand on this placement as a check. The flow itself stops before routing.
+
+Power grid
+----------
+
+Every level has rails on M1 and M2 at the row pitch, and straps on M5 (0.12 um) and M6 (0.288 um) at a pitch of 5.4 um. In a partition the M6 straps are the supply pins. The SRAMs' M4 supply bars are joined to the M5 straps over each macro.
+
+The top adds straps on M7 (0.544 um, pitch 10.8 um), which reach down to the partitions' M6 pins and to its own M6 straps, and a mesh of 2 um straps on M8 and M9 with one VDD and one VSS strap every 20 um. Vias from M6 to M7 are cut at a pitch of 0.078 um and from M8 to M9 at 0.114 um. M8 and M9 get a resistance by ``set_layer_rc``, since the platform gives them none.
+
+The top is fed from bump-like sources on its M9 straps: each rail has a 16 um pad on a 40 um grid, and the VSS pads are offset from the VDD pads by half a pitch in y. The PDN step writes the feed points, five along the strap under each pad, to ``build/xfb_top/pnr/power_sources.txt`` (70 VDD and 66 VSS pads). The IR drop budget is 1.5% for the top and 1.0% for each partition. It has not been analysed yet, because the power figures come later.

@@ -1,0 +1,90 @@
+source $::env(FLOW_DIR)/load.tcl
+
+# DESIGN
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $MACRO_MASTERS {
+  read_lef $platform_dir/lef/$macro.lef
+}
+foreach block_lef $BLOCK_LEFS {
+  read_lef $block_lef
+}
+read_verilog $::env(NETLIST)
+link_design $level
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# CELL AREA
+# Flops become scan flops after the floor plan, so their growth is counted here.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [master_area $master]}]
+    continue
+  }
+  set area [master_area $master]
+  foreach {pattern twin} $SCAN_FLOP_MAP {
+    if {[regsub $pattern [$master getName] $twin twin_name]} {
+      set area [master_area [$db findMaster $twin_name]]
+      break
+    }
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+puts [format "Standard cells %.1f um2 with scan flops, macros %.1f um2" $cell_area $macro_area]
+
+# OUTLINE
+switch $FLOORPLAN_STYLE {
+  banks {
+    # Four banks across the north edge, the other two SRAMs at the ends of the
+    # logic band along the south edge: the macros set the outline's least size.
+    set free_area [expr {$cell_area * $PLACEMENT_GROWTH / ($CORE_UTILIZATION / 100.0)}]
+    lassign [macro_size fakeram7_64x256] bank_width bank_height
+    lassign [macro_size fakeram_256x64] primitive_width primitive_height
+    lassign [macro_size fakeram7_256x32] index_width index_height
+    set core_width [expr {4 * $bank_width + 2 * $BANK_GAP + $BANK_BACK_GAP}]
+    set least_height [expr {$bank_height + 2 * $MACRO_HALO + max($primitive_height, $index_height)}]
+    set core_height [expr {max($least_height, ($free_area + $macro_area) / $core_width)}]
+  }
+  column {
+    set free_area [expr {$cell_area * $PLACEMENT_GROWTH / ($CORE_UTILIZATION / 100.0)}]
+    set core_height [expr {$COLUMN_HEIGHT - 2 * $CORE_MARGIN}]
+    set core_width [expr {max($COLUMN_MIN_WIDTH, ($free_area + $macro_area) / $core_height)}]
+  }
+  top {
+    source $flow_dir/top_outline.tcl
+  }
+}
+
+set die_width [snap_up [expr {$core_width + 2 * $CORE_MARGIN}] $DIE_STEP_X]
+set die_height [snap_up [expr {$core_height + 2 * $CORE_MARGIN}] $DIE_STEP_Y]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $CORE_MARGIN $CORE_MARGIN [expr {$die_width - $CORE_MARGIN}] [expr {$die_height - $CORE_MARGIN}]]
+source $platform_dir/openRoad/make_tracks.tcl
+source $flow_dir/session.tcl
+
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_lx [expr {double([$core xMin]) / $dbu}]
+set core_ly [expr {double([$core yMin]) / $dbu}]
+set core_ux [expr {double([$core xMax]) / $dbu}]
+set core_uy [expr {double([$core yMax]) / $dbu}]
+set free_core [expr {($core_ux - $core_lx) * ($core_uy - $core_ly) - $macro_area}]
+puts [format "Die %.3f x %.3f um, core %.3f x %.3f um, cells at %.1f%% of the core minus macros" \
+  $die_width $die_height [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] \
+  [expr {100.0 * $cell_area / $free_core}]]
+
+# MACROS, TAPS, SCAN FLOPS, PINS
+source $flow_dir/macros.tcl
+source $flow_dir/taps.tcl
+source $flow_dir/scan_swap.tcl
+source $flow_dir/pins.tcl
+
+write_db $pnr_dir/1_floorplan.odb
+write_def $pnr_dir/1_floorplan.def

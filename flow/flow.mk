@@ -1,0 +1,79 @@
+# PLACE AND ROUTE THROUGH DETAILED PLACEMENT
+include tools/pnr.mk
+
+THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+PICTURE_RESOLUTION ?= 0.1
+PICTURE_LAYERS ?= M5 M6
+PICTURE_RESOLUTION_xfb_top ?= 0.25
+PICTURE_LAYERS_xfb_top ?=
+
+PNR_COMMON := flow/load.tcl flow/procs.tcl flow/session.tcl
+PNR_FLOORPLAN := flow/floorplan.tcl flow/macros.tcl flow/taps.tcl flow/scan_swap.tcl flow/pins.tcl
+PNR_PDN := flow/pdn.tcl flow/supplies.tcl flow/bumps.tcl
+PNR_GLOBAL_PLACE := flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/report.tcl
+PNR_DETAIL_PLACE := flow/detail_place.tcl flow/report.tcl
+
+PNR_EXTRA_xfb_packer := flow/packer_pins.tcl
+PNR_EXTRA_xfb_top := flow/top_outline.tcl flow/top_blocks.tcl flow/top_pins.tcl
+PNR_GP_EXTRA_xfb_top := flow/top_channels.tcl
+BLOCK_LEFS_xfb_top := $(BUILD)/xfb_slice/pnr/xfb_slice.lef $(BUILD)/xfb_packer/pnr/xfb_packer.lef
+
+# One stage: the level, the stage's script and the results it writes.
+define pnr_stage
+	@mkdir -p $(BUILD)/$(1)/pnr/logs
+	@echo "$(1): $(3)"
+	@start=$$$$(date +%s); \
+	LEVEL=$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(BUILD)/$(1)/pnr THREADS=$(THREADS) \
+	NETLIST=$$(NETLIST_$(1)) SDC=$$(SDC_$(1)) BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" \
+	$(PNR) flow/$(2).tcl > $(BUILD)/$(1)/pnr/logs/$(3).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/pnr/logs/$(3).log; exit 1; }; \
+	echo "$(3) $$$$(( $$$$(date +%s) - start )) s" >> $(BUILD)/$(1)/pnr/logs/runtime.txt
+endef
+
+define pnr_level
+NETLIST_$(1) ?= $(BUILD)/$(1)/synth/synth.v
+SDC_$(1) ?= constraints/$(1).sdc
+
+$(BUILD)/$(1)/pnr/1_floorplan.odb: $$(NETLIST_$(1)) $$(SDC_$(1)) $$(BLOCK_LEFS_$(1)) flow/$(1).tcl $(PNR_COMMON) $(PNR_FLOORPLAN) $$(PNR_EXTRA_$(1))
+	@rm -f $(BUILD)/$(1)/pnr/logs/runtime.txt
+$(call pnr_stage,$(1),floorplan,1_floorplan)
+
+$(BUILD)/$(1)/pnr/2_pdn.odb: $(BUILD)/$(1)/pnr/1_floorplan.odb flow/$(1).tcl $(PNR_COMMON) $(PNR_PDN)
+$(call pnr_stage,$(1),pdn,2_pdn)
+
+$(BUILD)/$(1)/pnr/3_global_place.odb: $(BUILD)/$(1)/pnr/2_pdn.odb flow/$(1).tcl $(PNR_COMMON) $(PNR_GLOBAL_PLACE) $$(PNR_GP_EXTRA_$(1))
+$(call pnr_stage,$(1),global_place,3_global_place)
+
+$(BUILD)/$(1)/pnr/4_detail_place.odb: $(BUILD)/$(1)/pnr/3_global_place.odb flow/$(1).tcl $(PNR_COMMON) $(PNR_DETAIL_PLACE)
+$(call pnr_stage,$(1),detail_place,4_detail_place)
+
+$(BUILD)/$(1)/pnr/$(1).lef: $(BUILD)/$(1)/pnr/4_detail_place.odb
+	@test -f $$@
+
+$(BUILD)/$(1)/pnr/$(1).png: $(BUILD)/$(1)/pnr/4_detail_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" \
+	DEF=$(BUILD)/$(1)/pnr/4_detail_place.def PICTURE=$$@ \
+	PICTURE_RESOLUTION=$$(or $$(PICTURE_RESOLUTION_$(1)),$(PICTURE_RESOLUTION)) \
+	PICTURE_LAYERS="$$(if $$(filter undefined,$$(origin PICTURE_LAYERS_$(1))),$(PICTURE_LAYERS),$$(PICTURE_LAYERS_$(1)))" \
+	$(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/$(1)/pnr/logs/picture.log 2>&1
+
+.PHONY: floorplan-$(1) global-place-$(1) place-$(1) picture-$(1) clean-pnr-$(1)
+floorplan-$(1): $(BUILD)/$(1)/pnr/2_pdn.odb
+global-place-$(1): $(BUILD)/$(1)/pnr/3_global_place.odb
+place-$(1): $(BUILD)/$(1)/pnr/4_detail_place.odb $(BUILD)/$(1)/pnr/$(1).png
+picture-$(1): $(BUILD)/$(1)/pnr/$(1).png
+clean-pnr-$(1):
+	rm -rf $(BUILD)/$(1)/pnr
+endef
+
+$(foreach level,xfb_slice xfb_packer xfb_top,$(eval $(call pnr_level,$(level))))
+
+# Free tracks and crossing wires at the top's cuts
+$(BUILD)/xfb_top/pnr/reports/cuts.rpt: $(BUILD)/xfb_top/pnr/4_detail_place.odb flow/cuts.tcl
+	LEVEL=xfb_top FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(BUILD)/xfb_top/pnr THREADS=$(THREADS) \
+	$(PNR) flow/cuts.tcl > $(BUILD)/xfb_top/pnr/logs/cuts.log 2>&1
+	cat $@
+
+.PHONY: cuts-xfb_top
+cuts-xfb_top: $(BUILD)/xfb_top/pnr/reports/cuts.rpt

@@ -1,0 +1,21 @@
+source $::env(FLOW_DIR)/load.tcl
+read_db $pnr_dir/2_pdn.odb
+source $flow_dir/session.tcl
+
+if {$FLOORPLAN_STYLE eq "top"} {
+  source $flow_dir/top_channels.tcl
+}
+global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
+if {$FLOORPLAN_STYLE eq "top"} {
+  move_input_registers
+  open_channels
+}
+
+source $flow_dir/spares.tcl
+source $flow_dir/scan_stitch.tcl
+
+write_db $pnr_dir/3_global_place.odb
+write_def $pnr_dir/3_global_place.def
+
+set stage 3_global_place
+source $flow_dir/report.tcl

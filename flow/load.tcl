@@ -1,0 +1,35 @@
+set level $::env(LEVEL)
+set flow_dir $::env(FLOW_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set pnr_dir $::env(PNR_DIR)
+set report_dir $pnr_dir/reports
+
+set BLOCK_LEFS {}
+if {[info exists ::env(BLOCK_LEFS)]} {
+  set BLOCK_LEFS $::env(BLOCK_LEFS)
+}
+source $flow_dir/$level.tcl
+source $flow_dir/procs.tcl
+set_thread_count $::env(THREADS)
+file mkdir $report_dir
+
+# LIBERTY, SLOW CORNER
+set lib_dir $platform_dir/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach macro $MACRO_MASTERS {
+  read_liberty $lib_dir/$macro.lib
+}
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* SDF* *_ASAP7_75t_SL}
+
+# Scan twins of the plain flops, as regsub pairs.
+set SCAN_FLOP_MAP {
+  {^DFFHQN(x[123])_ASAP7_75t_} {SDFH\1_ASAP7_75t_}
+  {^DFFLQN(x[123])_ASAP7_75t_} {SDFL\1_ASAP7_75t_}
+}

@@ -1,0 +1,49 @@
+# TIMING AND UTILIZATION AFTER A STAGE
+estimate_parasitics -placement
+set report $report_dir/$stage.rpt
+tee -file $report -quiet {report_worst_slack -max -digits 1}
+tee -file $report -quiet -append {report_tns -max -digits 1}
+
+# Ten worst endpoints over every path group, then their paths.
+set worst [lrange [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] 0 9]
+set file [open $report a]
+puts $file "\nTen worst endpoints (setup)"
+foreach path_end $worst {
+  puts $file [format "%8.1f  %s  (from %s)" [get_property $path_end slack] \
+    [get_full_name [get_property $path_end endpoint]] [get_full_name [get_property $path_end startpoint]]]
+}
+close $file
+set endpoints {}
+foreach path_end $worst {
+  lappend endpoints [get_property $path_end endpoint]
+}
+tee -file $report -quiet -append [list report_checks -path_delay max -to $endpoints -group_path_count 10 \
+  -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1]
+tee -file $report -quiet -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -file $report -quiet -append {report_design_area}
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set cell_area 0.0
+set tap_area 0.0
+set macro_area 0.0
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match TAPCELL* [$master getName]]} {
+    set tap_area [expr {$tap_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  }
+}
+set core [[ord::get_db_block] getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set line [format "Utilization: %d cells, %.1f um2 of standard cells, %.1f um2 of taps, %.1f um2 of macros, core %.1f um2; cells %.1f%% of the core minus macros" \
+  $cells $cell_area $tap_area $macro_area $core_area [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
+puts $line
+set file [open $report a]
+puts $file $line
+close $file

@@ -1,0 +1,45 @@
+# Each plain flop is rebuilt as its scan twin under the same name. SI stays
+# open until the chains are stitched after global placement.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+set left_plain {}
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set twin_name ""
+  foreach {pattern twin} $SCAN_FLOP_MAP {
+    if {[regsub $pattern [$master getName] $twin found]} {
+      set twin_name $found
+      break
+    }
+  }
+  if {$twin_name eq ""} {
+    if {[regexp {^(DFF|DHL|DLL)} [$master getName]]} {
+      lappend left_plain "[$inst getName] ([$master getName])"
+    }
+    continue
+  }
+
+  set name [$inst getName]
+  set nets {}
+  foreach pin {CLK D QN} {
+    lappend nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan [odb::dbInst_create $block [$db findMaster $twin_name] $name]
+  foreach {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan findITerm $pin] connect $net
+    }
+  }
+  [$scan findITerm SE] connect $scan_enable
+  incr swapped
+}
+
+puts "Scan swap: $swapped flops"
+if {[llength $left_plain] > 0} {
+  puts "Scan swap: [llength $left_plain] sequential cells have no scan twin and stay off the chains"
+  foreach item [lrange $left_plain 0 19] {
+    puts "  $item"
+  }
+}

@@ -1,0 +1,46 @@
+# FLOOR PLAN
+# Slices 0 and 1 on the north row, 2 and 3 below, the packer as the east
+# column, the top's own logic in the strip along the south edge.
+set FLOORPLAN_STYLE top
+set DIE_STEP_X 0.432
+set DIE_STEP_Y 0.54
+set OUTLINE_RATIO 1.5               ;# width over height
+set CORE_MARGIN 2.16
+set SLICE_GAP 2.16                  ;# between slice columns: no top wires
+set ROW_CHANNEL 11.88               ;# between slice rows: registers beside the north pair
+set PACKER_CHANNEL 11.664           ;# west of the packer: upper half of the result bus
+set EAST_GAP 3.024                  ;# packer to the die's east edge: AXI wires on M4 and M6
+set MACRO_HALO 1.08
+set TAP_DISTANCE 25
+set MACRO_MASTERS {}
+set SLICE_ORDER {u_slice0 u_slice1 u_slice2 u_slice3}
+
+# ROUTING
+# Over the partitions the top has M7 alone; M8 and M9 carry the grid.
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7
+
+# PINS
+set PIN_LAYERS_VER {M3 M5}
+set PIN_LAYERS_HOR {M4 M6}
+
+# POWER
+set PDN_PIN_LAYER M9
+set PDN_M5_PITCH 5.4
+set PDN_M6_PITCH 5.4
+set PDN_M7_PITCH 10.8
+set PDN_UPPER_PITCH 20.0            ;# one VDD and one VSS strap on M8 and on M9
+set PDN_UPPER_WIDTH 2.0
+set BUMP_PITCH 40.0                 ;# each rail's feeds along its M9 straps
+set BUMP_PAD 16.0
+
+# PLACEMENT
+set PLACE_DENSITY 0.50
+
+# SCAN
+set SCAN_CHAINS {clk {20 21 22 23} pclk {24}}
+set SCAN_SYNC_FIRST {*stage1*}
+
+# SPARES
+set SPARE_SHARE 0.02
+set SPARE_CLOCKS {clk pclk}
