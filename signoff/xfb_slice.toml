@@ -6,6 +6,40 @@ synth = "build/xfb_slice/synth/synth.v"
 def = "build/xfb_slice/pnr/final.def"
 gds = "build/xfb_slice/pnr/final.gds"
 
+# PORT BUDGETS, FUNCTIONAL MODE
+# Derived from the top's registers beside each partition (doc/constraints.rst).
+
+[[timing.port]]
+name = ["rst_n", "clk_en", "arm", "arm_count*", "go", "hold", "wr_*", "comp_sel*"]
+modes = ["func"]
+input_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+output_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# PORT BUDGETS, SCAN SHIFT MODE
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# DRIVERS AND LOADS
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/xfb_slice.sdc"]

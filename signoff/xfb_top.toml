@@ -25,3 +25,13 @@ model = ["models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
+
+# HARDENED PARTITIONS
+
+[[macro]]
+name = "xfb_slice"
+lef = "build/xfb_slice/pnr/xfb_slice.lef"
+
+[[macro]]
+name = "xfb_packer"
+lef = "build/xfb_packer/pnr/xfb_packer.lef"

@@ -1,0 +1,1 @@
+die_for_utilization 45.0

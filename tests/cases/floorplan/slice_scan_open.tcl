@@ -1,0 +1,2 @@
+set flop [lindex [chain_flops 1] 100]
+[$flop findITerm SI] disconnect

@@ -1,0 +1,1 @@
+/^ *- u_slice1 xfb_slice /s/ N ;$/ FN ;/
