@@ -52,7 +52,7 @@ ci-early: $(BUILD)/xfb_slice/pnr/3_global_place.def synth-xfb_packer synth-xfb_t
 	$(SIGNOFF) run signoff/xfb_packer.toml --early $(BUILD)/xfb_packer/synth/synth.v --out $(BUILD)/ci/early/xfb_packer
 	$(SIGNOFF) run signoff/xfb_top.toml --early $(BUILD)/xfb_top/synth/synth.v --out $(BUILD)/ci/early/xfb_top
 
-ci-checks: check-floorplan-xfb_slice check-floorplan-cases
+ci-checks: check-floorplan-xfb_slice check-floorplan-cases check-flow-cases
 
 clean:
 	rm -rf $(BUILD)/*

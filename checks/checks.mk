@@ -28,3 +28,8 @@ check-floorplan: check-floorplan-xfb_slice check-floorplan-xfb_packer check-floo
 check-floorplan-cases: $(foreach level,xfb_slice xfb_packer xfb_top,$(BUILD)/$(level)/pnr/4_detail_place.odb) \
     $(CHECK_BLOCK_LEFS_xfb_top)
 	@BUILD=$(BUILD) OPENROAD=$(OPENROAD) PLATFORM_DIR=$(PLATFORM_DIR) sh tests/cases/floorplan/run_cases.sh
+
+# The slice's global placement stage on damaged constraints and floorplans.
+.PHONY: check-flow-cases
+check-flow-cases: $(BUILD)/xfb_slice/pnr/2_pdn.odb
+	@BUILD=$(BUILD) PNR="$(PNR)" PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) sh tests/cases/flow/run_cases.sh

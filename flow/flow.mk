@@ -12,7 +12,7 @@ PICTURE_LAYERS_xfb_top ?=
 PNR_COMMON := flow/load.tcl flow/procs.tcl flow/session.tcl
 PNR_FLOORPLAN := flow/floorplan.tcl flow/macros.tcl flow/taps.tcl flow/scan_swap.tcl flow/pins.tcl
 PNR_PDN := flow/pdn.tcl flow/supplies.tcl flow/bumps.tcl
-PNR_GLOBAL_PLACE := flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/report.tcl
+PNR_GLOBAL_PLACE := flow/global_place.tcl flow/stage_checks.tcl flow/spares.tcl flow/scan_stitch.tcl flow/report.tcl
 PNR_DETAIL_PLACE := flow/detail_place.tcl flow/report.tcl
 
 PNR_EXTRA_xfb_packer := flow/packer_pins.tcl
@@ -28,6 +28,9 @@ define pnr_stage
 	LEVEL=$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(BUILD)/$(1)/pnr THREADS=$(THREADS) \
 	NETLIST=$$(NETLIST_$(1)) SDC=$$(SDC_$(1)) BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" \
 	$(PNR) flow/$(2).tcl > $(BUILD)/$(1)/pnr/logs/$(3).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/pnr/logs/$(3).log; exit 1; }; \
+	if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(BUILD)/$(1)/pnr/logs/$(3).log; then \
+	  echo "$(1): $(3): a constraint matches nothing"; rm -f $(BUILD)/$(1)/pnr/$(3).odb; exit 1; \
+	fi; \
 	echo "$(3) $$$$(( $$$$(date +%s) - start )) s" >> $(BUILD)/$(1)/pnr/logs/runtime.txt
 endef
 

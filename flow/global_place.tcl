@@ -14,6 +14,9 @@ if {$FLOORPLAN_STYLE eq "top"} {
 source $flow_dir/spares.tcl
 source $flow_dir/scan_stitch.tcl
 
+set stage 3_global_place
+source $flow_dir/stage_checks.tcl
+
 write_db $pnr_dir/3_global_place.odb
 write_def $pnr_dir/3_global_place.def
 
