@@ -66,6 +66,12 @@ module xfb_packer_egress
 
   logic [2:0] aw_held;
   logic [2:0] w_held;
+  logic       aw_ahead;     // AW register has taken entries that W has not
+  logic       aw_allowed;
+  logic       w_allowed;
+  logic       aw_bypass;
+  logic       w_bypass;
+  logic       first_filled;
   logic [2:0] occupied;
   logic [3:0] demand;
 
@@ -125,6 +131,19 @@ module xfb_packer_egress
   assign w_source = w_loaded ? step(w_next) : w_next;
   assign w_take = !w_valid || axi_wready;
 
+  // W takes an entry only with or after AW. AW presents a write ahead of W only
+  // while W holds a beat. Otherwise W could still be passing over entries without
+  // strobes, and the write would start alone from idle channels.
+  assign aw_ahead = (aw_held != w_held);
+  assign aw_allowed = !aw_ahead || w_valid;
+  assign w_allowed = aw_ahead || aw_take;
+
+  // A channel with nothing queued takes a new write straight from the beat stage.
+  // Its queue slot is still written, for the other channel.
+  assign aw_bypass = !aw_available && first_write;
+  assign w_bypass = !w_available && first_write;
+  assign first_filled = (first_strobe != 16'd0);
+
   // An idle channel loads zeros, so the registers are known from reset on. An
   // entry without strobes is taken like any other but leaves valid low.
   logic [33:0]  aw_pick_beat;
@@ -134,11 +153,11 @@ module xfb_packer_egress
   logic         w_pick_filled;
 
   always_comb begin
-    aw_pick_beat = '0;
-    aw_pick_filled = 1'b0;
-    w_pick_strobe = '0;
-    w_pick_data = '0;
-    w_pick_filled = 1'b0;
+    aw_pick_beat = {34{aw_bypass}} & first_beat;
+    aw_pick_filled = aw_bypass && first_filled;
+    w_pick_strobe = {16{w_bypass}} & first_strobe;
+    w_pick_data = {512{w_bypass}} & first_data;
+    w_pick_filled = w_bypass && first_filled;
     for (int i = 0; i < DEPTH; i++) begin
       aw_pick_filled = aw_pick_filled || (aw_available && (aw_source == 3'(i)) && entry_filled[i]);
       w_pick_filled = w_pick_filled || (w_available && (w_source == 3'(i)) && entry_filled[i]);
@@ -169,13 +188,13 @@ module xfb_packer_egress
       w_loaded <= 1'b0;
     end else begin
       if (aw_take) begin
-        aw_valid <= aw_pick_filled;
+        aw_valid <= aw_pick_filled && aw_allowed;
       end
-      aw_loaded <= aw_take && aw_available;
+      aw_loaded <= aw_take && (aw_allowed || !aw_pick_filled) && (aw_available || first_write);
       if (w_take) begin
-        w_valid <= w_pick_filled;
+        w_valid <= w_pick_filled && w_allowed;
       end
-      w_loaded <= w_take && w_available;
+      w_loaded <= w_take && w_allowed && (w_available || first_write);
     end
   end
 
@@ -261,6 +280,7 @@ module xfb_packer_egress
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (({1'b0, occupied} + {2'b00, write_count}) <= 4'(DEPTH));
+      assert (aw_held <= w_held);
       assert (!(b_done && !aw_done && (outstanding == 10'd0)));
     end
   end
