@@ -81,7 +81,9 @@
   "macros": [
     "fakeram7_64x256",
     "fakeram_256x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "xfb_slice",
+    "xfb_packer"
   ],
   "platform": "asap7",
   "flow": {

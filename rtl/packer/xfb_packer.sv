@@ -72,7 +72,11 @@ module xfb_packer
     .gated_clk   (gated_clk)
   );
 
+  // SCAN, STITCHED AFTER PLACEMENT
+  logic unused_inputs;
+
   assign scan_out = '0;
+  assign unused_inputs = ^{scan_in, axi_bid};   // every write uses ID 0
 
   // INPUT QUEUE
   logic                issue;

@@ -516,14 +516,29 @@ module xfb_packer_append
   assign stopped = stopped_q;
   assign idle = !command_pending && !seq_busy && !pass_q.valid && !reposition && (settle == 2'b00);
 
+`ifndef SYNTHESIS
   // CHECKS
+  // Checks start once the reset has acted: the state is unknown before.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(seq_busy && !pass_q.valid));
       assert (!(issue && (stall || seq_busy || !head_valid || command_pending)));
       assert (triangle == (issue && capturing_q && !head_empty));
       assert (!(seq_busy && pass_q.flush_only && !next_pass.flush_only));
     end
   end
+`endif
 
 endmodule

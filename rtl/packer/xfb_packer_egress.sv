@@ -276,13 +276,28 @@ module xfb_packer_egress
   assign idle = !aw_valid && !w_valid && (aw_pending == 3'd0) && (w_pending == 3'd0)
                 && !aw_done && (outstanding == 10'd0);
 
+`ifndef SYNTHESIS
   // CHECKS
+  // Checks start once the reset has acted: the state is unknown before.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (({1'b0, occupied} + {2'b00, write_count}) <= 4'(DEPTH));
       assert (aw_held <= w_held);
       assert (!(b_done && !aw_done && (outstanding == 10'd0)));
     end
   end
+`endif
 
 endmodule

@@ -138,12 +138,27 @@ module xfb_packer_queue
 
   assign active = (used != 3'd0) || hold || (hold_delay != 3'b000);
 
+`ifndef SYNTHESIS
   // CHECKS
+  // Checks start once the reset has acted: the state is unknown before.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(accept && (used == 3'(DEPTH)) && (release_count == 2'd0)));
       assert (!(issue && !head_valid));
     end
   end
+`endif
 
 endmodule

@@ -40,11 +40,13 @@ module xfb_slice
   logic [3:0] vertex_write;
   logic primitive_write;
   logic index_write;
+  logic [31:0] index_write_data;
 
   logic index_read;
   logic [7:0] index_row;
   logic index_freeze;
-  logic [23:0] index_data;
+  logic [31:0] index_early;
+  logic [23:8] index_data;
   logic [3:0] vertex_read;
   logic [3:0][5:0] vertex_row;
   logic primitive_read;
@@ -101,6 +103,16 @@ module xfb_slice
   assign primitive_write = write_valid && write_kind == 2'd1;
   assign index_write = write_valid && write_kind == 2'd2;
 
+  // The spare byte of an index row stores, one-hot, the bank in which vertex 1
+  // and vertex 2 are read first, so that the first reads of a triangle need no
+  // bank compare behind the index macro.
+  assign index_write_data[23:0] = write_data[23:0];
+
+  for (genvar b = 0; b < 4; b++) begin : g_first_read
+    assign index_write_data[24 + b] = write_data[9:8] == 2'(b) && write_data[1:0] != 2'(b);
+    assign index_write_data[28 + b] = write_data[17:16] == 2'(b) && write_data[1:0] != 2'(b) && write_data[9:8] != 2'(b);
+  end
+
   // MEMORIES
   for (genvar b = 0; b < 4; b++) begin : g_bank
     xfb_sram_vertex u_vertex (
@@ -133,10 +145,11 @@ module xfb_slice
     .rst_n      (rst_n),
     .write      (index_write),
     .write_row  (write_index),
-    .write_data (write_data[31:0]),
+    .write_data (index_write_data),
     .read       (index_read),
     .read_row   (index_row),
     .freeze     (index_freeze),
+    .early_data (index_early),
     .read_data  (index_data)
   );
 
@@ -152,6 +165,7 @@ module xfb_slice
     .index_read     (index_read),
     .index_row      (index_row),
     .index_freeze   (index_freeze),
+    .index_early    (index_early),
     .index_data     (index_data),
     .vertex_read    (vertex_read),
     .vertex_row     (vertex_row),
@@ -203,12 +217,25 @@ module xfb_slice
   end
 
 `ifndef SYNTHESIS
+  // Checks start once the reset has acted: the state is unknown before.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk_gated) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // PROTOCOL CHECKS
-  // A write may come with arm at the latest, so that it lands before the
-  // first vertex and primitive reads.
+  // The last write comes before arm, so that it lands in the arm cycle at the
+  // latest, ahead of the first vertex and primitive reads one cycle later.
   write_before_arm: assert property (
-    @(posedge clk_gated) disable iff (!rst_n)
-    wr_valid |-> !u_expander.active
+    @(posedge clk_gated) disable iff (!rst_n || !reset_seen)
+    wr_valid |-> !arm && !u_expander.active
   ) else $error("write to a slice that is armed or draining");
 `endif
 

@@ -14,7 +14,8 @@ module xfb_slice_expander
   output logic index_read,
   output logic [7:0] index_row,
   output logic index_freeze,
-  input  logic [23:0] index_data,
+  input  logic [31:0] index_early,      // index macro output
+  input  logic [23:8] index_data,       // index read register, vertices 1 and 2
 
   output logic [3:0] vertex_read,
   output logic [3:0][5:0] vertex_row,
@@ -43,18 +44,19 @@ module xfb_slice_expander
   logic [7:0] next_row;
   logic [7:0] last_row;
 
-  // INDEX READ STAGE
-  logic d_valid;
-  logic d_last;
-  logic d_empty;
-  logic [7:0] d_row;
-
-  // VERTEX ISSUE STAGE
+  // FIRST READ STAGE
   logic x_valid;
   logic x_last;
   logic x_empty;
   logic [7:0] x_row;
-  logic [1:0] x_step;
+
+  // CONFLICT READ STAGE
+  logic y_valid;            // second or third read of a triangle
+  logic y_last;
+  logic [1:0] y_step;
+  logic y_second1;          // vertex 1 is the second read of its bank
+  logic y_second2;          // vertex 2 is the second read of its bank
+  logic y_all;              // all three vertices in one bank
 
   // MACRO OUTPUT STAGE
   logic r_valid;
@@ -78,16 +80,19 @@ module xfb_slice_expander
   logic launch;
   logic wait_go;
   logic [7:0] arm_last_row;
-  logic [2:0][1:0] bank;
-  logic [2:0][5:0] row;
-  logic same01;
-  logic same02;
-  logic same12;
-  logic rank1;
-  logic [1:0] rank2;
-  logic [1:0] steps;
+  logic [2:0][1:0] x_bank;
+  logic [2:0][5:0] x_vertex;
+  logic [2:1][3:0] x_first;             // bank that reads vertex 1 or 2 first
+  logic x_same01;
+  logic x_same02;
+  logic x_same12;
   logic x_final;
-  logic stall;
+  logic [2:1][1:0] y_bank;
+  logic [2:1][5:0] y_vertex;
+  logic y_final;
+  logic step_valid;
+  logic step_final;
+  logic step_last;
   logic [7:0] issue_row;
   logic issue_empty;
   logic issue_last;
@@ -108,50 +113,81 @@ module xfb_slice_expander
 
   assign arm_last_row = arm_count[8] ? 8'hff : arm_count[7:0] - 8'd1;
 
-  // BANK CONFLICTS
-  assign bank[0] = index_data[1:0];
-  assign bank[1] = index_data[9:8];
-  assign bank[2] = index_data[17:16];
-  assign row[0] = index_data[7:2];
-  assign row[1] = index_data[15:10];
-  assign row[2] = index_data[23:18];
+  // FIRST READS
+  // The first reads of a triangle are issued straight from the index macro
+  // output, the cycle after the index read. The row's spare byte names the
+  // banks that read vertices 1 and 2 first, so only vertex 0 is decoded here.
+  assign x_bank[0] = index_early[1:0];
+  assign x_bank[1] = index_early[9:8];
+  assign x_bank[2] = index_early[17:16];
+  assign x_vertex[0] = index_early[7:2];
+  assign x_vertex[1] = index_early[15:10];
+  assign x_vertex[2] = index_early[23:18];
+  assign x_first[1] = index_early[27:24];
+  assign x_first[2] = index_early[31:28];
 
-  assign same01 = bank[0] == bank[1];
-  assign same02 = bank[0] == bank[2];
-  assign same12 = bank[1] == bank[2];
-  assign rank1 = same01;
-  assign rank2 = {1'b0, same02} + {1'b0, same12};
-  assign steps = (same01 && same02) ? 2'd2 : {1'b0, same01 || same02 || same12};
+  assign x_same01 = x_bank[0] == x_bank[1];
+  assign x_same02 = x_bank[0] == x_bank[2];
+  assign x_same12 = x_bank[1] == x_bank[2];
+  assign x_final = x_empty || (x_first[1] != 4'b0000 && x_first[2] != 4'b0000);
 
-  assign x_final = x_empty || x_step == steps;
-  assign stall = x_valid && !x_final;
+  // CONFLICT READS
+  // The later reads of a triangle with bank conflicts take its banks from
+  // the index read register and its conflicts from registers loaded with the
+  // first reads, so nothing on the index port waits for the macro output.
+  assign y_bank[1] = index_data[9:8];
+  assign y_bank[2] = index_data[17:16];
+  assign y_vertex[1] = index_data[15:10];
+  assign y_vertex[2] = index_data[23:18];
+
+  // Vertex 0 is always a first read.
+
+  assign y_final = y_step == 2'd2 || !y_all;
+
+  // READ STEPS
+  assign step_valid = x_valid || y_valid;
+  assign step_final = y_valid ? y_final : x_final;
+  assign step_last = y_valid ? y_last : x_last;
+
+  assign fire = step_valid && !freeze;
+  assign final_fire = fire && step_final;
 
   // INDEX READS
+  // Conflict reads hold the first read stage, and the index macro reads the
+  // next row again until that stage moves on.
   assign issue_row = arm_take ? 8'd0 : next_row;
   assign issue_empty = arm_take ? arm_count == 9'd0 : empty;
   assign issue_last = issue_empty || issue_row == (arm_take ? arm_last_row : last_row);
-  assign issue = !freeze && !stall && !index_write && (arm_take || (active && !issue_done));
+  assign index_freeze = freeze || y_valid;
+  assign issue = !index_freeze && !index_write && (arm_take || (active && !issue_done));
 
   assign index_read = issue && !issue_empty;
   assign index_row = issue_row;
-  assign index_freeze = freeze || stall;
 
   // VERTEX AND PRIMITIVE READS
-  assign fire = x_valid && !freeze;
-  assign final_fire = fire && x_final;
-
+  // A bank reads the earliest vertex of the triangle that lies in it first.
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    logic [2:0] hit;
+    logic [2:0] x_hit;
+    logic [2:1] y_hit;
+    logic [5:0] x_pick;
+    logic [5:0] y_pick;
 
-    assign hit[0] = bank[0] == 2'(b) && x_step == 2'd0;
-    assign hit[1] = bank[1] == 2'(b) && x_step == {1'b0, rank1};
-    assign hit[2] = bank[2] == 2'(b) && x_step == rank2;
+    assign x_hit[0] = x_bank[0] == 2'(b);
+    assign x_hit[1] = x_first[1][b];
+    assign x_hit[2] = x_first[2][b];
+    assign x_pick = ({6{x_hit[0]}} & x_vertex[0]) | ({6{x_hit[1]}} & x_vertex[1]) | ({6{x_hit[2]}} & x_vertex[2]);
 
-    assign vertex_read[b] = fire && !x_empty && hit != 3'b000;
-    assign vertex_row[b] = ({6{hit[0]}} & row[0]) | ({6{hit[1]}} & row[1]) | ({6{hit[2]}} & row[2]);
+    assign y_hit[1] = y_bank[1] == 2'(b) && y_second1 && y_step == 2'd1;
+    assign y_hit[2] = y_bank[2] == 2'(b) && (y_second2 || y_step == 2'd2);
+    assign y_pick = ({6{y_hit[1]}} & y_vertex[1]) | ({6{y_hit[2]}} & y_vertex[2]);
+
+    assign vertex_read[b] = fire && (y_valid ? y_hit != 2'b00 : !x_empty && x_hit != 3'b000);
+    assign vertex_row[b] = y_valid ? y_pick : x_pick;
   end
 
-  assign primitive_read = final_fire && !x_empty;
+  // The primitive row is read with the first reads. Its read register keeps
+  // it until the result leaves, as the next read comes with the next triangle.
+  assign primitive_read = x_valid && !y_valid && !freeze && !x_empty;
   assign primitive_row = x_row;
 
   // RESULT
@@ -164,7 +200,7 @@ module xfb_slice_expander
 
   // The tail leaves with the last triangle's final read, which is TAIL_LEAD
   // cycles ahead of its result, or with go when that read came before it.
-  assign tail_set = (final_fire && x_last && (started || launch)) || (launch && last_issued);
+  assign tail_set = (final_fire && step_last && (started || launch)) || (launch && last_issued);
 
   // STATE UPDATE
   always_ff @(posedge clk) begin
@@ -196,7 +232,7 @@ module xfb_slice_expander
         started <= 1'b1;
         go_pending <= 1'b0;
       end
-      if (final_fire && x_last) begin
+      if (final_fire && step_last) begin
         last_issued <= 1'b1;
       end
       if (finish) begin
@@ -210,43 +246,39 @@ module xfb_slice_expander
   // PIPELINE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      d_valid <= 1'b0;
-      d_last <= 1'b0;
-      d_empty <= 1'b0;
+      x_valid <= 1'b0;
+      x_last <= 1'b0;
+      x_empty <= 1'b0;
     end else if (!index_freeze) begin
-      d_valid <= issue;
-      d_last <= issue_last;
-      d_empty <= issue_empty;
+      x_valid <= issue;
+      x_last <= issue_last;
+      x_empty <= issue_empty;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!index_freeze) begin
-      d_row <= issue_row;
+      x_row <= issue_row;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      x_valid <= 1'b0;
-      x_last <= 1'b0;
-      x_empty <= 1'b0;
-      x_step <= 2'd0;
+      y_valid <= 1'b0;
+      y_last <= 1'b0;
+      y_step <= 2'd0;
     end else if (!freeze) begin
-      if (stall) begin
-        x_step <= x_step + 2'd1;
-      end else begin
-        x_valid <= d_valid;
-        x_last <= d_last;
-        x_empty <= d_empty;
-        x_step <= 2'd0;
-      end
+      y_valid <= step_valid && !step_final;
+      y_last <= step_last;
+      y_step <= y_valid ? y_step + 2'd1 : 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!index_freeze) begin
-      x_row <= d_row;
+    if (!freeze && !y_valid) begin
+      y_second1 <= x_same01;
+      y_second2 <= x_same02 != x_same12;
+      y_all <= x_same01 && x_same02;
     end
   end
 
@@ -261,10 +293,10 @@ module xfb_slice_expander
       q_last <= 1'b0;
       q_empty <= 1'b0;
     end else if (!freeze) begin
-      r_valid <= x_valid;
-      r_final <= x_valid && x_final;
-      r_last <= x_valid && x_last;
-      r_empty <= x_valid && x_empty;
+      r_valid <= step_valid;
+      r_final <= step_valid && step_final;
+      r_last <= step_valid && step_last;
+      r_empty <= !y_valid && x_valid && x_empty;
       q_valid <= r_valid;
       q_final <= r_final;
       q_last <= r_last;
@@ -272,13 +304,16 @@ module xfb_slice_expander
     end
   end
 
+  // Banks and held selects stay in place for the conflict reads of a triangle.
   always_ff @(posedge clk) begin
     if (!freeze) begin
-      r_bank <= bank;
-      r_held_load[0] <= x_step == 2'd0 && (same01 || same02);
-      r_held_load[1] <= x_step == {1'b0, rank1} && same12;
-      r_held_use[0] <= same01 || same02;
-      r_held_use[1] <= same12;
+      if (!y_valid) begin
+        r_bank <= x_bank;
+        r_held_use[0] <= x_same01 || x_same02;
+        r_held_use[1] <= x_same12;
+      end
+      r_held_load[0] <= !y_valid && (x_same01 || x_same02);
+      r_held_load[1] <= y_valid ? y_step == 2'd1 && y_all : !x_same01 && x_same12;
       q_bank <= r_bank;
       q_held_load <= r_held_load;
       q_held_use <= r_held_use;
@@ -301,6 +336,19 @@ module xfb_slice_expander
   end
 
 `ifndef SYNTHESIS
+  // Checks start once the reset has acted: the state is unknown before.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // TAIL CHECK
   // Ages count cycles without hold, as the top's hand-over registers do.
   logic [2:0] launch_age;
@@ -337,22 +385,22 @@ module xfb_slice_expander
   assign tail_expected = (launch_age - 3'd1 < 3'(TAIL_LEAD)) ? launch_age - 3'd1 : 3'(TAIL_LEAD);
 
   tail_before_last: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     !hold && res_valid && res_last |-> tail_distance == tail_expected
   ) else $error("res_tail %0d cycles before the last result, expected %0d", tail_distance, tail_expected);
 
   last_after_tail: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     !hold && tail_distance == 3'(TAIL_LEAD) && launch_age > 3'(TAIL_LEAD + 1) |-> res_valid && res_last
   ) else $error("no last result %0d cycles after res_tail", TAIL_LEAD);
 
   one_tail: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     !hold && res_tail |-> !tail_seen
   ) else $error("second res_tail in one drain");
 
   arm_when_idle: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     arm && !hold |-> !active || $past(arm)
   ) else $error("arm while the slice is busy");
 `endif

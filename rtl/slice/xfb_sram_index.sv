@@ -10,19 +10,18 @@ module xfb_sram_index (
   input  logic read,
   input  logic [7:0] read_row,
   input  logic freeze,
-  output logic [23:0] read_data
+  output logic [31:0] early_data,       // macro output, a cycle ahead of read_data
+  output logic [23:8] read_data         // vertices 1 and 2; vertex 0 is used from the macro
 );
 
   logic [7:0] address;
   logic enable;
   logic [7:0] last_row;
   logic last_read;
-  logic [23:0] macro_data;
-  logic [7:0] unused_macro_data;
 
   // PORT SELECT
   // A frozen port reads its last row again, so that the macro output
-  // stays valid until the read register takes it.
+  // stays valid for the expander and the read register.
   always_comb begin
     if (write) begin
       address = write_row;
@@ -51,12 +50,12 @@ module xfb_sram_index (
   // READ REGISTER
   always_ff @(posedge clk) begin
     if (last_read && !freeze) begin
-      read_data <= macro_data;
+      read_data <= early_data[23:8];
     end
   end
 
   fakeram7_256x32 u_ram (
-    .rd_out  ({unused_macro_data, macro_data}),
+    .rd_out  (early_data),
     .addr_in (address),
     .we_in   (write),
     .wd_in   (write_data),

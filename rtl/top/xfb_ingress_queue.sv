@@ -111,14 +111,27 @@ module xfb_ingress_queue #(
   end
 
 `ifndef SYNTHESIS
+  // Checks start once the reset has acted: the state is unknown before.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // CHECKS
   no_overrun: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(push && kept == 2'd2)
   ) else $error("ingress queue overrun");
 
   pop_only_head: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     pop |-> head_valid && head_first
   ) else $error("ingress entry taken out of acceptance order");
 `endif

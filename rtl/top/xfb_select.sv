@@ -114,14 +114,27 @@ module xfb_select
   assign results_in_flight = pair_valid[0] || pair_valid[1] || res_valid;
 
 `ifndef SYNTHESIS
+  // Checks start once the reset has acted: the state is unknown before.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // CHECKS
   one_slice_presents: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     $onehot0(slice_valid)
   ) else $error("two slices present results in one cycle: %b", slice_valid);
 
   one_pair_presents: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(pair_valid[0] && pair_valid[1])
   ) else $error("both pair registers hold a result");
 `endif
