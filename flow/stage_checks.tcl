@@ -7,12 +7,47 @@ set problems {}
 # Constraints
 set setup_report $report_dir/$stage.check_setup.rpt
 tee -file $setup_report -quiet {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
-if {[file size $setup_report] > 0} {
+# An endpoint that only a hardened partition drives stays untimed until the
+# partition's timing view exists; it is counted and listed, not failed.
+set block [ord::get_db_block]
+set waiting 0
+set gaps 0
+set file [open $setup_report]
+foreach line [split [read $file] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  if {![string match "  *" $line]} {
+    if {![string match "Warning: There are * unconstrained endpoints." $line]} {
+      incr gaps
+    }
+    continue
+  }
+  set name [string trim $line]
+  set driven_by_partition 0
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock] && [get_lib_cells -quiet [[[$iterm getInst] getMaster] getName]] eq ""} {
+        set driven_by_partition 1
+      }
+    }
+  }
+  if {$driven_by_partition} {
+    incr waiting
+  } else {
+    incr gaps
+  }
+}
+close $file
+if {$waiting > 0} {
+  puts "Stage note: $waiting endpoints are driven by partitions without a timing view yet"
+}
+if {$gaps > 0} {
   lappend problems "check_setup reports gaps in $setup_report"
 }
 
 # Macros
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set macros {}

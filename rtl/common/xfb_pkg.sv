@@ -1,7 +1,7 @@
 // Sizes shared by every level of the capture unit.
 package xfb_pkg;
 
-  localparam int CAPTURE_DWORDS = 8;                    // captured dwords per vertex
+  localparam int CAPTURE_DWORDS = 6;                    // captured dwords per vertex
   localparam int RES_DWORDS = 3 * CAPTURE_DWORDS + 2;   // three vertices and two primitive dwords
   localparam int RES_BITS = 32 * RES_DWORDS;
   localparam int NUM_COMPONENTS = CAPTURE_DWORDS + 2;
