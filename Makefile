@@ -56,3 +56,11 @@ ci-checks: check-floorplan-xfb_slice check-floorplan-cases check-flow-cases
 
 clean:
 	rm -rf $(BUILD)/*
+
+# PICTURES
+# The layout pictures in doc/images are copies of the flow's, from the last
+# placement or routing of each level.
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/pnr/$(level).png)
+	mkdir -p doc/images
+	for level in $(LEVELS); do cp $(BUILD)/$$level/pnr/$$level.png doc/images/$$level.png; done

@@ -4,7 +4,7 @@ include tools/pnr.mk
 THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
-PICTURE_RESOLUTION ?= 0.1
+PICTURE_RESOLUTION ?= 0.2
 PICTURE_LAYERS ?= M5 M6
 PICTURE_RESOLUTION_xfb_top ?= 0.25
 PICTURE_LAYERS_xfb_top ?=

@@ -1,0 +1,108 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup slack at the slow corner (SS, 5% OCV, 27 ps uncertainty) with ideal clocks and placement parasitics unless the stage says otherwise. Hold, overflow and DRC come with routing and are not measured yet. Area is standard-cell area without taps. Each row's record is beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - r01
+     - slice
+     - synthesis, 8 dwords
+     - +1 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 11,189
+     - 1,641
+   * - r01
+     - packer
+     - synthesis, 8 dwords
+     - +4 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 39,449
+     - 6,867
+   * - r01
+     - top
+     - synthesis, 8 dwords
+     - +2 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 17,740
+     - 2,871
+   * - r02
+     - slice
+     - detailed placement, 8 dwords
+     - +51.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 14,380
+     - 2,289
+   * - r02
+     - packer
+     - detailed placement, 8 dwords
+     - +28.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 47,609
+     - 7,760
+   * - r02
+     - top
+     - detailed placement, 8 dwords
+     - +104.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 26,765
+     - not recorded
+   * - r03
+     - slice
+     - detailed placement, 6 dwords
+     - +63.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 11,673
+     - 1,950
+   * - r03
+     - packer
+     - detailed placement, 6 dwords
+     - +27.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 42,025
+     - 7,513
+   * - r03
+     - top
+     - detailed placement, 6 dwords
+     - +73.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 23,849
+     - 3,598
