@@ -45,7 +45,8 @@ ci-bench: bench
 
 ci-flow: global-place-xfb_slice
 
-ci-eq: eq-xfb_slice
+ci-eq: $(BUILD)/xfb_slice/pnr/3_global_place.odb
+	$(MAKE) --no-print-directory eq-xfb_slice EQ_NETLIST_xfb_slice=$(BUILD)/xfb_slice/pnr/3_global_place.v
 
 ci-early: $(BUILD)/xfb_slice/pnr/3_global_place.def synth-xfb_packer synth-xfb_top
 	$(SIGNOFF) run signoff/xfb_slice.toml --early $(BUILD)/xfb_slice/pnr/3_global_place.def --out $(BUILD)/ci/early/xfb_slice

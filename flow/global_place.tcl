@@ -19,6 +19,7 @@ source $flow_dir/stage_checks.tcl
 
 write_db $pnr_dir/3_global_place.odb
 write_def $pnr_dir/3_global_place.def
+write_verilog $pnr_dir/3_global_place.v
 
 set stage 3_global_place
 source $flow_dir/report.tcl

@@ -56,3 +56,16 @@ sdc = ["constraints/xfb_packer.sdc"]
 name = "shift"
 sdc = ["constraints/xfb_packer.sdc"]
 
+
+# The slices' SRAMs, which the top-level testbench needs around the packer
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
