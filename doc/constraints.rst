@@ -173,6 +173,38 @@ Every path between ``clk`` and ``pclk`` ends at a synchronizer or at a register 
 
 The reset ports carry an input delay of 0 without a reference pin, so that the timer does not report them as unconstrained, and the bound counts from the port itself. The crossing bounds are set ahead of the port budgets, because measuring the mean arrival times the whole design, and the timer warns that an 888 ps and a 10 ns clock have no common period if their crossings are not yet bounded.
 
+The packer's append loop carries a maximum delay of 638 ps in ``func``. Change 1 of stepping B0 adds about 150 to 200 ps of spare gates to the loop's fit decision, and the Specification, section Stepping B0, asks the A0 loop for at least 250 ps of setup slack at the slow corner after routing. The timer takes the setup uncertainty and the setup time off a maximum delay as it does off the period, and the clock latency counts as on every other path, so the bound is the period less the reserve (888 - 250 = 638 ps). A bound of 611 ps, with the 27 ps uncertainty taken off as well, would count the uncertainty twice. Both bounds only tighten the clock's own check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Why
+   * - Loop registers in ``u_append`` (``beat``, ``low``, ``room``, ``fits``, ``stopped_q``, ``may_issue``, ``may_place``) and the configuration that feeds them in the same cycle (``u_config`` ``receive`` and ``record_length``)
+     - the loop registers
+     - the loop itself
+   * - Fit decision (``fits``, ``stopped_q``, ``may_place``, ``receive``)
+     - every register
+     - the decision also reaches the pass register (``pass_q``, ``slot_q``, ``hit_q``), ``seq_busy`` and the input queue (``hold``, ``used``) in the same cycle, and the B0 change lengthens those paths too
+
+We measured both groups against the clock alone after placement, with ideal clocks and placement parasitics, once before the bounds (the placement of this file without them) and once with them (``make place-xfb_packer``, 42,651 cells, 50.1% of the core).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Slack without the bounds
+     - Slack with the bounds
+   * - Into the loop registers
+     - 33.4 ps (``record_length`` to ``beat``)
+     - 273.8 ps
+   * - From the fit decision to any register
+     - 94.5 ps (to ``slot_q``)
+     - 285.0 ps
+
+The loop met the bound without a change to the RTL. The reserve after routing and the trial B0 change on the routed database are not measured yet, because the flow stops at placement.
+
 Besides these, the only exceptions are the case analysis on ``scan_en`` and ``test_mode``. No path inside one clock has a multicycle or false path.
 
 Use in the layout flow

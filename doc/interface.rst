@@ -164,7 +164,7 @@ The vertex dwords that are captured are chosen by ``COMP_SEL``: captured dword *
 
 A triangle takes 3 x stride dwords in each buffer that receives it: the record of vertex *v* (0 to 2) starts at dword ``offset + v * stride``, where ``offset`` is the buffer's current dword offset. Each vertex record holds that vertex's mapped components and both primitive dwords, if mapped. The byte address of dword *d* of buffer *b* is ``base + 4d``. Dwords of a record that no component maps to are not written (their strobes are 0). Where two components map to one dword, the one with the higher component number is written.
 
-A buffer receives a triangle if it is active, not stopped, and at least one enabled component maps to it.
+A buffer receives a triangle if it is active, not stopped, and at least one enabled component maps to it with an offset below its stride.
 
 Overflow (A0)
 ~~~~~~~~~~~~~
@@ -184,9 +184,9 @@ Dwords are collected in one partial beat for each buffer. A beat is written once
 - the last result of a workgroup has been placed;
 - capture starts, restarts or stops.
 
-Writes are issued in the order in which their dwords were placed. Within one triangle, buffer 0 comes first, then 1, 2 and 3, and the beats of one buffer go in address order. Each byte is written exactly once for each time a triangle places it.
+Writes are issued in the order in which their dwords were placed. Within one triangle, buffer 0 comes first, then 1, 2 and 3, and the beats of one buffer go in address order. At the end of a workgroup, the writes of its last triangle come first, then the partial beats of the other buffers in buffer order. Each byte is written exactly once for each time a triangle places it.
 
-AW and W of a write are presented in the same cycle. Each channel drops its valid when its own ready has been seen, so an AW may be accepted before its W and the next AW may be presented before the previous W is accepted. ``axi_bready`` is 1 outside reset. A response other than OKAY sets ``STATUS.AXI_ERROR``. Writes that were issued are counted until their responses return. ``STATUS.DRAINED`` is 1 when the packer holds no data and every issued write has its response.
+AW and W of a write are presented in the same cycle when both channels are idle. Each channel drops its valid when its own ready has been seen, so an AW may be accepted before its W and the next AW may be presented before the previous W is accepted. A W is never presented before its AW. ``axi_bready`` is 1 outside reset. A response other than OKAY sets ``STATUS.AXI_ERROR``. Writes that were issued are counted until their responses return. ``STATUS.DRAINED`` is 1 when the packer holds no data and every issued write has its response.
 
 Throughput
 ~~~~~~~~~~
@@ -277,7 +277,7 @@ Commands
 
 - Start: ``CTRL.ENABLE`` written from 0 to 1. The fabric flushes its partial beats, copies the configuration, sets every buffer's offset to 0 and its remaining space to its size, clears ``STOPPED``, ``AXI_ERROR`` and both query counters, and turns capture on.
 - Stop: ``CTRL.ENABLE`` written from 1 to 0. The fabric flushes its partial beats and turns capture off.
-- Restart: ``CMD.RESTART`` while capture is on. The fabric flushes its partial beats, sets offsets and remaining space as at start and clears ``STOPPED``. The configuration and counters are kept. Restart while capture is off does nothing.
+- Restart: ``CMD.RESTART`` while capture is on. A command is in flight from its write until the fabric has taken it, which ``STATUS.BUSY`` shows. The fabric flushes its partial beats, sets offsets and remaining space as at start and clears ``STOPPED``. The configuration and counters are kept. Restart while capture is off does nothing.
 - Snapshot: ``CMD.SNAPSHOT``. Both query counters are copied, as they stand at one instant, into ``GEN_*`` and ``WRITTEN_*``. ``STATUS.BUSY`` is 1 from the write until the new values can be read.
 
 Start, stop and restart take effect in the packer between two results. A result is never split: it is either wholly before the command or wholly after it. When a command meets a workgroup in mid-drain, the workgroup's remaining triangles follow the new state, and the first triangle that a buffer receives after a start or restart is treated as the first of a workgroup.
@@ -287,7 +287,7 @@ Commands are carried to the fabric by toggles, in the order in which they were w
 Query counters
 ~~~~~~~~~~~~~~
 
-Primitives generated counts each triangle drained while capture is on, whether or not it is written. Primitives written counts each triangle written (see Overflow). A snapshot taken while the counters count returns their values at one cycle, which lies between the write to ``CMD`` and ``STATUS.BUSY`` falling.
+Primitives generated counts each triangle drained while capture is on, whether or not it is written. Primitives written counts each triangle written (see Overflow). A snapshot taken while the counters count returns their values at one cycle, which lies between the write to ``CMD`` and ``STATUS.BUSY`` falling. The two counts of one triangle may rise in different cycles, so a snapshot can hold one but not yet the other.
 
 Resets
 ------
@@ -300,7 +300,7 @@ Resets
      - Effect
    * - ``rst_n``
      - 32 ``clk`` cycles and 3 ``pclk`` cycles, whichever is longer, with both clocks running
-     - Fabric state returns to idle: slices free, ingress and packer empty, capture off, counters 0, outstanding writes forgotten. ``sw_ready``, ``wgd_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are 0 from the fourth rising ``clk`` edge after ``rst_n`` falls until at least 2 cycles after it rises, and the readies rise within 8 cycles after it ends. APB registers keep their values. ``STATUS.FABRIC_RESET`` is 1 and ``STATUS.ABORTED`` is set. A snapshot in flight ends with ``BUSY`` 0 and its registers unchanged. After reset capture stays off until ``CTRL.ENABLE`` is written from 0 to 1.
+     - Fabric state returns to idle: slices free, ingress and packer empty, capture off, counters, ``STOPPED`` and ``AXI_ERROR`` 0, outstanding writes forgotten. A write accepted in the cycles before ``sw_ready`` falls may or may not reach its SRAM row. ``sw_ready``, ``wgd_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are 0 from the fourth rising ``clk`` edge after ``rst_n`` falls until at least 2 cycles after it rises, and the readies rise within 8 cycles after it ends. APB registers keep their values. ``STATUS.FABRIC_RESET`` is 1 and ``STATUS.ABORTED`` is set. A snapshot in flight ends with ``BUSY`` 0 and its registers unchanged. After reset capture stays off until ``CTRL.ENABLE`` is written from 0 to 1.
    * - ``presetn``
      - 3 ``pclk`` cycles and 4 ``clk`` cycles, whichever is longer
      - APB registers reset. Capture goes on unchanged with the fabric's copy of the configuration. The fabric ignores the enable and the command toggles while the APB side is in reset, and sees no edge from the reset itself. After ``presetn`` alone, ``CTRL.ENABLE`` reads 0 while ``STATUS.CAPTURING`` may read 1; writing ``ENABLE`` 1 starts capture afresh.

@@ -17,7 +17,7 @@ Top (``xfb_top``)
   West ingress (two-entry skid buffers for writes and descriptors, processed in acceptance order), write fan-out to the slices, the sequencer (slice states free, filling, full, armed, draining), the two-level select pipeline, the hold registers, partition clock enables and resets, the query counters, the APB registers and the crossings between ``pclk`` and ``clk``.
 
 Slice (``xfb_slice``)
-  Write port, four vertex banks (``fakeram7_64x256``), primitive rows (``fakeram_256x64``), index triplets (``fakeram7_256x32``), and the expander, which issues reads, resolves bank conflicts, selects the captured dwords and drives the result bus.
+  Write port, four vertex banks (``fakeram7_64x256``), primitive rows (``fakeram_256x64``), index triplets (``fakeram7_256x32``), and the expander, which issues reads, resolves bank conflicts, selects the captured dwords and drives the result bus. Each index row stores, in its spare byte, which bank reads vertices 1 and 2 first, worked out when the row is written, so that a triangle's first vertex reads can be issued straight from the index macro's output.
 
 Packer (``xfb_packer``)
   Input queue, append loop, crossbar, beat assembly with one partial beat for each buffer, and AXI egress with its response counter.
