@@ -4,7 +4,7 @@ LEVELS := xfb_slice xfb_packer xfb_top
 BUILD := build
 THREADS ?= 4
 SIGNOFF ?= signoff
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
 include tools/tools.mk
 include flow/flow.mk

@@ -40,6 +40,13 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement; functional mode holds scan_en at 0"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/xfb_slice.sdc"]

@@ -6,6 +6,13 @@ synth = "build/xfb_top/synth/synth.v"
 def = "build/xfb_top/pnr/final.def"
 gds = "build/xfb_top/pnr/final.gds"
 
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement; functional mode holds scan_en at 0"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/xfb_top.sdc"]
