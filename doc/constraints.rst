@@ -200,10 +200,10 @@ We measured both groups against the clock alone after placement, with ideal cloc
      - 33.4 ps (``record_length`` to ``beat``)
      - 273.8 ps
    * - From the fit decision to any register
-     - 94.5 ps (to ``slot_q``)
+     - 111.9 ps (to ``slot_q``)
      - 285.0 ps
 
-The loop met the bound without a change to the RTL. The reserve after routing and the trial B0 change on the routed database are not measured yet, because the flow stops at placement.
+The loop met the bound without a change to the RTL. The cost is 626 cells (42,025 before) and the clock gates of 574 register bits, mostly in the loop and the pass sequence, which synthesis now holds by a multiplexer (10,373 of 11,012 bits are gated, against 10,935). The reserve after routing and the trial B0 change on the routed database are not measured yet, because the flow stops at placement.
 
 Besides these, the only exceptions are the case analysis on ``scan_en`` and ``test_mode``. No path inside one clock has a multicycle or false path.
 
