@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it, working from the requirements and the plan alone. Each finding below came with a failing case, and each is fixed in the specification. A second reading of the plan later added R11 to R15. The last column names the testbench run (``+test=NAME``) or the flow run that covers the finding.
+The plan was reviewed before design work by engineers who had no part in it, working from the requirements and the plan alone. Each finding below came with a failing case, and each is fixed in the specification. A second reading of the plan later added R11 to R15. The last column names the testbench run (``+test=NAME``) or the flow run that covers the finding. Runs marked not yet run are still open.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +51,7 @@ The plan was reviewed before design work by engineers who had no part in it, wor
      - The B0 change adds 150 to 200 ps to the append loop against 100 ps kept, and any M1 routing breaks the base-layer XOR.
      - blocks a target
      - At least 250 ps of A0 append-loop slack after routing, proved by a trial ECO. No signal routing on M1, spare ties on M2 or above.
-     - append-loop slack in the placement and route records, trial B0 ECO (not yet run)
+     - a bound of the period less 250 ps on the append loop (273.8 ps of slack after placement, run r04), trial B0 ECO (not yet run)
    * - R9
      - A narrow packer column fed only at its foot spends most of its vertical tracks on the input bus; at the strip's east end it needs 2,240 wires through a 770-track channel.
      - blocks a target
@@ -66,24 +66,24 @@ The plan was reviewed before design work by engineers who had no part in it, wor
      - The begin of workgroup n+4 waits for slice n, and a ready that depends on the next slice blocks the end that would free it.
      - blocks a target
      - The front end offers begin n+4 only after end n was accepted. Descriptors enter a skid buffer, and an early begin waits there.
-     - ``review`` (begin n+4 during the drain of slice n, ends while all slices are busy)
+     - ``conflicts`` (begin n+4 during the drain of slice n, ends while all slices are busy)
    * - R12
      - A one-cycle overflow pulse is sampled by ``pclk`` about once in nine, and a plain toggle cancels for two stops within 10 ns.
      - blocks a target
      - The fabric holds an overflow request until a synchronized acknowledge returns, merging later stops. The ``pclk`` pulse is kept in A0 for B0.
-     - ``overflow`` (stops in several buffers within 10 ns)
+     - ``overflow`` (three buffers stop on one triangle, the fourth on the next). The ``pclk`` pulse has no load in A0 and is not visible at the ports, so its own test comes with B0.
    * - R13
      - After ``rst_n`` alone the front end keeps its slice count while the unit restarts its own, so writes go to a gated slice and stale SRAM contents are written out.
      - blocks a target
      - The begin descriptor carries the slice. Writes and ends for slices with no begin since reset are discarded.
-     - ``review`` (reset after six begins, front end carries on)
+     - ``resets`` (reset after six begins, the front end carries on with slice 2)
    * - R14
      - A start command written while the fabric is in reset is accepted but never seen, and a snapshot in flight never completes.
      - blocks a target
      - Commands wait (``apb_pready`` low) while the fabric is in reset. A fabric reset ends a snapshot wait and sets ``ABORTED``.
-     - ``resets``
+     - ``crossings`` (``rst_n`` swept over a snapshot, a start and a restart; commands written during a long reset)
    * - R15
      - A drain length counted from writes is wrong when an index row is stale, so two slices present results at once and one is lost.
      - blocks a target
      - The announcement of the end of a drain comes from the rows actually read.
-     - ``review`` (stale conflicting index row), overlap assertion
+     - ``conflicts`` (stale conflicting index row 255), overlap assertion in the select pipeline
