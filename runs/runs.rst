@@ -106,3 +106,13 @@ One row for each run that decided something. Slack is setup slack at the slow co
      - not run
      - 23,849
      - 3,598
+   * - r04
+     - packer
+     - detailed placement, append-loop bound
+     - +23.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 42,651
+     - not recorded
