@@ -94,7 +94,7 @@ set spare_flops {}
 set group 0
 foreach site $chosen {
   lassign $site x y
-  set tie_net [odb::dbNet_create $spare_block "spare_tie_$group"]
+  set tie_net [odb::dbNet_create $spare_block "spare_tie_net_$group"]
   set tie [odb::dbInst_create $spare_block [$spare_db findMaster $SPARE_TIE] "spare_tie_$group"]
   [$tie findITerm L] connect $tie_net
   set members [list $tie]
