@@ -48,6 +48,18 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# STRUCTURE
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]", "axi_awid", "axi_awlen", "axi_awsize", "axi_awburst", "axi_awlock", "axi_awcache", "axi_awprot", "axi_awqos", "axi_wlast"]
+reason = "every write is one aligned 64-byte INCR beat with ID 0 and fixed attributes, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid"]
+reason = "every write uses ID 0, so the response ID carries nothing"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
