@@ -191,7 +191,7 @@ AW and W of a write are presented in the same cycle when both channels are idle.
 Throughput
 ~~~~~~~~~~
 
-A triangle takes one cycle when its three vertices are in different banks and exactly one buffer receives it with a stride of at most 5 dwords. Otherwise a slice spends one more cycle for each bank conflict (two vertices in one bank, even the same vertex, cost one extra cycle, three cost two) and the packer spends one cycle for each beat that a triangle's records touch in each buffer. Slices drain back to back with at most one idle cycle between two workgroups of 4 or more triangles.
+A triangle takes one cycle when its three vertices are in different banks and exactly one buffer receives it with a stride of at most 5 dwords. Otherwise a slice spends one more cycle for each bank conflict (two vertices in one bank, even the same vertex, cost one extra cycle, three cost two) and the packer spends one cycle for each beat that a triangle's records touch in each buffer. Slices drain back to back, with no idle cycle between two workgroups of 4 or more triangles.
 
 With the slice at the head of the API order, the packer empty and ``axi_awready`` and ``axi_wready`` both 1, the first W beat of a workgroup is presented at most 16 cycles after its end descriptor was accepted.
 

@@ -207,6 +207,7 @@ module xfb_tb;
   real min_rst_ns;
   real min_preset_ns;
   longint command_bound;
+  bit ready_watch;                           // readies must stay 1
 
   initial begin
     rst_n = 0;
@@ -223,6 +224,7 @@ module xfb_tb;
     sw_ready_seen = 0;
     wgd_ready_seen = 0;
     command_bound = 0;
+    ready_watch = 0;
     apb_enable = 0;
     aborted = 0;
     snap_generated = 0;
@@ -275,6 +277,9 @@ module xfb_tb;
                            sw_ready_seen, wgd_ready_seen));
       if (edges_since_rise >= 9 && axi_bready !== 1'b1)
         env.fail("axi_bready is not 1 outside reset");
+      if (ready_watch && edges_since_rise >= 9 && (sw_ready !== 1'b1 || wgd_ready !== 1'b1))
+        env.fail($sformatf("sw_ready %b wgd_ready %b with no write or descriptor held at the ingress",
+                           sw_ready, wgd_ready));
     end
     if (env.errors >= env.max_errors)
       finish_run();
@@ -963,8 +968,8 @@ module xfb_tb;
         continue;
       end
       per_ktri = ((last - first + 1) * 1000 + longint'(triangles) - 1) / longint'(triangles);
-      // one cycle per triangle, at most one idle cycle per hand-over, and the closing partial beat
-      if (last - first + 1 > longint'(triangles) + longint'(NS) + 1)
+      // one cycle per triangle, no idle cycle at a hand-over, and the closing partial beat
+      if (last - first + 1 > longint'(triangles) + 1)
         env.fail($sformatf("workload round %0d took %0d cycles for %0d triangles", r, last - first + 1, triangles));
       $display("workload round %0d: %0d triangles, W beats from cycle %0d to %0d, %0d cycles per 1000 triangles",
                r, triangles, first, last, per_ktri);
@@ -995,6 +1000,9 @@ module xfb_tb;
     int counts [10] = '{0, 1, 1, 2, 0, 1, 3, 7, 16, 1};
     power_up(60.0, 50.0);
     gen.vertices = 16;
+    // Each workgroup starts from a quiet point, so its begin finds its slice free and the
+    // ingress never holds a write or a descriptor. Neither ready may fall.
+    ready_watch = 1;
     foreach (strides[i])
       for (int buffers = 1; buffers <= NB; buffers++) begin
         xfb_config cfg = new();
@@ -1037,6 +1045,7 @@ module xfb_tb;
         end
         checkpoint();
       end
+    ready_watch = 0;
     if (env.latency_samples == 0)
       env.fail("no workgroup met the conditions of the end-to-first-beat bound");
   endtask
@@ -1281,6 +1290,38 @@ module xfb_tb;
       void'(send_workgroup(env.rng.range(1, 50)));
       checkpoint();
     end
+
+    // restart and stop in mid-workgroup with only buffers 0 and 2 active, then 1 and 2
+    set_ready(u_axi.READY_ALWAYS);
+    for (int pair = 0; pair < 2; pair++) begin
+      xfb_config two = new();
+      int fe;
+      for (int b = 0; b < NB; b++) begin
+        two.base[b] = buffer_base(b);
+        two.size[b] = 32'h0008_0000;
+        two.stride[b] = 6'(b == 2 ? 5 : 3);
+        two.active[b] = b == pair || b == 2;
+      end
+      for (int c = 0; c < NC; c++) begin
+        int b = c % 2 == 0 ? pair : 2;
+        two.comp_en[c] = 1;
+        two.comp_buf[c] = 2'(b);
+        two.comp_off[c] = 5'(env.rng.range(0, int'(two.stride[b]) - 1));
+      end
+      start_capture(two);
+      fe = send_workgroup(256);
+      wait_end_of(fe);
+      clocks(env.rng.range(20, 200));
+      restart();
+      checkpoint();
+      fe = send_workgroup(256);
+      wait_end_of(fe);
+      clocks(env.rng.range(20, 200));
+      set_enable(0, 0);
+      checkpoint();
+    end
+    program_config(cfg);
+    set_enable(1);
 
     // two restarts written back to back act once or twice
     fork
@@ -1767,6 +1808,24 @@ module xfb_tb;
     checkpoint();
     set_ready(u_axi.READY_ALWAYS);
     check_map();
+
+    // test mode bypasses the reset synchronizers, so FABRIC_RESET follows rst_n at once
+    test_mode = 1;
+    pclocks(4);
+    reg_read(REG_STATUS, status);
+    if (status[3] || status[4])
+      env.fail($sformatf("test mode with rst_n high: FABRIC_RESET %0d ABORTED %0d", status[3], status[4]));
+    after_clk_edge();
+    assert_fabric_reset();
+    u_apb.transfer(0, REG_STATUS, 0, status, error, waits, 1);
+    if (!status[3])
+      env.fail("test mode: FABRIC_RESET 0 in the first read after rst_n fell");
+    pclocks(4);
+    test_mode = 0;
+    #(min_rst_ns);
+    release_fabric_reset();
+    pclocks(6);
+    clear_aborted();
 
     // scan mode entered and left with both resets asserted, then a functional reset
     after_clk_edge();
