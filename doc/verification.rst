@@ -1,0 +1,59 @@
+Verification
+============
+
+The top-level testbench (``tb/``) was written from the Interface document by an engineer who had not written the RTL. Its reference model (``tb/xfb_model_pkg.sv``) predicts every AXI write (address, strobes and data, in order within each buffer and in result order across buffers), the query counters and the status bits. Drivers for the front end, the APB port and the L2 check the port rules on both sides. The bench runs in Verilator as the sign-off command runs it, and every run ends with ``BENCH PASS``. The partitions are tested where they stand, by the same bench.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Content
+   * - ``+test=workload +seed=1``
+     - Five rounds of four slices filled with 256 conflict-free triangles (stride 5, one buffer), then their end descriptors, with the L2 always ready. Prints ``FIGURE cycles_per_ktri`` and fails on any idle cycle at a hand-over. Gives the full-load activity for power.
+   * - ``+test=idle +seed=2``
+     - Capture on, clocks running, no workgroups, for idle power.
+   * - ``+test=latency +seed=3``
+     - Strides of 1, 2 and 4 dwords with one to four buffers, zero- and one-triangle workgroups, first triangles with 0 to 2 bank conflicts, ends straight after the last write. Both west readies must stay high from a quiet point.
+   * - ``+test=conflicts +seed=4``
+     - Bank conflicts at every workgroup boundary under hold, a stale conflicting index row, begin n+4 during the drain of slice n and ends while all slices are busy.
+   * - ``+test=multibuf +seed=5``
+     - Ten buffer layouts: one to four buffers, strides 1 to 32, colliding and out-of-stride offsets, invalid strides, beats without strobes, and the bound on writes per workgroup.
+   * - ``+test=axi +seed=6``
+     - Random, alternating and bursty L2 ready, AW-only and W-only stalls, 3,000 cycles of back-pressure, late responses, SLVERR and DECERR. AW, W and B counts must agree.
+   * - ``+test=overflow +seed=7``
+     - Overflow per buffer, three buffers stopping on one triangle, restart and stop in mid-workgroup with two of four buffers dirty, double restart, snapshots while counting.
+   * - ``+test=resets +seed=8``
+     - Both resets at minimum length together, an APB access in the first cycle after ``presetn``, ``rst_n`` after six begins with the front end carrying on, ``presetn`` alone in mid-traffic, nine resets at minimum length.
+   * - ``+test=resets +seed=12`` from a random start
+     - The same from a random start state of every register and memory.
+   * - ``+test=crossings +seed=9``
+     - ``rst_n`` swept over every cycle of a snapshot, a start and a restart; ``presetn`` over a snapshot; commands written during a long fabric reset.
+   * - ``+test=apb +seed=10``
+     - Register map, reserved bits and unlisted addresses, errors while enabled, the write-one-to-clear bit, test mode's reset bypass.
+   * - ``+test=random +seed=11``
+     - All of the above mixed.
+
+Every check that the bench adds was seen to fail on a wrong input. The sign-off command's figures from the current tree are 1,000 cycles per 1,000 triangles and a largest end-to-first-beat latency of 15 cycles (latency and conflicts runs).
+
+Mutants
+-------
+
+The sign-off command draws 30 mutants over all modules and 20 in control logic at each level. After the tests above the scores are: top 26 of 30 and 18 of 20, slice 28 of 30 and 19 of 20, packer 29 of 30 and 18 of 20. The survivors that remain change no port behaviour that the Interface document fixes:
+
+- clock enables kept on for more cycles (top: the packer's run request, the results-in-flight flag, the command linger count, a slice's enable in reset; packer: the queue's activity flag; both levels: the clock gate's test pin held at 1), since an idle partition's state and outputs do not change;
+- the slice's held-result load ignoring the freeze, which reloads the value that the next unfrozen edge loads;
+- lost resets of the vertex read flag and of the AW-done flag, which reload from reset state within two cycles, well inside the minimum reset length;
+- extra index reads while the slice is idle, which no result uses.
+
+Known limits
+------------
+
+- Start, stop and restart take effect at a point that the bench cannot see, so the model finds it from the writes and allows it up to 300 cycles after the APB write.
+- Scan shift is not exercised by the bench, since the RTL ties the scan outputs low. A separate scan shift simulation covers the stitched netlists.
+- The lag of the status bits behind fabric state is not measured.
+- The A0 overflow pulse on the APB side drives nothing, so no A0 test observes it.
+- Random runs beyond the fixed seeds are not part of the sign-off runs. A sweep of 60 further seeds of ``+test=random`` found four failures, which are open (see the run records).
