@@ -36,7 +36,22 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-puts "Scan swap: $swapped flops"
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test pin of each clock gate that it infers low; in shift
+# every gate must pass the clock, so each test pin goes to scan_en.
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set test_pin [$inst findITerm SE]
+    if {[$test_pin getNet] ne $scan_enable} {
+      $test_pin disconnect
+      $test_pin connect $scan_enable
+      incr gates
+    }
+  }
+}
+
+puts "Scan swap: $swapped flops, $gates clock gate test pins moved to scan_en"
 if {[llength $left_plain] > 0} {
   puts "Scan swap: [llength $left_plain] sequential cells have no scan twin and stay off the chains"
   foreach item [lrange $left_plain 0 19] {
