@@ -5,6 +5,44 @@ The transform-feedback capture unit captures mesh-shader outputs of one geometry
 
 The fabric clock ``clk`` has a period of 888 ps (1.126 GHz, never slower than the 1.125 GHz target). The APB clock ``pclk`` has 10 ns and is asynchronous to it. The sizing parameter is ``CAPTURE_DWORDS`` (6 to 8), the captured dwords per vertex. A result then carries 3 x ``CAPTURE_DWORDS`` + 2 dwords (832 bits at 8).
 
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Limit
+   * - Setup
+     - Met at SS, 0.63 V, 100 C with 5% OCV, 27 ps uncertainty on ``clk`` and 300 ps on ``pclk``
+   * - Hold
+     - Met at SS and FF with 8 ps uncertainty
+   * - Drain rate
+     - At most 1,005 cycles per 1,000 triangles in the workload run
+   * - End descriptor to first W beat
+     - At most 16 cycles
+   * - SLVT cells
+     - At most 25% of the standard cells of each level
+   * - Idle power
+     - Standard-cell power with the fabric clock running and no workgroups at most 15% of full-load standard-cell power, each summed over all levels from runs of the same bench
+   * - Fabric clock skew
+     - At most 100 ps between any two fabric registers or SRAM clock pins, across the hierarchy and at every corner
+   * - Utilization
+     - Standard cells over the core minus macros: slices 52%, packer 50%
+   * - Channels between partitions
+     - At most 12 um
+   * - Spares
+     - 2% of each level's instances, flops included, spread evenly, on existing clock leaves and scan chains
+   * - Static IR drop
+     - 2.5% of each rail in all: 1.5% at the top and 1.0% inside each partition, with 4 mW for each ``fakeram7_64x256`` and 2 mW for each smaller SRAM
+   * - Append-loop setup slack
+     - At least 250 ps at SS after routing, kept for stepping B0
+   * - Outline
+     - 3:2, wider than tall
+   * - Cells as placed
+     - About 105,000 in all, with ``CAPTURE_DWORDS`` from 6 to 8
+
 Data flow
 ---------
 
