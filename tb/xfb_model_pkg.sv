@@ -169,6 +169,15 @@ package xfb_model_pkg;
       return active[b] && stride_valid(b) && mapped(b);
     endfunction
 
+    // Packer cycles of one triangle at most: one for each beat its records touch in each buffer
+    function int triangle_passes();
+      int passes = 0;
+      for (int b = 0; b < NB; b++)
+        if (receives(b))
+          passes += (3 * int'(stride[b]) + 14) / 16 + 1;
+      return passes;
+    endfunction
+
     // Register image as the APB side holds it
     function bit [31:0] read_reg(bit [11:0] addr);
       bit [11:0] a = {addr[11:2], 2'b00};
@@ -598,6 +607,7 @@ package xfb_model_pkg;
     int held_accepts;
     int unknown_dwords;
     longint drain_estimate;
+    int packer_passes;                   // largest triangle_passes() since the last quiet point
 
     // released results of the whole run
     result_t results [$];
@@ -652,6 +662,7 @@ package xfb_model_pkg;
       held_accepts = 0;
       unknown_dwords = 0;
       drain_estimate = 0;
+      packer_passes = 0;
       segment_first_result = 0;
       quiet_results = 0;
       processed = 0;
@@ -805,7 +816,7 @@ package xfb_model_pkg;
         end
         if (drain_estimate < cycle)
           drain_estimate = cycle;
-        drain_estimate += longint'(3 * wg.count + 60);
+        drain_estimate += longint'(wg.count) * longint'(3 + packer_passes) + 60;
       end
     endfunction
 
@@ -818,6 +829,8 @@ package xfb_model_pkg;
       if (cfg != null) begin
         c.config_id = configs.size();
         configs.push_back(cfg.copy());
+        if (cfg.triangle_passes() > packer_passes)
+          packer_passes = cfg.triangle_passes();
       end
       c.optional = optional;
       c.lo = quiet_results;
@@ -1252,6 +1265,7 @@ package xfb_model_pkg;
       bit ok = check(CHECK_QUIET);
       check_latency();
       quiet_results = results.size();
+      packer_passes = configs.size() > 0 ? configs[$].triangle_passes() : 0;
       return ok;
     endfunction
 

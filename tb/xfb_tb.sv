@@ -593,6 +593,9 @@ module xfb_tb;
     while (!u_fe.idle() || cycle < env.drain_estimate || cycle < command_bound || !u_axi.quiet(64)) begin
       @(posedge clk);
       waited++;
+      // a slow L2 only stretches the wait; the limit is for a port that stops moving
+      if (u_axi.last_activity + 1 >= u_axi.cycle)
+        waited = 0;
       if (waited > limit) begin
         env.fail($sformatf("no quiet point after %0d cycles: front end idle %0d, AXI quiet %0d, drain estimate %0d",
                            limit, u_fe.idle(), u_axi.quiet(64), env.drain_estimate));

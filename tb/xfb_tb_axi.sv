@@ -277,6 +277,10 @@ module xfb_tb_axi (
     if (!in_reset) begin
       check_channels();
 
+      // a refused beat holds the packer, and with it the drain, for a cycle
+      if (((awvalid && !awready) || (wvalid && !wready)) && env.drain_estimate > cycle)
+        env.drain_estimate++;
+
       if (awvalid && awready) begin
         aw_pending.push_back(awaddr);
         aw_count++;
