@@ -56,4 +56,5 @@ Known limits
 - Scan shift is not exercised by the bench, since the RTL ties the scan outputs low. A separate scan shift simulation covers the stitched netlists.
 - The lag of the status bits behind fabric state is not measured.
 - The A0 overflow pulse on the APB side drives nothing, so no A0 test observes it.
-- Random runs beyond the fixed seeds are not part of the sign-off runs. A sweep of 60 further seeds of ``+test=random`` found four failures, which are open (see the run records).
+- Random runs beyond the fixed seeds are not part of the sign-off runs. A sweep of seeds 20 to 79 of ``+test=random`` found four failures, all in the bench's drain estimate, which the bench now follows (run record r05); the same sweep then passed 60 of 60.
+- Under L2 back-pressure, queue entries without strobes still take a turn in the AW and W registers, so some open cycles carry no write. The Interface document gives no write rate under back-pressure, so the bench does not bound it.

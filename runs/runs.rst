@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is setup slack at the slow corner (SS, 5% OCV, 27 ps uncertainty) with ideal clocks and placement parasitics unless the stage says otherwise. Hold, overflow and DRC come with routing and are not measured yet. Area is standard-cell area without taps. Each row's record is beside this file.
+One row for each layout run that decided something; records of bench and other runs are beside it too (r05). Slack is setup slack at the slow corner (SS, 5% OCV, 27 ps uncertainty) with ideal clocks and placement parasitics unless the stage says otherwise. Hold, overflow and DRC come with routing and are not measured yet. Area is standard-cell area without taps. Each row's record is beside this file.
 
 .. list-table::
    :header-rows: 1
