@@ -190,24 +190,37 @@ module xfb_sequencer (
   end
 
 `ifndef SYNTHESIS
+  // Checks start once the reset has acted: the state is unknown before.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // CHECKS
   one_go: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     $onehot0(go_now)
   ) else $error("go for two slices in one cycle");
 
   free_in_order: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     free_now |-> order_count != 3'd0 && state[oldest] == DRAINING
   ) else $error("last result of a slice that is not the oldest draining one");
 
   begin_when_free: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     begin_valid |-> state[descriptor_slice] == FREE && order_count != 3'd4
   ) else $error("begin for a slice that is not free");
 
   tail_while_draining: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     tail_seen && !hold |-> draining
   ) else $error("res_tail with no slice draining");
 `endif
