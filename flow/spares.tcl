@@ -62,12 +62,30 @@ for {set i 0} {$i < $group_count} {incr i} {
 }
 
 # FLOPS BY CLOCK
+set ROOT_CLOCK_GATE u_clock_gate.u_icg
+
+# Only leaves that no inferred clock gate drives take spare flops: a spare
+# flop behind an enable keeps an unknown value, which equivalence checking
+# cannot settle.
+proc behind_leaf_gate {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match ICG* [[$inst getMaster] getName]] && [$inst getName] ne $::ROOT_CLOCK_GATE} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set flop_places {}
 foreach inst [$spare_block getInsts] {
   if {![is_scan_flop $inst]} {
     continue
   }
   set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq "NULL" || [behind_leaf_gate $clock_net]} {
+    continue
+  }
   set port [clock_port $clock_net]
   lassign [$inst getLocation] x y
   dict lappend flop_places $port [list [microns $x] [microns $y] $clock_net]
