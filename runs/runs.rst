@@ -116,3 +116,13 @@ One row for each layout run that decided something; records of bench and other r
      - not run
      - 42,651
      - not recorded
+   * - r06
+     - slice
+     - routed, GDS, whole sign-off
+     - +57 (SS, extracted)
+     - 0
+     - +16 (FF)
+     - 0
+     - 0
+     - 13,813
+     - 2,178
