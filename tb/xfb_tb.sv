@@ -261,6 +261,10 @@ module xfb_tb;
     env.now = cycle;
     if (!rst_n) begin
       edges_since_fall++;
+      // scan shift loads the flops from their chains, so the reset acts
+      // again from the edge after shift ends
+      if (scan_en)
+        edges_since_fall = 0;
       // outputs are judged from the fifth edge, once the fourth has acted
       if (edges_since_fall >= 5)
         check_quiet_ports("during rst_n");
