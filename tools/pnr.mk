@@ -1,1 +1,3 @@
 PNR ?= laypnr -exit
+PNR_HOOKS ?= tools
+export PNR_HOOKS
