@@ -1,4 +1,4 @@
-# PLACE AND ROUTE THROUGH DETAILED PLACEMENT
+# PLACE AND ROUTE
 include tools/pnr.mk
 
 THREADS ?= 4
@@ -14,6 +14,22 @@ PNR_FLOORPLAN := flow/floorplan.tcl flow/macros.tcl flow/taps.tcl flow/scan_swap
 PNR_PDN := flow/pdn.tcl flow/supplies.tcl flow/bumps.tcl
 PNR_GLOBAL_PLACE := flow/global_place.tcl flow/stage_checks.tcl flow/spares.tcl flow/scan_stitch.tcl flow/report.tcl
 PNR_DETAIL_PLACE := flow/detail_place.tcl flow/report.tcl
+PNR_CTS := flow/cts.tcl flow/report.tcl flow/clock_report.tcl
+PNR_ROUTE := flow/route.tcl flow/report.tcl flow/clock_report.tcl
+PNR_FINAL := flow/final.tcl flow/report.tcl flow/clock_report.tcl flow/final_checks.tcl
+
+# GDS: the kit's cells in every flavour. The kit has no layout for the SRAMs,
+# which stay empty cells, black boxes to the decks. Pin shapes are drawn as
+# metal too, so that the top's wires meet a partition's pins in its GDS.
+PYTHON_EXE ?= python3
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeram.*
+GDS_PIN_LAYERS := 19/251/0 20/251/0 30/251/0 40/251/0 50/251/0 60/251/0 70/251/0
+MACROS_xfb_slice := fakeram7_64x256 fakeram_256x64 fakeram7_256x32
+
+# Repair from the clock tree on sees the slow and the fast corner together.
+REPAIR_CORNERS ?= slow fast
 
 PNR_EXTRA_xfb_packer := flow/packer_pins.tcl
 PNR_EXTRA_xfb_top := flow/top_outline.tcl flow/top_blocks.tcl flow/top_pins.tcl
@@ -26,7 +42,7 @@ define pnr_stage
 	@echo "$(1): $(3)"
 	@start=$$$$(date +%s); \
 	LEVEL=$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(BUILD)/$(1)/pnr THREADS=$(THREADS) \
-	NETLIST=$$(NETLIST_$(1)) SDC=$$(SDC_$(1)) BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" \
+	NETLIST=$$(NETLIST_$(1)) SDC=$$(SDC_$(1)) BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" CORNERS="$(4)" \
 	$(PNR) flow/$(2).tcl > $(BUILD)/$(1)/pnr/logs/$(3).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/pnr/logs/$(3).log; exit 1; }; \
 	if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(BUILD)/$(1)/pnr/logs/$(3).log; then \
 	  echo "$(1): $(3): a constraint matches nothing"; rm -f $(BUILD)/$(1)/pnr/$(3).odb; exit 1; \
@@ -51,6 +67,33 @@ $(call pnr_stage,$(1),global_place,3_global_place)
 $(BUILD)/$(1)/pnr/4_detail_place.odb: $(BUILD)/$(1)/pnr/3_global_place.odb flow/$(1).tcl $(PNR_COMMON) $(PNR_DETAIL_PLACE)
 $(call pnr_stage,$(1),detail_place,4_detail_place)
 
+$(BUILD)/$(1)/pnr/5_cts.odb: $(BUILD)/$(1)/pnr/4_detail_place.odb flow/$(1).tcl $(PNR_COMMON) $(PNR_CTS)
+$(call pnr_stage,$(1),cts,5_cts,$(REPAIR_CORNERS))
+
+$(BUILD)/$(1)/pnr/6_route.odb: $(BUILD)/$(1)/pnr/5_cts.odb flow/$(1).tcl $(PNR_COMMON) $(PNR_ROUTE)
+$(call pnr_stage,$(1),route,6_route,$(REPAIR_CORNERS))
+
+$(BUILD)/$(1)/pnr/final.odb: $(BUILD)/$(1)/pnr/6_route.odb flow/$(1).tcl $(PNR_COMMON) $(PNR_FINAL)
+$(call pnr_stage,$(1),final,final,$(REPAIR_CORNERS))
+
+$(BUILD)/$(1)/pnr/final.def $(BUILD)/$(1)/pnr/final.v $(BUILD)/$(1)/pnr/final.spef: $(BUILD)/$(1)/pnr/final.odb
+	@test -f $$@
+
+$(BUILD)/$(1)/pnr/final.gds: $(BUILD)/$(1)/pnr/final.def flow/gds.py
+	@echo "$(1): final.gds"
+	@start=$$$$(date +%s); \
+	$(PYTHON_EXE) flow/gds.py --def $$< --top $(1) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(GDS_LEFS) $$(foreach macro,$$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$$(macro).lef) \
+	  --gds $(GDS_CELLS) --allow-empty '$(GDS_ALLOW_EMPTY)' --pin-layers $(GDS_PIN_LAYERS) \
+	  --out $$@ > $(BUILD)/$(1)/pnr/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/pnr/logs/gds.log; exit 1; }; \
+	echo "gds $$$$(( $$$$(date +%s) - start )) s" >> $(BUILD)/$(1)/pnr/logs/runtime.txt
+
+$(BUILD)/$(1)/pnr/$(1)_%.lib: $(BUILD)/$(1)/pnr/final.odb flow/$(1).tcl $(PNR_COMMON) flow/views.tcl
+$(call pnr_stage,$(1),views,views_$$*,$$*)
+
+.PHONY: final-$(1)
+final-$(1): $(BUILD)/$(1)/pnr/final.gds $(foreach corner,slow fast typical,$(BUILD)/$(1)/pnr/$(1)_$(corner).lib)
+
 $(BUILD)/$(1)/pnr/$(1).lef: $(BUILD)/$(1)/pnr/4_detail_place.odb
 	@test -f $$@
 
@@ -61,10 +104,12 @@ $(BUILD)/$(1)/pnr/$(1).png: $(BUILD)/$(1)/pnr/4_detail_place.odb flow/picture.tc
 	PICTURE_LAYERS="$$(if $$(filter undefined,$$(origin PICTURE_LAYERS_$(1))),$(PICTURE_LAYERS),$$(PICTURE_LAYERS_$(1)))" \
 	$(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/$(1)/pnr/logs/picture.log 2>&1
 
-.PHONY: floorplan-$(1) global-place-$(1) place-$(1) picture-$(1) clean-pnr-$(1)
+.PHONY: floorplan-$(1) global-place-$(1) place-$(1) cts-$(1) route-$(1) picture-$(1) clean-pnr-$(1)
 floorplan-$(1): $(BUILD)/$(1)/pnr/2_pdn.odb
 global-place-$(1): $(BUILD)/$(1)/pnr/3_global_place.odb
 place-$(1): $(BUILD)/$(1)/pnr/4_detail_place.odb $(BUILD)/$(1)/pnr/$(1).png
+cts-$(1): $(BUILD)/$(1)/pnr/5_cts.odb
+route-$(1): $(BUILD)/$(1)/pnr/6_route.odb
 picture-$(1): $(BUILD)/$(1)/pnr/$(1).png
 clean-pnr-$(1):
 	rm -rf $(BUILD)/$(1)/pnr

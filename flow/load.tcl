@@ -13,17 +13,35 @@ source $flow_dir/procs.tcl
 set_thread_count $::env(THREADS)
 file mkdir $report_dir
 
-# LIBERTY, SLOW CORNER
-set lib_dir $platform_dir/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# LIBERTY
+# Placement times the slow corner alone. From the clock tree on, CORNERS names
+# the corners that repair sees (slow fast), and each timing view is written in
+# a session with its own corner only. The SRAMs have one view for all corners.
+set corners slow
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+  set corners $::env(CORNERS)
 }
-foreach macro $MACRO_MASTERS {
-  read_liberty $lib_dir/$macro.lib
+set corner_tag {slow SS fast FF typical TT}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+set lib_dir $platform_dir/lib/NLDM
+foreach corner $corners {
+  set tag [dict get $corner_tag $corner]
+  set corner_option {}
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $corner]
+  }
+  foreach vt {RVT LVT SLVT} {
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  foreach macro $MACRO_MASTERS {
+    read_liberty {*}$corner_option $lib_dir/$macro.lib
+  }
 }
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* SDF* *_ASAP7_75t_SL}

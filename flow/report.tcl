@@ -1,5 +1,8 @@
 # TIMING AND UTILIZATION AFTER A STAGE
-estimate_parasitics -placement
+# Stages on routes have estimated or extracted their parasitics already.
+if {![info exists keep_parasitics]} {
+  estimate_parasitics -placement
+}
 set report $report_dir/$stage.rpt
 tee -file $report -quiet {report_worst_slack -max -digits 1}
 tee -file $report -quiet -append {report_tns -max -digits 1}
@@ -34,6 +37,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[string match TAPCELL* [$master getName]]} {
     set tap_area [expr {$tap_area + $area}]
+  } elseif {[string match FILLER* [$master getName]]} {
+    continue
   } else {
     set cell_area [expr {$cell_area + $area}]
     incr cells

@@ -14,6 +14,9 @@ set MACRO_MASTERS {fakeram7_64x256 fakeram_256x64 fakeram7_256x32}
 # ROUTING
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M6
+set ROUTE_LAYER_ADJUSTMENTS {}
+set ROUTE_MIN_SETUP_SLACK -20       ;# ps on global routes, or detailed routing is not started
+set ROUTE_MIN_HOLD_SLACK -5
 
 # PINS
 set PIN_LAYERS_VER {M3 M5}
@@ -30,7 +33,23 @@ set PLACE_DENSITY 0.62
 # SCAN
 set SCAN_CHAINS {clk {0 1 2 3}}
 set SCAN_SYNC_FIRST {}
+set SCAN_ENABLE_TREE {BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R 20 12}   ;# leaf, branch, pins a leaf, buffers a branch
 
 # SPARES
-set SPARE_SHARE 0.02
+set SPARE_SHARE 0.03                 ;# of the cells at global placement: the tree and hold repair add about a third
 set SPARE_CLOCKS {clk}
+
+# CLOCK TREE
+set CTS_BUFFERS {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set CTS_MAX_SKEW 25                 ;# ps, leaves room inside the 30 ps port-register window
+set CTS_MAX_SLEW 70                 ;# ps at the slow corner; the typical one stays under 60
+
+# TIMING REPAIR
+set SETUP_MARGIN 10                 ;# ps
+set HOLD_MARGIN 20                  ;# ps, for the flat timing of the unit
+
+# FILL
+set FILL_CELLS {
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

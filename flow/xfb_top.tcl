@@ -42,5 +42,5 @@ set SCAN_CHAINS {clk {20 21 22 23} pclk {24}}
 set SCAN_SYNC_FIRST {*stage1*}
 
 # SPARES
-set SPARE_SHARE 0.02
+set SPARE_SHARE 0.024            ;# of the logic cells at global placement, so that the final count is 2% after repair
 set SPARE_CLOCKS {clk pclk}

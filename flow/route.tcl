@@ -1,0 +1,52 @@
+source $::env(FLOW_DIR)/load.tcl
+read_db $pnr_dir/5_cts.odb
+source $flow_dir/session.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+free_scan_enable
+set_wire_rc -clock -layer M5
+
+# GLOBAL ROUTE
+foreach {layer adjustment} $ROUTE_LAYER_ADJUSTMENTS {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $report_dir/6_route.congestion.rpt -verbose
+estimate_parasitics -global_routing
+set stage 6_global_route
+source $flow_dir/clock_report.tcl
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_route.congestion.rpt
+estimate_parasitics -global_routing
+set keep_parasitics 1
+set stage 6_global_route_repaired
+source $flow_dir/clock_report.tcl
+source $flow_dir/report.tcl
+check_routed_timing $ROUTE_MIN_SETUP_SLACK $ROUTE_MIN_HOLD_SLACK
+
+# DETAILED ROUTE
+detailed_route -output_drc $report_dir/6_route.drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+  -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+
+# REPAIR ON ROUTED WIRES
+# Extraction takes off what the global routes foretold, mostly hold at the
+# fast corner; the layout tool's own step repairs and routes again.
+run_hook routed_repair
+
+# ANTENNAS
+# The kit has no antenna rules, so the check is expected to find nothing.
+set antenna_count [check_antennas -report_file $report_dir/6_route.antenna.rpt]
+puts "Antenna violations: $antenna_count"
+
+# FILLER
+filler_placement $FILL_CELLS
+global_connect
+check_placement -verbose
+
+write_db $pnr_dir/6_route.odb
+write_def $pnr_dir/6_route.def
