@@ -126,3 +126,13 @@ One row for each layout run that decided something; records of bench and other r
      - 0
      - 13,813
      - 2,178
+   * - r07
+     - packer
+     - routed, GDS, whole sign-off
+     - +23.8 (SS, extracted)
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 47,555
+     - 8,178
