@@ -6,26 +6,32 @@ Lleida-XFB is the transform-feedback capture unit of a mesh-shading GPU, one per
 
 The top level after detailed placement (run r03): slices 0 and 1 on the north row, 2 and 3 below, the packer as the east column and the top's own logic in the south strip.
 
-**Status: not signed off.** The RTL, testbench, constraints and the flow through detailed placement exist for every level. Clock trees, routing, GDS and the full sign-off runs are not done yet; see "Open items".
+**Status: not signed off.** The RTL, testbench, constraints and the flow exist for every level. Both partitions have been routed to GDS with timing views and run through the sign-off command whole (runs r06 and r07); the top is placed but not yet routed. See "Open items".
 
 ## Targets and results
 
-Figures come from the run named beside them (records in `runs/`) at commit 26a71b3 or later, with `CAPTURE_DWORDS` = 6.
+Figures come from the run named beside them (records in `runs/`), with `CAPTURE_DWORDS` = 6. Layout figures of r06 and r07 rest on the SRAMs' typical-only timing view with a 10% derate and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Drain rate, workload run | at most 1,005 cycles per 1,000 triangles | 1,000 | bench `+test=workload` |
 | End descriptor to first W beat | at most 16 cycles | 15 (worst of all runs) | bench `+test=latency`, `+test=conflicts` |
-| Setup at SS after placement, slice / packer / top | no worse than -44 ps at this stage, 0 at sign-off | +63.7 / +27.4 / +73.8 ps | r03 |
-| Append-loop setup slack after routing | at least 250 ps | 33 ps at placement, not yet constrained | r03 |
+| Setup at SS, slice / packer | met | +57 / +24 ps, routed and extracted | r06, r07 |
+| Hold at SS and FF, slice / packer | met | +16 / +6.4 ps (FF) | r06, r07 |
+| Setup at SS, top | met | +73.8 ps after placement, ideal clocks | r03 |
+| Append-loop setup slack | at least 250 ps after routing | 273.8 ps after placement; after routing not yet reported | r04 |
+| Skew inside a partition | part of 100 ps across the hierarchy | slice 20.7 ps, packer 21.0 ps; across the hierarchy not measured | r06, r07 |
+| Static IR drop inside a partition | at most 1.0% | slice 0.27%, packer 0.14% | r06, r07 |
+| DRC, router violations | none | 0 at both partitions | r06, r07 |
 | Cells as placed, all levels | about 105,000 | 112,566 | r03 |
-| SLVT share per level | at most 25% | slice 1.0%, packer 1.5%, top 0.6% (synthesis) | r03 |
-| Utilization, slice | 52% | 28.7% (macro-bound) | r03 |
-| Utilization, packer | 50% | 50.0% | r03 |
+| SLVT share per level | at most 25% | slice 0.0%, packer 0.2%, top 0.1% | own check |
+| Utilization, slice | 52% | 29.0% (macro-bound, listed in `signoff/pending`) | own check |
+| Utilization, packer | 50% | 49.9% | own check |
 | Channels between partitions | at most 12 um | 11.99 um | r03 |
 | Top outline | 3:2, wider than tall | 412.6 x 275.4 um (1.498) | r03 |
-| Spares | 2% of each level's instances | 2.0% at every level | r03 |
-| Hold, skew, idle power, IR drop, DRC, LVS | see the specification | not measured yet | |
+| Spares | 2% of each level's instances | 1.4 to 1.8% in r06 and r07; now sized at 3% of the partitions' cells at global placement, not yet rebuilt | own check |
+| Coverage, lines and branches | at least 90% | slice 100 / 100%, packer 100 / 99.5% | r06, r07 |
+| Idle power, skew and timing across the hierarchy, top IR drop, top DRC and LVS | see the specification | not measured yet | |
 
 ## Using the repository
 
@@ -35,7 +41,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the testbench at every level as sign-off runs it (`signoff run --only lock,design,bench`), the slice through global placement with its stage checks, the equivalence check of the slice, an early sign-off of every level and the project's floorplan and scan checks. Other targets:
+It runs the testbench and its mutants at every level as sign-off runs them (`signoff run --only lock,design,bench,mutants`), the slice through global placement with its stage checks, the equivalence check of the slice, an early sign-off of every level and the project's floorplan and scan checks. Other targets:
 
 | Command | What it does |
 |---|---|
@@ -66,7 +72,8 @@ It runs the testbench at every level as sign-off runs it (`signoff run --only lo
 
 ## Open items
 
-- Clock trees, routing, GDS, timing views of the partitions and full sign-off runs at every level and mode.
-- The append loop needs a constraint to keep 250 ps of setup slack for the stepping-B0 change.
-- The slice's utilization is 28.7% against 52%, because its six SRAMs set the outline (`signoff/pending`).
-- Mutant survivors need better tests; scan shift is not simulated yet.
+- The top level is placed only: its clock tree, routing, GDS and sign-off run, flat timing across the hierarchy, skew across the hierarchy and idle power are still to do.
+- The partitions' layouts must be rebuilt after the last changes of the scan enables and spares, and run through the sign-off command again with `--record`.
+- The slice's utilization is 29.0% against 52%, because its six SRAMs set the outline (`signoff/pending`).
+- Stepping B0: the RTL and testbench patches and the trial ECO on the routed packer are in progress under `eco/` and not yet part of the build.
+- The sign-off command does not trace scan chains; `checks/` holds the project's own scan flush, four-state reset, SLVT, spare, floorplan and stage checks. See `doc/verification.rst` for the bench's known limits and the mutants that survive.
