@@ -1,0 +1,338 @@
+--- a/tb/xfb_model_pkg.sv
++++ b/tb/xfb_model_pkg.sv
+@@ -14,6 +14,9 @@
+   // Writes younger than this at a fabric reset may never have reached a slice SRAM
+   localparam longint RESET_UNCERTAIN_CYCLES = 4000;
+ 
++  // Stepping B0: the all-buffer overflow rule and STATUS.OVERFLOW
++  localparam bit STEPPING_B0 = 1'b1;
++
+   localparam int CMD_START = 0;
+   localparam int CMD_STOP = 1;
+   localparam int CMD_RESTART = 2;
+@@ -316,6 +319,8 @@
+     int unsigned offset [NB];
+     longint unsigned remaining [NB];
+     bit stopped [NB];
++    bit halted;                          // B0: a triangle did not fit, nothing more is placed
++    bit stop_seen;                       // a buffer stopped since the last look at STATUS.OVERFLOW
+     bit first_pending [NB];
+     int unsigned partial_beat [NB];
+     bit [511:0] partial_data [NB];
+@@ -341,6 +346,8 @@
+       capturing = 0;
+       generated = 0;
+       written = 0;
++      halted = 0;
++      stop_seen = 0;
+       for (int b = 0; b < NB; b++) begin
+         offset[b] = 0;
+         remaining[b] = 0;
+@@ -371,6 +378,8 @@
+       other.offset = offset;
+       other.remaining = remaining;
+       other.stopped = stopped;
++      other.halted = halted;
++      other.stop_seen = stop_seen;
+       other.first_pending = first_pending;
+       other.partial_beat = partial_beat;
+       other.partial_data = partial_data;
+@@ -397,6 +406,7 @@
+       h = mix(h, written);
+       h = mix(h, 64'(commands_applied));
+       h = mix(h, 64'(snapshots_applied));
++      h = mix(h, {62'b0, halted, stop_seen});
+       for (int b = 0; b < NB; b++) begin
+         h = mix(h, {32'(consumed[b]), offset[b]});
+         h = mix(h, remaining[b]);
+@@ -454,6 +464,7 @@
+     endfunction
+ 
+     function void set_offsets();
++      halted = 0;
+       for (int b = 0; b < NB; b++) begin
+         offset[b] = 0;
+         remaining[b] = longint'(cfg.size[b]) >> 2;
+@@ -554,7 +565,29 @@
+       bit bad_count = 0;
+       counted_generated = 0;
+ 
+-      if (!r.empty && capturing) begin
++      if (!r.empty && capturing && STEPPING_B0) begin
++        bit fits_every = 1;
++        generated++;
++        counted_generated = 1;
++        for (int b = 0; b < NB; b++)
++          if (cfg.receives(b) && !stopped[b] && longint'(3 * int'(cfg.stride[b])) > remaining[b]) begin
++            stopped[b] = 1;
++            fits_every = 0;
++          end
++        if (!fits_every) begin
++          stop_seen = 1;
++          halted = 1;
++        end else if (!halted) begin
++          for (int b = 0; b < NB; b++)
++            if (cfg.receives(b) && !stopped[b]) begin
++              place_buffer(r, b, tag, out);
++              any_written = 1;
++            end
++        end
++        if (any_written)
++          written++;
++      end else if (!r.empty && capturing) begin
++        bit stopped_now = 0;
+         generated++;
+         counted_generated = 1;
+         for (int b = 0; b < NB; b++) begin
+@@ -562,11 +595,14 @@
+             continue;
+           if (longint'(3 * int'(cfg.stride[b])) > remaining[b]) begin
+             stopped[b] = 1;
++            stopped_now = 1;
+             continue;
+           end
+           place_buffer(r, b, tag, out);
+           any_written = 1;
+         end
++        if (stopped_now)
++          stop_seen = 1;
+         if (any_written)
+           written++;
+       end
+@@ -1282,6 +1318,19 @@
+       return value;
+     endfunction
+ 
++    function bit expected_stop_seen(output bit agreed);
++      agreed = 1;
++      foreach (candidates[i])
++        if (candidates[i].stop_seen != candidates[0].stop_seen)
++          agreed = 0;
++      return candidates[0].stop_seen;
++    endfunction
++
++    function void forget_stops();
++      foreach (candidates[i])
++        candidates[i].stop_seen = 0;
++    endfunction
++
+     function bit expected_capturing(output bit agreed);
+       agreed = 1;
+       foreach (candidates[i])
+--- a/tb/xfb_tb.sv
++++ b/tb/xfb_tb.sv
+@@ -181,6 +181,7 @@
+   localparam bit [11:0] REG_GEN_HI = 12'h094;
+   localparam bit [11:0] REG_WRITTEN_LO = 12'h098;
+   localparam bit [11:0] REG_WRITTEN_HI = 12'h09c;
++  localparam bit [31:0] STATUS_FIELDS = STEPPING_B0 ? 32'h0000_1f3f : 32'h0000_0f3f;
+ 
+   string test_name;
+   int seed;
+@@ -193,6 +194,8 @@
+   xfb_config apb_cfg;
+   bit apb_enable;
+   bit aborted;
++  bit overflow_flag;                         // expected STATUS.OVERFLOW
++  bit overflow_known;                        // no reset or doubt since the flag was last cleared at a quiet point
+   longint unsigned snap_generated;
+   longint unsigned snap_written;
+ 
+@@ -227,6 +230,8 @@
+     ready_watch = 0;
+     apb_enable = 0;
+     aborted = 0;
++    overflow_flag = 0;
++    overflow_known = 0;
+     snap_generated = 0;
+     snap_written = 0;
+     if (!$value$plusargs("test=%s", test_name))
+@@ -358,6 +363,8 @@
+     env.fabric_reset(cycle);
+     aborted = 1;
+     u_axi.error_seen = 0;
++    // a stop request in flight may or may not reach the flag
++    overflow_known = overflow_known && overflow_flag;
+   endtask
+ 
+   task automatic release_fabric_reset();
+@@ -379,6 +386,8 @@
+     apb_cfg.set_default();
+     apb_enable = 0;
+     aborted = 0;
++    overflow_flag = 0;
++    overflow_known = 0;
+     snap_generated = 0;
+     snap_written = 0;
+   endtask
+@@ -409,6 +418,8 @@
+     join
+     pclocks(6);
+     do_clear_aborted();
++    overflow_flag = 0;
++    overflow_known = 1;
+   endtask
+ 
+   // HELPERS: APB
+@@ -586,6 +597,19 @@
+     aborted = 0;
+   endtask
+ 
++  // At a quiet point, so that every stop so far has reached the flag
++  task automatic do_clear_overflow();
++    bit [31:0] rdata;
++    bit error;
++    int waits;
++    u_apb.transfer(1, REG_STATUS, 32'h1000, rdata, error, waits);
++    if (error || waits != 0)
++      env.fail("STATUS write took wait states or gave PSLVERR");
++    env.forget_stops();
++    overflow_flag = 0;
++    overflow_known = 1;
++  endtask
++
+   // HELPERS: QUIET POINTS
+ 
+   task automatic do_wait_quiet(int limit = 100000);
+@@ -621,7 +645,7 @@
+     bit [3:0] stopped = env.expected_stopped(agreed_stopped);
+     bit capturing = env.expected_capturing(agreed_capturing);
+     reg_read(REG_STATUS, status);
+-    if ((status & ~32'h0000_0f3f) != 0)
++    if ((status & ~STATUS_FIELDS) != 0)
+       env.fail($sformatf("STATUS 0x%08h has reserved bits set", status));
+     if (agreed_capturing && status[0] != capturing)
+       env.fail($sformatf("STATUS.CAPTURING %0d, expected %0d", status[0], capturing));
+@@ -637,6 +661,18 @@
+       env.fail("STATUS.BUSY 1 with no snapshot in flight");
+     if (agreed_stopped && status[11:8] != stopped)
+       env.fail($sformatf("STATUS.STOPPED %04b, expected %04b", status[11:8], stopped));
++    // Where the candidates differ on a stop, the flag is known again only after a clear.
++    if (STEPPING_B0) begin
++      bit agreed_stop;
++      bit stop = env.expected_stop_seen(agreed_stop);
++      env.forget_stops();
++      if (!agreed_stop)
++        overflow_known = overflow_known && overflow_flag;
++      else if (stop)
++        overflow_flag = 1;
++      if (overflow_known && status[12] != overflow_flag)
++        env.fail($sformatf("STATUS.OVERFLOW %0d, expected %0d", status[12], overflow_flag));
++    end
+   endtask
+ 
+   // HELPERS: WORKGROUPS
+@@ -753,6 +789,7 @@
+   localparam int OP_PROGRAM_CONFIG = 11;
+   localparam int OP_START_CAPTURE = 12;
+   localparam int OP_RECAPTURE = 13;
++  localparam int OP_CLEAR_OVERFLOW = 14;
+ 
+   int op_code;
+   int op_arg;
+@@ -792,6 +829,7 @@
+         OP_CHECK_STATUS: do_check_status();
+         OP_PROGRAM_CONFIG: do_program_config(op_config);
+         OP_START_CAPTURE: do_start_capture(op_config);
++        OP_CLEAR_OVERFLOW: do_clear_overflow();
+         default: do_recapture();
+       endcase
+       op_completed++;
+@@ -844,6 +882,10 @@
+     call(OP_CLEAR_ABORTED);
+   endtask
+ 
++  task automatic clear_overflow();
++    call(OP_CLEAR_OVERFLOW);
++  endtask
++
+   task automatic wait_quiet(int limit = 100000);
+     call(OP_WAIT_QUIET, limit);
+   endtask
+@@ -1371,6 +1413,51 @@
+       checkpoint();
+     end
+     set_ready(u_axi.READY_ALWAYS);
++
++    // STATUS.OVERFLOW: set by a stop, cleared only by writing 1 and by presetn
++    if (STEPPING_B0) begin
++      xfb_config one = new();
++      bit [31:0] status;
++      bit [31:0] rdata;
++      bit error;
++      int waits;
++      one.base[0] = buffer_base(0);
++      one.size[0] = 32'(12 * 4 * 6);
++      one.stride[0] = 4;
++      one.active[0] = 1;
++      for (int c = 0; c < NC; c++) begin
++        one.comp_en[c] = 1;
++        one.comp_off[c] = 5'(c % 4);
++      end
++      clear_overflow();
++      start_capture(one);
++      void'(send_workgroup(10));
++      checkpoint();
++      u_apb.transfer(1, REG_STATUS, 32'hffff_efef, rdata, error, waits);
++      reg_read(REG_STATUS, status);
++      if (!status[12])
++        env.fail("STATUS.OVERFLOW cleared by a write of 0");
++      clear_overflow();
++      reg_read(REG_STATUS, status);
++      if (status[12])
++        env.fail("STATUS.OVERFLOW not cleared by a write of 1");
++
++      // the stopped buffer takes nothing, so no stop sets the flag again until a restart
++      void'(send_workgroup(10));
++      checkpoint();
++      restart();
++      void'(send_workgroup(10));
++      checkpoint();
++      if (!overflow_flag)
++        env.fail("model: no stop after the restart");
++      pulse_apb_reset(min_preset_ns);
++      pclocks(4);
++      reg_read(REG_STATUS, status);
++      if (status[12])
++        env.fail("STATUS.OVERFLOW not cleared by presetn");
++      overflow_known = 1;
++      checkpoint(0);
++    end
+   endtask
+ 
+   // RESETS: each reset alone in mid-traffic, at minimum length, first access after each
+@@ -1729,6 +1816,8 @@
+       env.fail($sformatf("APB write of 0x%03h gave PSLVERR", addr));
+     if (a == REG_STATUS && data[4])
+       aborted = 0;
++    if (a == REG_STATUS && data[12])
++      overflow_flag = 0;
+   endtask
+ 
+   // Every address up to 0x0FC and a sample of the unlisted space above it
+@@ -1738,7 +1827,7 @@
+       int a = i < 64 ? 4 * i : 4 * env.rng.range(64, 1023);
+       if (a == int'(REG_STATUS)) begin
+         reg_read(REG_STATUS, value);
+-        if ((value & ~32'h0000_0f3f) != 0)
++        if ((value & ~STATUS_FIELDS) != 0)
+           env.fail($sformatf("STATUS 0x%08h has reserved bits set", value));
+       end else
+         reg_check(12'(a) | 12'(env.rng.range(0, 3)));
+@@ -1786,6 +1875,7 @@
+     if (!status[4])
+       env.fail("STATUS.ABORTED not set by rst_n");
+     u_apb.transfer(1, REG_STATUS, 32'hffff_ffef, rdata, error, waits);
++    overflow_flag = 0;
+     reg_read(REG_STATUS, status);
+     if (!status[4])
+       env.fail("STATUS.ABORTED cleared by a write of 0");
+@@ -1953,6 +2043,8 @@
+       wait_front_end();
+       set_ready(u_axi.READY_ALWAYS);
+       checkpoint();
++      if (STEPPING_B0 && !overflow_known)
++        clear_overflow();
+       if (env.rng.chance(30)) begin
+         snapshot(done);
+         checkpoint();

@@ -1,0 +1,114 @@
+include = "signoff/xfb_packer.limits.toml"
+design = "designs/xfb_packer.json"
+
+[files]
+synth = "build/b0/xfb_packer/synth/synth.v"
+def = "build/b0/xfb_packer/eco.def"
+gds = "build/b0/xfb_packer/eco.gds"
+
+# FROZEN
+[frozen]
+start = "build/xfb_packer/pnr/final.def"
+keep = ["ports", "pins", "outline", "placement", "base_layers"]
+layers = ["M1"]
+reason = "stepping B0 reuses the base masks of A0, so the overflow rule in the append loop is built from spare cells of A0 and rewired on M2 and above, with no cell added, moved or resized and M1 as routed in A0"
+
+# STEPPING B0
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# PORT BUDGETS, FUNCTIONAL MODE
+# Derived from the top's registers beside the packer and the top's AXI budget
+# (doc/constraints.rst). The status outputs come before axi_*, which would
+# otherwise also match axi_error.
+
+[[timing.port]]
+name = ["hold", "capturing", "drained", "busy", "axi_error", "stopped*", "ovf_pulse", "tri_*"]
+modes = ["func"]
+output_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = ["rst_n", "clk_en", "cmd_*", "cfg_*", "res_*"]
+modes = ["func"]
+input_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["func"]
+input_ns = [0.0, 0.495]
+output_ns = [0.0, 0.495]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# PORT BUDGETS, SCAN SHIFT MODE
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# DRIVERS AND LOADS
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# STRUCTURE
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]", "axi_awid", "axi_awlen", "axi_awsize", "axi_awburst", "axi_awlock", "axi_awcache", "axi_awprot", "axi_awqos", "axi_wlast"]
+reason = "every write is one aligned 64-byte INCR beat with ID 0 and fixed attributes, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid"]
+reason = "every write uses ID 0, so the response ID carries nothing"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement; functional mode holds scan_en at 0"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xfb_packer.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xfb_packer.sdc"]
+
+
+# The slices' SRAMs, which the top-level testbench needs around the packer
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
