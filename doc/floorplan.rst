@@ -215,3 +215,56 @@ Every level has rails on M1 and M2 at the row pitch, and straps on M5 (0.12 um) 
 The top adds straps on M7 (0.544 um, pitch 10.8 um), which reach down to the partitions' M6 pins and to its own M6 straps, and a mesh of 2 um straps on M8 and M9 with one VDD and one VSS strap every 20 um. Vias from M6 to M7 are cut at a pitch of 0.078 um and from M8 to M9 at 0.114 um. M8 and M9 get a resistance by ``set_layer_rc``, since the platform gives them none.
 
 The top is fed from bump-like sources on its M9 straps: each rail has a 16 um pad on a 40 um grid, and the VSS pads are offset from the VDD pads by half a pitch in y. The PDN step writes the feed points, five along the strap under each pad, to ``build/xfb_top/pnr/power_sources.txt`` (70 VDD and 66 VSS pads). The IR drop budget is 1.5% for the top and 1.0% for each partition. It has not been analysed yet, because the power figures come later.
+
+Clock tree and routing
+----------------------
+
+Both partitions go from detailed placement to a routed database in three stages (``make final-LEVEL``): the clock tree with its repair, global and detailed routing with repair on each, and the final database with its GDS, LEF abstract and timing views. From the clock tree on, repair sees the slow (SS) and the fast (FF) corner together, and hold is repaired at both. Each timing view is written in a session that holds its own corner only, from the constraints with ``timing_view`` set, so that neither the slow clock-to-output nor the input driver reaches the fast view.
+
+The tree is built below the root gate with a skew bound of 25 ps and a slew aim of 70 ps at the slow corner, and its wires are estimated as M5. The SRAM clock pins are ordinary sinks of the register tree, and their arrival lies inside the registers' range. After the tree the constraints are read again with ``clock_tree_built`` set, so that the port delays count from the tree's mean arrival.
+
+The layout times the functional mode with ``scan_en`` free, so that the scan links get hold repair too. Only the root gate's test enable is held at 0, because its clock pin comes ahead of the tree, and a port delay counted from the mean arrival would leave its gating check no time. The buffers on ``scan_en`` are rebuilt after the tree as a tree clustered by place, with 20 pins a leaf and 12 buffers a branch, since repair had left them as chains of up to ten buffers.
+
+Hold is repaired to a margin of 20 ps in the slice and 10 ps in the packer. Most hold buffers go to the input ports, whose minimum delay of 0 counts from the mean arrival and so meets the late derate of the capturing register, to the scan links and, in the slice, to the SRAM inputs. In the packer a 20 ps margin padded nearly every scan link (8,015 of them were under 20 ps before repair). Flat timing is expected to read 4 to 6 ps less hold than the block alone, which 10 ps still covers. After detailed routing, timing is repaired once more on extracted wires.
+
+Signals are routed on M2 to M6 with no layer adjustment. In both partitions the global route ends without overflow, the slice after five rounds of congestion repair and the packer after one, and detailed routing ends without violations. The global router asks for more than detailed routing can fill on 8.3% of the slice, at most 119%, in the SRAM pin gaps and over the banks, where only M5 and M6 are free. The SRAM pins and the banks set that demand, so a layer adjustment would not move it, and detailed routing clears it. The packer's tightest place asks for 117% on 1.3% of its area.
+
+The figures come from one run of ``make final-xfb_slice final-xfb_packer`` on the netlists of the project's synthesis script. Times are at the slow corner unless a corner is named, and slacks are after routing, from the flow's own extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Packer
+   * - Cells without taps and fill
+     - 14,707
+     - 50,244
+   * - Standard cells
+     - 2,265.0 um2, 33.3% of the core minus macros
+     - 8,383.2 um2, 55.5% of the core
+   * - Clock buffers, hold buffers
+     - 440, 2,672
+     - 1,957, 6,488
+   * - Tree latency and skew, as built
+     - 347 to 363 ps, 15.9 ps
+     - 439 to 461 ps, 22.2 ps
+   * - Register clock arrival, late edge
+     - 331 to 358 ps, mean 349 ps
+     - 414 to 449 ps, mean 433 ps
+   * - Setup WNS at SS and FF
+     - 34.1 ps, 291.0 ps
+     - 14.6 ps, 176.4 ps
+   * - Hold WNS at SS and FF
+     - 60.4 ps, 21.0 ps
+     - 28.3 ps, 11.2 ps
+   * - Overflow, detailed route violations
+     - 0, 0
+     - 0, 0
+
+The packer's append loop keeps 264.6 ps to the clock at the slow corner on the bounded paths (``record_length`` to ``room``), and the fit decision keeps 268.5 ps to every register. Two groups of paths into the loop registers lie outside the bounds and keep less: from the egress (``aw_loaded`` to ``may_issue``) 101.9 ps, and from ``rst_n`` 23.0 ps.
+
+Open points:
+
+- After the tree, spare flops sit on leaves of the root-gated tree that drive only clock gates (27 of 39 in the slice, 95 of 145 in the packer), because few registers are ungated. The spare check wants a leaf with other registers. Moving them to such leaves would take clock wires of up to 92 um in the slice and 85 um in the packer, so the flow leaves them where the tree puts them.
+- The inferred gates of the packer's AW and W registers take ``axi_wready`` and ``axi_awready`` about 180 ps ahead of the mean arrival, since each drives a large register bank. They are the tightest paths outside the append loop.
