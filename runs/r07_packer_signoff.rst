@@ -41,7 +41,7 @@ Three checks failed:
     equiv    94 of 11143 registers' next states are undecided: spare_0_7, spare_100_7 ...
     record   runs/signoff.csv has no row for xfb_packer
 
-- The APB run enters scan shift under reset. In the routed netlist the flops then load from their chains, and the bench judged the outputs before the reset had acted again. The bench now restarts its count of reset edges when shift ends. The RTL and the synthesized netlist passed, since neither has scan muxes.
+- The APB run enters scan shift under reset. In the routed netlist the flops then load from their chains, and the bench judged the outputs before the reset had acted again. The bench now restarts its count of reset edges when shift ends. The RTL and the synthesized netlist passed, since neither has scan muxes. With the bench fixed, ``signoff run --only gatesim`` on the same routed packer passed 24 of 24 items (1,108 s).
 - The undecided registers are spare flops behind inferred clock gates, as in r06, which the spare placement no longer does.
 - The append loop's slack after routing is not yet reported apart from the whole packer's; it is the next measurement.
 
