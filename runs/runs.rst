@@ -136,3 +136,23 @@ One row for each layout run that decided something; records of bench and other r
      - 0
      - 47,555
      - 8,178
+   * - r08
+     - slice
+     - routed, GDS, whole sign-off
+     - +38.4 (sign-off)
+     - 0
+     - +19.7
+     - 0
+     - 0
+     - 14,707
+     - 2,265
+   * - r08
+     - packer
+     - routed, GDS, whole sign-off
+     - +19.1 (sign-off)
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 50,244
+     - 8,383
