@@ -51,7 +51,7 @@ $(B0_PACKER)/eco.odb: $(B0_START)/final.odb $(B0_START)/final.spef eco/b0/packer
 	  echo "xfb_packer: B0 ECO: a constraint matches nothing"; rm -f $@; exit 1; \
 	fi
 
-$(B0_PACKER)/eco.def $(B0_PACKER)/eco.v: $(B0_PACKER)/eco.odb
+$(B0_PACKER)/eco.def $(B0_PACKER)/eco.v $(B0_PACKER)/eco_registers.tsv: $(B0_PACKER)/eco.odb
 	@test -f $@
 
 $(B0_PACKER)/eco.gds: $(B0_PACKER)/eco.def flow/gds.py
@@ -61,10 +61,26 @@ $(B0_PACKER)/eco.gds: $(B0_PACKER)/eco.def flow/gds.py
 
 b0-packer: $(B0_PACKER)/eco.gds
 
-# The patched packer against its ECO netlist, with the project's equivalence job
-# and the hints of the patched packer's synthesis
-b0-packer-eq: $(B0_PACKER)/eco.v $(B0_SRC)/.patched
-	$(MAKE) -C $(B0_SRC) -f tools/tools.mk BUILD=build/b0 EQ_NETLIST_xfb_packer=build/b0/xfb_packer/eco.v eq-xfb_packer
+# EQUIVALENCE
+# The patched packer against its ECO netlist, with the project's equivalence
+# job and the hints of the patched packer's synthesis. The job pairs registers
+# by their synthesized names, so its copy of the netlist gives each spare flop
+# the name of the register that it holds.
+$(B0_PACKER)/synth/synth.v: $(B0_SRC)/.patched
+	$(MAKE) -C $(B0_SRC) -f tools/tools.mk BUILD=build/b0 synth-xfb_packer
+
+$(B0_PACKER)/eco_eq.v: $(B0_PACKER)/eco.v $(B0_PACKER)/eco_registers.tsv $(B0_PACKER)/synth/synth.v
+	cp $< $@.tmp
+	while IFS="$$(printf '\t')" read -r spare register; do \
+	  name=$$(awk -F'\t' -v register="$$register" '$$1 == register {print $$3}' $(B0_PACKER)/synth/registers.tsv); \
+	  test -n "$$name" || { echo "b0: no register $$register in the synthesis"; exit 1; }; \
+	  grep -q " $$spare (" $@.tmp || { echo "b0: no instance $$spare in the netlist"; exit 1; }; \
+	  sed -i "s|^\( *[A-Za-z0-9_]*\) $$spare (|\1 \\\\$$name (|" $@.tmp; \
+	done < $(B0_PACKER)/eco_registers.tsv
+	mv $@.tmp $@
+
+b0-packer-eq: $(B0_PACKER)/eco_eq.v
+	$(MAKE) -C $(B0_SRC) -f tools/tools.mk BUILD=build/b0 EQ_NETLIST_xfb_packer=build/b0/xfb_packer/eco_eq.v eq-xfb_packer
 
 # No cell moved or changed, and every layer through M1 as in A0
 b0-packer-compare: $(B0_PACKER)/eco.gds $(B0_START)/final.gds

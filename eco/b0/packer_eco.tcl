@@ -530,6 +530,12 @@ write_db $eco_dir/eco.odb
 write_def $eco_dir/eco.def
 write_verilog -remove_cells [concat $FILL_CELLS TAPCELL_ASAP7_75t_R] $eco_dir/eco.v
 
+# The equivalence job pairs registers by name, so the spare flops are listed
+# with the registers that they hold.
+set file [open $eco_dir/eco_registers.tsv w]
+puts $file "[$placing getName]\tu_append.placing"
+close $file
+
 # TIMING AFTER
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $eco_dir/eco.spef
