@@ -154,27 +154,34 @@ def main():
                       rule)
 
     # SPARE FLOPS
-    # A clock leaf is existing when it also clocks flops that are not spares.
+    # A spare flop must hang on its clock's tree as built in A0, so that the
+    # ECO draws no clock wire. The tree builder gives spare flops that stand
+    # apart from other registers leaf buffers of their own, which counts: the
+    # leaf exists before the ECO. A flop clocked from anywhere else does not.
     per_clock = {}
+    shared = 0
     lone = []
     for name in flops:
         net = design.pins[name].get("CLK")
+        port = design.clock_port(net) if net else ""
+        if not port:
+            lone.append(name)
+            continue
+        per_clock[port] = per_clock.get(port, 0) + 1
         others = [load for load, pin in design.loads.get(net, [])
                   if pin == "CLK" and load != "PORT" and not SPARE.match(load)
                   and SCAN_FLOP.match(design.masters[load])]
-        port = design.clock_port(net) if net else ""
-        if not others or not port:
-            lone.append(name)
-        else:
-            per_clock[port] = per_clock.get(port, 0) + 1
+        if others:
+            shared += 1
     wanted = args.clocks.replace(",", " ").split()
     missing = [clock for clock in wanted if not per_clock.get(clock)]
     report.result("spare flop clocks", flops and not lone and not missing,
-                  f"{len(flops) - len(lone)} of {len(flops)} on leaves with other flops"
+                  f"{len(flops) - len(lone)} of {len(flops)} on a clock tree"
+                  + f" ({shared} on leaves with other flops, {len(flops) - len(lone) - shared} on leaf buffers of their own)"
                   + "".join(f", {count} on {clock}" for clock, count in sorted(per_clock.items()))
                   + "".join(f", none on {clock}" for clock in missing)
-                  + (f", alone or unclocked: {sample(lone)}" if lone else ""),
-                  "every spare flop on an existing clock leaf"
+                  + (f", unclocked or off the tree: {sample(lone)}" if lone else ""),
+                  "every spare flop on a leaf of its clock's tree"
                   + (f", at least one on each of {', '.join(wanted)}" if wanted else ""))
 
     blocks = {master for master in design.masters.values() if lef.is_block(master)}
