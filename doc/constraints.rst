@@ -188,6 +188,8 @@ The packer's append loop carries a maximum delay of 638 ps in ``func``. Change 1
      - every register
      - the decision also reaches the pass register (``pass_q``, ``slot_q``, ``hit_q``), ``seq_busy`` and the input queue (``hold``, ``used``) in the same cycle, and the B0 change lengthens those paths too
 
+Paths that enter the loop registers from outside the loop are not bounded, because change 1 does not lengthen them. Its gates sit between the fit decision and the loop registers (the place enable, the test of every buffer and the stop register), and the reset multiplexer stays the last gate in front of each register. After routing (r08) two such paths keep less than 250 ps, ``u_egress.aw_loaded`` to ``may_issue`` with 101.9 ps and the ``rst_n`` input to ``room`` with 23.0 ps. With the trial ECO in place (r09) the whole packer's worst slack moved only from 23.0 to 21.6 ps, so neither path passes the changed logic.
+
 We measured both groups against the clock alone after placement, with ideal clocks and placement parasitics, once before the bounds (the placement of this file without them) and once with them (``make place-xfb_packer``, 42,651 cells, 50.1% of the core).
 
 .. list-table::
