@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -12,6 +13,8 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file of the platform")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
     parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells")
+    parser.add_argument("--block", nargs="*", default=[],
+                        help="NAME=GDS: a hardened partition's own layout")
     parser.add_argument("--allow-empty", default="", help="cells that may have no layout (regular expression)")
     parser.add_argument("--pin-layers", nargs="*", default=[],
                         help="LAYER/PIN_DATATYPE/DRAWN_DATATYPE: top-level pin shapes also drawn as metal")
@@ -42,6 +45,30 @@ def main():
             cell.clear()
     for gds in args.gds:
         layout.read(gds)
+    library_cells = {cell.name for cell in layout.each_cell() if cell.name in abstract_cells and not cell.is_empty()}
+
+    # PARTITIONS
+    # A partition's GDS repeats the library's cells, which are emptied in a
+    # copy so that reading it adds no second set of shapes. Its own via cells
+    # get the partition's name in front, since the top's DEF may use the same
+    # via names for other shapes.
+    for spec in args.block:
+        name, gds = spec.split("=", 1)
+        if name not in abstract_cells:
+            sys.exit(f"gds: no partition {name} in {args.def_file}")
+        block = db.Layout()
+        block.read(gds)
+        if block.cell(name) is None:
+            sys.exit(f"gds: no cell {name} in {gds}")
+        for cell in list(block.each_cell()):
+            if cell.name in library_cells:
+                cell.clear()
+            elif cell.name != name and not cell.name.startswith("fakeram"):
+                cell.name = f"{name}_{cell.name}"
+        copy = f"{args.out}.{name}.gds"
+        block.write(copy)
+        layout.read(copy)
+        os.remove(copy)
 
     # PIN SHAPES AS METAL
     for spec in args.pin_layers:
