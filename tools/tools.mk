@@ -11,7 +11,7 @@ SYNTH_RTL_xfb_packer := $(wildcard rtl/common/*.sv rtl/packer/*.sv)
 SYNTH_RTL_xfb_top := $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/packer/*.sv rtl/top/*.sv)
 
 define synth_level
-$(BUILD)/$(1)/synth/synth.v: tools/synth.tcl constraints/$(1).sdc $$(SYNTH_RTL_$(1))
+$(BUILD)/$(1)/synth/synth.v: $$(call stamp,tools/synth.tcl constraints/$(1).sdc $$(SYNTH_RTL_$(1)) $$(patsubst %/,%,$$(sort $$(dir $$(SYNTH_RTL_$(1))))))
 	@mkdir -p $$(@D)
 	@echo "$(1): synthesis"
 	@start=$$$$(date +%s); \
@@ -29,7 +29,7 @@ synth-$(1): $(BUILD)/$(1)/synth/synth.v
 EQ_NETLIST_$(1) ?= $(BUILD)/$(1)/synth/synth.v
 EQ_HINTS_$(1) ?= $(BUILD)/$(1)/synth/hints
 
-eq-$(1): $$(EQ_NETLIST_$(1)) $(BUILD)/$(1)/synth/synth.v tools/eqcheck_job.py
+eq-$(1): $$(EQ_NETLIST_$(1)) $(BUILD)/$(1)/synth/synth.v $$(call stamp,tools/eqcheck_job.py)
 	@mkdir -p $(BUILD)/eq/$(1)
 	$(PYTHON) tools/eqcheck_job.py --top $(1) --synth $(BUILD)/$(1)/synth --netlist $$(EQ_NETLIST_$(1)) \
 	  $$(if $$(EQ_HINTS_$(1)),--hints $$(EQ_HINTS_$(1))) --out $(BUILD)/eq/$(1) --wall $(EQ_WALL) --gatesyn $(GATESYN)
