@@ -4,11 +4,31 @@ LEVELS := xfb_slice xfb_packer xfb_top
 BUILD := build
 THREADS ?= 4
 SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
 CI_CHECKS ?= lock,design,bench,mutants
+DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+# SOURCE STAMPS
+# Results depend on what their sources hold, not on the sources' dates, since
+# every file of a fresh checkout is newer than the cached build. Each source
+# has a stamp with its hash, rewritten only when the hash changes, and make
+# reads the stamp's date again after the recipe. A folder's stamp hashes its
+# listing, so that a file deleted from a globbed folder is seen too.
+stamp = $(foreach source,$(1),$(if $(wildcard $(source)),$(BUILD)/stamps/$(source).sha,$(error $(source) is missing: renamed or deleted without a change to the make files)))
+
+# The hash is taken while make expands the recipe, which it also does under
+# make -n, so that a dry run shows only what a real run would redo and prints
+# nothing for the stamps. The source is named by its full path, because a
+# folder can share its name with a phony target (signoff).
+$(BUILD)/stamps/%.sha: $(CURDIR)/%
+	+$(if $(shell mkdir -p $(@D) && \
+	  if test -d $*; then LC_ALL=C ls $* | sha256sum; else sha256sum < $*; fi > $@.new && \
+	  { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; } || echo failed),$(error $*: cannot write its stamp $@))
 
 include tools/tools.mk
 include flow/flow.mk
 -include checks/checks.mk
+include eco/eco.mk
 
 RTL_FILES := rtl/common/xfb_pkg.sv $(filter-out rtl/common/xfb_pkg.sv,$(wildcard rtl/common/*.sv)) \
   $(wildcard rtl/slice/*.sv rtl/packer/*.sv rtl/top/*.sv)
@@ -54,6 +74,70 @@ ci-early: $(BUILD)/xfb_slice/pnr/3_global_place.def synth-xfb_packer synth-xfb_t
 	$(SIGNOFF) run signoff/xfb_top.toml --early $(BUILD)/xfb_top/synth/synth.v --out $(BUILD)/ci/early/xfb_top
 
 ci-checks: check-floorplan-xfb_slice check-floorplan-cases check-flow-cases
+
+# SIGN-OFF
+# Every level to GDS, the partitions with their LEF and timing views, the B0
+# ECO, a whole sign-off run of each configuration, one at a time, and the own
+# checks. A failed step does not stop the others, but a step whose inputs
+# failed is not started, so that stale results are never judged. A step that
+# has no target yet counts as failed.
+LAYOUT_THREADS ?= 8
+
+.PHONY: signoff $(foreach level,$(LEVELS),layout-$(level) signoff-$(level))
+layout-xfb_slice: final-xfb_slice $(BUILD)/xfb_slice/pnr/xfb_slice.lef
+layout-xfb_packer: final-xfb_packer $(BUILD)/xfb_packer/pnr/xfb_packer.lef
+layout-xfb_top: $(BUILD)/xfb_top/pnr/final.gds
+
+$(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*
+
+B0_LEVELS := $(foreach level,$(LEVELS),$(if $(filter %/$(level)_b0.toml,$(B0_CONFIGS)),$(level)))
+SIGNOFF_STEPS := $(foreach level,$(LEVELS),layout-$(level)) b0-packer b0-synth-xfb_packer b0-top \
+  $(foreach level,$(LEVELS),signoff-$(level)) $(foreach level,$(B0_LEVELS),b0-signoff-$(level)) \
+  check-own check-floorplan check-flat-timing check-flat-skew check-power
+
+# Steps whose results a step reads
+SIGNOFF_NEEDS_layout-xfb_top := layout-xfb_slice layout-xfb_packer
+SIGNOFF_NEEDS_b0-packer := layout-xfb_packer
+SIGNOFF_NEEDS_b0-top := layout-xfb_top b0-packer
+$(foreach level,$(LEVELS),$(eval SIGNOFF_NEEDS_signoff-$(level) := layout-$(level)))
+SIGNOFF_NEEDS_b0-signoff-xfb_packer := b0-packer b0-synth-xfb_packer
+SIGNOFF_NEEDS_b0-signoff-xfb_top := b0-top
+$(foreach check,$(filter check-%,$(SIGNOFF_STEPS)),$(eval SIGNOFF_NEEDS_$(check) := $(foreach level,$(LEVELS),layout-$(level))))
+
+# Each step's output goes to STEP.log beside the summary. Targets are looked
+# up in make's own database, since flat.mk, power.mk and the B0 top are
+# optional.
+SIGNOFF_STEP_DIR := $(BUILD)/signoff/steps
+signoff:
+	@+mkdir -p $(SIGNOFF_STEP_DIR); rm -f $(SIGNOFF_STEP_DIR)/*; \
+	defined=" $$($(MAKE) --no-print-directory -pnq .DEFAULT 2>/dev/null | \
+	  awk '/^# Not a target/ { getline; next } /^[A-Za-z0-9_-]+:/ { sub(/:.*/, ""); print }' | tr '\n' ' ') "; \
+	failed=" "; \
+	run_step() { \
+	  step=$$1; shift; reason=; \
+	  for need in "$$@"; do case "$$failed" in *" $$need "*) reason="not run, $$need failed";; esac; done; \
+	  case "$$defined" in *" $$step "*) ;; *) reason="no such target";; esac; \
+	  log=$(SIGNOFF_STEP_DIR)/$$step.log; \
+	  if [ -n "$$reason" ]; then \
+	    echo "signoff: $$step: $$reason"; verdict="FAIL ($$reason)"; status=1; \
+	  else \
+	    echo "signoff: $$step"; \
+	    { $(MAKE) --no-print-directory THREADS=$(LAYOUT_THREADS) $$step 2>&1; echo $$? > $$log.status; } | tee $$log; \
+	    status=$$(cat $$log.status); rm -f $$log.status; \
+	    verdict=$$(grep '^SIGNOFF [A-Z]' $$log | tail -n 1 | cut -d ' ' -f 1-2); \
+	    if [ -z "$$verdict" ]; then verdict=$$([ $$status -eq 0 ] && echo pass || echo FAIL); fi; \
+	    $(if $(DRY_RUN),verdict="dry run";) \
+	    if [ $$status -ne 0 ]; then verdict="$$verdict (exit $$status)"; fi; \
+	  fi; \
+	  if [ $$status -ne 0 ]; then failed="$$failed$$step "; fi; \
+	  printf '%-28s %s\n' $$step "$$verdict" >> $(SIGNOFF_STEP_DIR)/summary.txt; \
+	}; \
+	$(foreach step,$(SIGNOFF_STEPS),run_step $(step) $(SIGNOFF_NEEDS_$(step));) \
+	echo; printf '%-28s %s\n' step verdict; cat $(SIGNOFF_STEP_DIR)/summary.txt; \
+	count=$$(echo $$failed | wc -w); \
+	echo "$(words $(SIGNOFF_STEPS)) steps, $$count failed"; \
+	test $$count -eq 0
 
 clean:
 	rm -rf $(BUILD)/*

@@ -180,3 +180,6 @@ check-reset-cases:
 .PHONY: check-own check-own-cases
 check-own: check-scan check-reset-xfb_top check-vt check-spares
 check-own-cases: check-scan-cases check-reset-cases check-vt-cases check-spares-cases
+
+# Flat timing and skew across the hierarchy, idle against full-load power
+-include checks/flat.mk checks/power.mk

@@ -14,8 +14,8 @@ PNR_FLOORPLAN := flow/floorplan.tcl flow/macros.tcl flow/taps.tcl flow/scan_swap
 PNR_PDN := flow/pdn.tcl flow/supplies.tcl flow/bumps.tcl
 PNR_GLOBAL_PLACE := flow/global_place.tcl flow/stage_checks.tcl flow/spares.tcl flow/scan_stitch.tcl flow/report.tcl
 PNR_DETAIL_PLACE := flow/detail_place.tcl flow/report.tcl
-PNR_CTS := flow/cts.tcl flow/report.tcl flow/clock_report.tcl
-PNR_ROUTE := flow/route.tcl flow/report.tcl flow/clock_report.tcl
+PNR_CTS := flow/cts.tcl flow/report.tcl flow/clock_report.tcl $(wildcard $(PNR_HOOKS)/pnr_cts_options.tcl)
+PNR_ROUTE := flow/route.tcl flow/report.tcl flow/clock_report.tcl $(wildcard $(PNR_HOOKS)/pnr_routed_repair.tcl)
 PNR_FINAL := flow/final.tcl flow/report.tcl flow/clock_report.tcl flow/final_checks.tcl
 
 # GDS: the kit's cells in every flavour. The kit has no layout for the SRAMs,
@@ -35,6 +35,8 @@ PNR_EXTRA_xfb_packer := flow/packer_pins.tcl
 PNR_EXTRA_xfb_top := flow/top_outline.tcl flow/top_blocks.tcl flow/top_pins.tcl
 PNR_GP_EXTRA_xfb_top := flow/top_channels.tcl
 BLOCK_LEFS_xfb_top := $(BUILD)/xfb_slice/pnr/xfb_slice.lef $(BUILD)/xfb_packer/pnr/xfb_packer.lef
+BLOCK_GDS_xfb_top := $(BUILD)/xfb_slice/pnr/final.gds $(BUILD)/xfb_packer/pnr/final.gds
+BLOCK_VIEWS_xfb_top := $(foreach block,xfb_slice xfb_packer,$(foreach corner,slow fast typical,$(BUILD)/$(block)/pnr/$(block)_$(corner).lib))
 
 # One stage: the level, the stage's script and the results it writes.
 define pnr_stage
@@ -54,41 +56,43 @@ define pnr_level
 NETLIST_$(1) ?= $(BUILD)/$(1)/synth/synth.v
 SDC_$(1) ?= constraints/$(1).sdc
 
-$(BUILD)/$(1)/pnr/1_floorplan.odb: $$(NETLIST_$(1)) $$(SDC_$(1)) $$(BLOCK_LEFS_$(1)) flow/$(1).tcl $(PNR_COMMON) $(PNR_FLOORPLAN) $$(PNR_EXTRA_$(1))
+$(BUILD)/$(1)/pnr/1_floorplan.odb: $$(NETLIST_$(1)) $$(BLOCK_LEFS_$(1)) $$(BLOCK_VIEWS_$(1)) \
+    $$(call stamp,$$(SDC_$(1)) flow/$(1).tcl $(PNR_COMMON) $(PNR_FLOORPLAN) $$(PNR_EXTRA_$(1)))
 	@rm -f $(BUILD)/$(1)/pnr/logs/runtime.txt
 $(call pnr_stage,$(1),floorplan,1_floorplan)
 
-$(BUILD)/$(1)/pnr/2_pdn.odb: $(BUILD)/$(1)/pnr/1_floorplan.odb flow/$(1).tcl $(PNR_COMMON) $(PNR_PDN)
+$(BUILD)/$(1)/pnr/2_pdn.odb: $(BUILD)/$(1)/pnr/1_floorplan.odb $$(call stamp,flow/$(1).tcl $(PNR_COMMON) $(PNR_PDN))
 $(call pnr_stage,$(1),pdn,2_pdn)
 
-$(BUILD)/$(1)/pnr/3_global_place.odb: $(BUILD)/$(1)/pnr/2_pdn.odb flow/$(1).tcl $(PNR_COMMON) $(PNR_GLOBAL_PLACE) $$(PNR_GP_EXTRA_$(1))
+$(BUILD)/$(1)/pnr/3_global_place.odb: $(BUILD)/$(1)/pnr/2_pdn.odb \
+    $$(call stamp,flow/$(1).tcl $(PNR_COMMON) $(PNR_GLOBAL_PLACE) $$(PNR_GP_EXTRA_$(1)))
 $(call pnr_stage,$(1),global_place,3_global_place)
 
-$(BUILD)/$(1)/pnr/4_detail_place.odb: $(BUILD)/$(1)/pnr/3_global_place.odb flow/$(1).tcl $(PNR_COMMON) $(PNR_DETAIL_PLACE)
+$(BUILD)/$(1)/pnr/4_detail_place.odb: $(BUILD)/$(1)/pnr/3_global_place.odb $$(call stamp,flow/$(1).tcl $(PNR_COMMON) $(PNR_DETAIL_PLACE))
 $(call pnr_stage,$(1),detail_place,4_detail_place)
 
-$(BUILD)/$(1)/pnr/5_cts.odb: $(BUILD)/$(1)/pnr/4_detail_place.odb flow/$(1).tcl $(PNR_COMMON) $(PNR_CTS)
+$(BUILD)/$(1)/pnr/5_cts.odb: $(BUILD)/$(1)/pnr/4_detail_place.odb $$(call stamp,flow/$(1).tcl $(PNR_COMMON) $(PNR_CTS))
 $(call pnr_stage,$(1),cts,5_cts,$(REPAIR_CORNERS))
 
-$(BUILD)/$(1)/pnr/6_route.odb: $(BUILD)/$(1)/pnr/5_cts.odb flow/$(1).tcl $(PNR_COMMON) $(PNR_ROUTE)
+$(BUILD)/$(1)/pnr/6_route.odb: $(BUILD)/$(1)/pnr/5_cts.odb $$(call stamp,flow/$(1).tcl $(PNR_COMMON) $(PNR_ROUTE))
 $(call pnr_stage,$(1),route,6_route,$(REPAIR_CORNERS))
 
-$(BUILD)/$(1)/pnr/final.odb: $(BUILD)/$(1)/pnr/6_route.odb flow/$(1).tcl $(PNR_COMMON) $(PNR_FINAL)
+$(BUILD)/$(1)/pnr/final.odb: $(BUILD)/$(1)/pnr/6_route.odb $$(call stamp,flow/$(1).tcl $(PNR_COMMON) $(PNR_FINAL))
 $(call pnr_stage,$(1),final,final,$(REPAIR_CORNERS))
 
 $(BUILD)/$(1)/pnr/final.def $(BUILD)/$(1)/pnr/final.v $(BUILD)/$(1)/pnr/final.spef: $(BUILD)/$(1)/pnr/final.odb
 	@test -f $$@
 
-$(BUILD)/$(1)/pnr/final.gds: $(BUILD)/$(1)/pnr/final.def flow/gds.py
+$(BUILD)/$(1)/pnr/final.gds: $(BUILD)/$(1)/pnr/final.def $$(BLOCK_GDS_$(1)) $$(call stamp,flow/gds.py)
 	@echo "$(1): final.gds"
 	@start=$$$$(date +%s); \
 	$(PYTHON_EXE) flow/gds.py --def $$< --top $(1) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(GDS_LEFS) $$(foreach macro,$$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$$(macro).lef) \
-	  --gds $(GDS_CELLS) --allow-empty '$(GDS_ALLOW_EMPTY)' --pin-layers $(GDS_PIN_LAYERS) \
+	  --lef $(GDS_LEFS) $$(foreach macro,$$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$$(macro).lef) $$(BLOCK_LEFS_$(1)) \
+	  --gds $(GDS_CELLS) $$(if $$(BLOCK_GDS_$(1)),--block $$(foreach gds,$$(BLOCK_GDS_$(1)),$$(notdir $$(patsubst %/pnr/final.gds,%,$$(gds)))=$$(gds))) --allow-empty '$(GDS_ALLOW_EMPTY)' --pin-layers $(GDS_PIN_LAYERS) \
 	  --out $$@ > $(BUILD)/$(1)/pnr/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/pnr/logs/gds.log; exit 1; }; \
 	echo "gds $$$$(( $$$$(date +%s) - start )) s" >> $(BUILD)/$(1)/pnr/logs/runtime.txt
 
-$(BUILD)/$(1)/pnr/$(1)_%.lib: $(BUILD)/$(1)/pnr/final.odb flow/$(1).tcl $(PNR_COMMON) flow/views.tcl
+$(BUILD)/$(1)/pnr/$(1)_%.lib: $(BUILD)/$(1)/pnr/final.odb $$(call stamp,flow/$(1).tcl $(PNR_COMMON) flow/views.tcl)
 $(call pnr_stage,$(1),views,views_$$*,$$*)
 
 .PHONY: final-$(1)
@@ -97,7 +101,7 @@ final-$(1): $(BUILD)/$(1)/pnr/final.gds $(foreach corner,slow fast typical,$(BUI
 $(BUILD)/$(1)/pnr/$(1).lef: $(BUILD)/$(1)/pnr/4_detail_place.odb
 	@test -f $$@
 
-$(BUILD)/$(1)/pnr/$(1).png: $(BUILD)/$(1)/pnr/4_detail_place.odb flow/picture.tcl
+$(BUILD)/$(1)/pnr/$(1).png: $(BUILD)/$(1)/pnr/4_detail_place.odb $$(call stamp,flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" \
 	DEF=$(BUILD)/$(1)/pnr/4_detail_place.def PICTURE=$$@ \
 	PICTURE_RESOLUTION=$$(or $$(PICTURE_RESOLUTION_$(1)),$(PICTURE_RESOLUTION)) \
@@ -118,10 +122,16 @@ endef
 $(foreach level,xfb_slice xfb_packer xfb_top,$(eval $(call pnr_level,$(level))))
 
 # Free tracks and crossing wires at the top's cuts
-$(BUILD)/xfb_top/pnr/reports/cuts.rpt: $(BUILD)/xfb_top/pnr/4_detail_place.odb flow/cuts.tcl
+$(BUILD)/xfb_top/pnr/reports/cuts.rpt: $(BUILD)/xfb_top/pnr/4_detail_place.odb $(call stamp,flow/cuts.tcl)
 	LEVEL=xfb_top FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(BUILD)/xfb_top/pnr THREADS=$(THREADS) \
 	$(PNR) flow/cuts.tcl > $(BUILD)/xfb_top/pnr/logs/cuts.log 2>&1
 	cat $@
 
 .PHONY: cuts-xfb_top
 cuts-xfb_top: $(BUILD)/xfb_top/pnr/reports/cuts.rpt
+
+# The top's bump feeds as sign-off power sources, a generated file that is
+# committed beside its generator.
+.PHONY: power-sources-xfb_top
+power-sources-xfb_top: $(BUILD)/xfb_top/pnr/2_pdn.odb
+	$(PYTHON_EXE) flow/power_sources.py $(BUILD)/xfb_top/pnr/power_sources.txt --out signoff/xfb_top.sources.toml
