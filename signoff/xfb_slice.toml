@@ -66,3 +66,11 @@ model = ["models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
+
+# POWER
+# The bench run that gives the activity; the idle comparison passes -D "workload=+test=idle +seed=2".
+[vars]
+workload = "+test=workload +seed=1"
+
+[power]
+workload = "$workload"
