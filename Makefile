@@ -5,7 +5,7 @@ BUILD := build
 THREADS ?= 4
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 # SOURCE STAMPS
@@ -48,7 +48,13 @@ lint:
 bench: $(foreach level,$(LEVELS),bench-$(level))
 
 bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) --out $(BUILD)/ci/$*
+	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/ci/$*
+
+# The write queue's bound and AW-before-W order, proved on the packer with
+# free inputs.
+.PHONY: formal-packer
+formal-packer:
+	sby -f tb/formal/xfb_packer.sby -d $(BUILD)/formal/xfb_packer
 
 # CONTINUOUS INTEGRATION
 # Function at every level, the slice through global placement, equivalence of
@@ -61,7 +67,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-bench: bench
+# The three levels side by side, THREADS cores each.
+ci-bench:
+	$(MAKE) --no-print-directory -j 3 bench
 
 ci-flow: global-place-xfb_slice
 

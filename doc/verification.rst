@@ -42,12 +42,53 @@ Every check that the bench adds was seen to fail on a wrong input. The sign-off 
 Mutants
 -------
 
-The sign-off command draws 30 mutants over all modules and 20 in control logic at each level. After the tests above the scores are: top 26 of 30 and 18 of 20, slice 28 of 30 and 19 of 20, packer 29 of 30 and 18 of 20. The survivors that remain change no port behaviour that the Interface document fixes:
+The sign-off command draws 30 mutants over all modules and 20 in control logic at each level. The scores from the runs named under Coverage are in the table there. The survivors that remain change no port behaviour that the Interface document fixes:
 
 - clock enables kept on for more cycles (top: the packer's run request, the results-in-flight flag, the command linger count, a slice's enable in reset; packer: the queue's activity flag; both levels: the clock gate's test pin held at 1), since an idle partition's state and outputs do not change;
 - the slice's held-result load ignoring the freeze, which reloads the value that the next unfrozen edge loads;
 - lost resets of the vertex read flag and of the AW-done flag, which reload from reset state within two cycles, well inside the minimum reset length;
 - extra index reads while the slice is idle, which no result uses.
+
+Coverage
+--------
+
+The sign-off command measures line and branch coverage over all twelve runs together. A module's instances count once, and both arms of every ``if`` and ``?:`` and every case item count as branches. The bar is 90% of lines and 90% of branches at every level. The runs listed above reach it at all three levels, so no stimulus was added for coverage.
+
+The figures below come from ``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants,coverage -j 4``, run once per level on the current RTL and bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Runs passed
+     - Mutants caught (all, control)
+   * - Slice
+     - 227 of 227 (100%)
+     - 112 of 112 (100%)
+     - 12 of 12
+     - 28 of 30, 20 of 20
+   * - Packer
+     - 554 of 554 (100%)
+     - 194 of 195 (99.5%)
+     - 12 of 12
+     - 29 of 30, 18 of 20
+   * - Top
+     - 1,212 of 1,212 (100%)
+     - 494 of 495 (99.8%)
+     - 12 of 12
+     - 26 of 30, 18 of 20
+
+The one branch not reached is the first arm of the write queue's occupancy in the packer's egress, ``(aw_held > w_held) ? aw_held : w_held``, which counts at the packer and top levels. The W register takes a queue entry only with or after the AW register, so AW never holds more entries than W and the arm cannot be taken. The egress asserts this (``aw_held <= w_held``) beside the bound on the queue, and both assertions hold in every run.
+
+We also proved both assertions on the packer with free inputs at every port, using SymbiYosys and its PDR engine:
+
+.. code-block:: sh
+
+   sby -f tb/formal/xfb_packer.sby -d build/formal/xfb_packer
+
+The proof passes in about 20 seconds. With the W register allowed to load ahead of AW, the same script fails on ``aw_held <= w_held`` at its 19th step. The other assertions of the packer rely on the slices' result protocol or on AXI responses that follow a write, and are not part of the proof. The arm is left in the count rather than excluded.
 
 Known limits
 ------------
