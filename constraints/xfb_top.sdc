@@ -147,3 +147,24 @@ if {$mode eq "func"} {
   set_output_delay {*}$apb -max 4000 $apb_all_out
   set_output_delay {*}$apb -min 0 $apb_all_out
 }
+
+# CONSTANT OUTPUTS
+# Every AXI write is one aligned 64-byte INCR beat with ID 0, so the packer
+# ties these outputs and its timing view has no arc to them. Case analysis on
+# the packer's pins gives the top the same constants.
+foreach {port width value} {
+  axi_awaddr 6 0
+  axi_awid 4 0
+  axi_awlen 8 0
+  axi_awsize 3 6
+  axi_awburst 2 1
+  axi_awcache 4 2
+  axi_awprot 3 0
+  axi_awqos 4 0
+} {
+  for {set bit 0} {$bit < $width} {incr bit} {
+    set_case_analysis [expr {($value >> $bit) & 1}] [get_pins "u_packer/$port\[$bit\]"]
+  }
+}
+set_case_analysis 0 [get_pins u_packer/axi_awlock]
+set_case_analysis 1 [get_pins u_packer/axi_wlast]

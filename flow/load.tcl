@@ -42,6 +42,11 @@ foreach corner $corners {
   foreach macro $MACRO_MASTERS {
     read_liberty {*}$corner_option $lib_dir/$macro.lib
   }
+
+  # Each partition's timing view of this corner lies beside its LEF.
+  foreach block_lef $BLOCK_LEFS {
+    read_liberty {*}$corner_option [file rootname $block_lef]_$corner.lib
+  }
 }
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* SDF* *_ASAP7_75t_SL}

@@ -96,16 +96,27 @@ proc run_hook {name} {
 # sign-off's modes hold it by case analysis. The root gate's test enable stays
 # at 0: its clock pin sits ahead of the tree, so a port delay that counts from
 # the tree's mean arrival would leave its gating check no time at all.
+# The top has no root gate.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
-  set_case_analysis 0 [get_pins u_clock_gate.u_icg/SE]
+  set root_gate [get_pins -quiet u_clock_gate.u_icg/SE]
+  if {[llength $root_gate] > 0} {
+    set_case_analysis 0 $root_gate
+  }
+
+  # Across the top's die the enable tree alone takes longer than the
+  # functional budget of a port that functional mode holds constant. Its setup
+  # is then left to shift mode's 10 ns, and only hold is repaired here.
+  if {$::SCAN_ENABLE_SETUP eq "shift"} {
+    set_false_path -setup -from [get_ports scan_en]
+  }
 }
 
 # Stops the stage before detailed routing when the global routes miss timing by
 # more than the stage allows.
 proc check_routed_timing {setup_limit hold_limit} {
-  set setup [get_property [lindex [find_timing_paths -path_delay max] 0] slack]
-  set hold [get_property [lindex [find_timing_paths -path_delay min] 0] slack]
+  set setup [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
+  set hold [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
   puts [format "Timing on global routes: setup %.1f ps, hold %.1f ps" $setup $hold]
   if {$setup < $setup_limit || $hold < $hold_limit} {
     error [format "timing on global routes is short of the limits (setup %.1f, hold %.1f ps)" $setup_limit $hold_limit]
@@ -238,4 +249,19 @@ proc rebuild_fanout_tree {port leaf_buffer branch_buffer leaf_size branch_size {
   }
   global_connect
   puts "Fanout tree of $port: [llength $old] buffers replaced, [llength $sinks] pins, $level levels"
+}
+
+# Gcells over capacity in a congestion report of the global router.
+proc overflow_count {report} {
+  set count 0
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+      if {[string match "violation type:*congestion*" $line]} {
+        incr count
+      }
+    }
+    close $file
+  }
+  return $count
 }

@@ -10,7 +10,22 @@ set_wire_rc -clock -layer M5
 foreach {layer adjustment} $ROUTE_LAYER_ADJUSTMENTS {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $report_dir/6_route.congestion.rpt -verbose
+# At the top a few gcells at the partitions' edges keep an overflow of one
+# track that no further iteration removes; the detailed router has the real
+# tracks there. Up to ROUTE_MAX_OVERFLOW such gcells are let through.
+set congestion_options {}
+if {$ROUTE_MAX_OVERFLOW > 0} {
+  set congestion_options -allow_congestion
+}
+proc check_overflow {report} {
+  set overflow [overflow_count $report]
+  puts "Global route overflow: $overflow gcells, at most $::ROUTE_MAX_OVERFLOW let through"
+  if {$overflow > $::ROUTE_MAX_OVERFLOW} {
+    error "global routing left $overflow gcells over capacity"
+  }
+}
+global_route -congestion_report_file $report_dir/6_route.congestion.rpt -verbose {*}$congestion_options
+check_overflow $report_dir/6_route.congestion.rpt
 estimate_parasitics -global_routing
 set stage 6_global_route
 source $flow_dir/clock_report.tcl
@@ -21,7 +36,8 @@ repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/6_route.congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/6_route.congestion.rpt {*}$congestion_options
+check_overflow $report_dir/6_route.congestion.rpt
 estimate_parasitics -global_routing
 set keep_parasitics 1
 set stage 6_global_route_repaired

@@ -16,6 +16,7 @@ set MACRO_MASTERS {}
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M6
 set ROUTE_LAYER_ADJUSTMENTS {}
+set ROUTE_MAX_OVERFLOW 0
 set ROUTE_MIN_SETUP_SLACK -20       ;# ps on global routes, or detailed routing is not started
 set ROUTE_MIN_HOLD_SLACK -5
 
@@ -39,6 +40,7 @@ set PLACE_DENSITY 0.60
 set SCAN_CHAINS {clk {0 1 2 3}}
 set SCAN_SYNC_FIRST {}
 set SCAN_ENABLE_TREE {BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R 20 12}   ;# leaf, branch, pins a leaf, buffers a branch
+set SCAN_ENABLE_SETUP func            ;# timed at its functional budget too
 
 # SPARES
 set SPARE_SHARE 0.03                 ;# of the cells at global placement: the tree and hold repair add about a third

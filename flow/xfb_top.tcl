@@ -44,3 +44,33 @@ set SCAN_SYNC_FIRST {*stage1*}
 # SPARES
 set SPARE_SHARE 0.024            ;# of the logic cells at global placement, so that the final count is 2% after repair
 set SPARE_CLOCKS {clk pclk}
+set SCAN_ENABLE_TREE {BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R 20 12}   ;# leaf, branch, pins a leaf, buffers a branch
+set SCAN_ENABLE_SETUP shift           ;# timed for setup in shift mode only
+
+# CLOCK TREE
+# The partitions' clock pins are sinks whose insertion delay comes from their
+# timing views, so the tree reaches them early by that much.
+set CTS_BUFFERS {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set CTS_MAX_SKEW 30                 ;# ps, inside the 100 ps across the hierarchy
+set CTS_MAX_SLEW 70                 ;# ps at the slow corner
+# The tree spans the die: on M2 to M4 its long nets added up to 190 ps a
+# level after global routing, against the M5 wires that the tree was built for.
+set CLOCK_ROUTING_LAYERS M5-M7
+
+# TIMING REPAIR
+set SETUP_MARGIN 10                 ;# ps
+set HOLD_MARGIN 20                  ;# ps
+
+# GLOBAL ROUTE
+set ROUTE_LAYER_ADJUSTMENTS {}
+set ROUTE_MAX_OVERFLOW 8               ;# gcells at partition edges, left to the detailed router
+# The first pass goes to GDS with its misses, which sign-off then measures:
+# global routes left the north slices' port registers 180 ps short (r10).
+set ROUTE_MIN_SETUP_SLACK -250      ;# ps on global routes, or detailed routing is not started
+set ROUTE_MIN_HOLD_SLACK -150
+
+# FILL
+set FILL_CELLS {
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

@@ -1,4 +1,4 @@
-include = "signoff/xfb_top.limits.toml"
+include = ["signoff/xfb_top.limits.toml", "signoff/xfb_top.sources.toml"]
 design = "designs/xfb_top.json"
 
 [files]
@@ -82,7 +82,19 @@ model = ["models/fakeram7_256x32.sv"]
 [[macro]]
 name = "xfb_slice"
 lef = "build/xfb_slice/pnr/xfb_slice.lef"
+gds = "build/xfb_slice/pnr/final.gds"
+lib = { slow = "build/xfb_slice/pnr/xfb_slice_slow.lib", typical = "build/xfb_slice/pnr/xfb_slice_typical.lib", fast = "build/xfb_slice/pnr/xfb_slice_fast.lib" }
 
 [[macro]]
 name = "xfb_packer"
 lef = "build/xfb_packer/pnr/xfb_packer.lef"
+gds = "build/xfb_packer/pnr/final.gds"
+lib = { slow = "build/xfb_packer/pnr/xfb_packer_slow.lib", typical = "build/xfb_packer/pnr/xfb_packer_typical.lib", fast = "build/xfb_packer/pnr/xfb_packer_fast.lib" }
+
+# POWER
+# The bench run that gives the activity; the idle comparison passes -D "workload=+test=idle +seed=2".
+[vars]
+workload = "+test=workload +seed=1"
+
+[power]
+workload = "$workload"
