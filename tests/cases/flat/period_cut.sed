@@ -1,0 +1,1 @@
+s/set clk_period 888 /set clk_period 600 /
