@@ -46,8 +46,14 @@ source $flow_dir/report.tcl
 check_routed_timing $ROUTE_MIN_SETUP_SLACK $ROUTE_MIN_HOLD_SLACK
 
 # DETAILED ROUTE
+# ROUTE_END_ITER caps the router's iterations where a level would otherwise
+# spend hours on its last violations; sign-off then counts what is left.
+set iteration_options {}
+if {[info exists ROUTE_END_ITER]} {
+  set iteration_options [list -droute_end_iter $ROUTE_END_ITER]
+}
 detailed_route -output_drc $report_dir/6_route.drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
-  -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+  -top_routing_layer $MAX_ROUTING_LAYER -verbose 1 {*}$iteration_options
 
 # REPAIR ON ROUTED WIRES
 # Extraction takes off what the global routes foretold, mostly hold at the

@@ -68,6 +68,9 @@ set ROUTE_MAX_OVERFLOW 8               ;# gcells at partition edges, left to the
 # global routes left the north slices' port registers 180 ps short (r10).
 set ROUTE_MIN_SETUP_SLACK -250      ;# ps on global routes, or detailed routing is not started
 set ROUTE_MIN_HOLD_SLACK -150
+# The first pass left about 2,300 violations after eight iterations and 53
+# minutes, most of them shorts on M7 over the south slices (r11).
+set ROUTE_END_ITER 6
 
 # FILL
 set FILL_CELLS {
