@@ -21,14 +21,6 @@ names = ["apb_paddr[0]", "apb_paddr[1]", "wgd_data[3]", "wgd_data[4]", "wgd_data
 reason = "APB accesses are word aligned, and descriptor bits outside the kind, slice and triangle count are ignored, as the interface specifies"
 
 # CROSSINGS
-# The shift-mode entry comes first there: in scan shift the configuration
-# registers shift with their chains and their qualifier is not in use.
-
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["u_apb_regs.buffer_active", "u_apb_regs.buffer_stride", "u_apb_regs.map_buffer", "u_apb_regs.map_enable", "u_apb_regs.map_offset", "u_apb_regs.size_words"]
-reason = "scan shift only: configuration registers on pclk chains load fabric copies only through the functional enable, which shift does not use"
 
 [[crossing]]
 scheme = "reset"
