@@ -76,6 +76,8 @@ The top's budgets are the specification's, and are written in the file as they s
 
 Every minimum delay is 0. In shift the reset synchronizers are bypassed, so ``rst_n`` and ``presetn`` are timed like data against their clocks.
 
+Every AXI write is one aligned 64-byte INCR beat with ID 0, so the packer ties ``axi_awaddr[5:0]``, ``axi_awid``, ``axi_awlen``, ``axi_awsize``, ``axi_awburst``, ``axi_awlock``, ``axi_awcache``, ``axi_awprot``, ``axi_awqos`` and ``axi_wlast``, and its timing view has no arc to them. The top file gives the packer's output pins the same constants by case analysis, so that these ports are constants and not unconstrained endpoints.
+
 Partition budgets
 -----------------
 
@@ -212,13 +214,13 @@ Besides these, the only exceptions are the case analysis on ``scan_en`` and ``te
 Use in the layout flow
 ----------------------
 
-The layout flow reads the same files. With ``clock_tree_built`` set to 1 the files also set every clock propagated. The partitions' timing views must be written without the input drivers, whose delay would be counted into every arc of the view, so the partition files leave ``set_driving_cell`` out when ``timing_view`` is set to 1.
+The layout flow reads the same files. With ``clock_tree_built`` set to 1 the files also set every clock propagated. From the clock tree on, the flow frees ``scan_en`` so that the scan links get hold repair. At the top, the enable's buffer tree across the die is longer than the functional budget of a port that functional mode holds constant, so the flow times ``scan_en`` there for hold only and leaves its setup to the sign-off's shift mode, where it has 4 ns of a 10 ns period. The own flat timing check leaves ``scan_en`` free in shift mode for the same clock gate reason as below, which times the functional paths at the shift period too. The partitions' timing views must be written without the input drivers, whose delay would be counted into every arc of the view, so the partition files leave ``set_driving_cell`` out when ``timing_view`` is set to 1.
 
 Checks and open points
 ----------------------
 
-The files were read in OpenSTA on the synthesized netlists of all three levels, in both modes, with and without ``clock_tree_built``. Every name matched a port or a library cell, and each bound and false path was seen to cover paths in ``report_checks``. ``check_setup -verbose`` is clean for the slice and the packer in ``func``. At the top, the 649 AXI outputs and ``scan_out[19:0]`` are reported unconstrained, because the partitions were black boxes without timing views. That is judged again once the views exist.
+The files were read in OpenSTA on the synthesized netlists of all three levels, in both modes, with and without ``clock_tree_built``. Every name matched a port or a library cell, and each bound and false path was seen to cover paths in ``report_checks``. ``check_setup -verbose`` is clean for the slice and the packer in ``func``. At the top, with the partitions' timing views read, only the unread inputs that the sign-off configuration lists (``apb_paddr[1:0]`` and the ignored descriptor bits) are unconstrained.
 
 - In ``shift``, OpenSTA passes no clock through a clock gate whose test enable is held at 1, so the partitions' registers behind the root gate are reported unconstrained there (3,102 endpoints in the slice). The sign-off timing times them, but our own OpenSTA check of the partitions' shift mode is incomplete.
-- Synthesis ties the test enable of the clock gates that it infers to 0. The Specification, section Clock gating, asks for ``scan_en`` there, so scan stitching must connect those pins to ``scan_en``. Until it does, shift through gated registers fails.
-- The budgets rest on the skew limit across the hierarchy and on the top placing its boundary registers beside the partitions. Flat timing of the routed unit is the check of both.
+- Synthesis ties the test enable of the clock gates that it infers to 0, and scan stitching connects every one to ``scan_en`` (the scan flush check counts them).
+- The budgets rest on the skew limit across the hierarchy and on the top placing its boundary registers beside the partitions. Flat timing of the routed unit (r11) misses both at the top's port registers beside slice 1: skew 231 ps at SS, setup -106.6 ps.

@@ -1,7 +1,7 @@
 Floor plan
 ==========
 
-The capture unit is laid out in three levels. The slice and the packer are placed and written out as abstracts, and the top places four slices and the packer from those abstracts as hardened blocks. All sizes below are derived from the synthesized netlists by the floor plan script, so they move when synthesis does. The figures in this document come from one run of ``make place-xfb_top cuts-xfb_top`` on the netlists of the project's synthesis script (slice 11,189 cells, packer 39,449, top 17,740), which also places both partitions first. The flow itself is described in ``flow/flow.mk`` and the scripts beside it.
+The capture unit is laid out in three levels. The slice and the packer are placed and written out as abstracts, and the top places four slices and the packer from those abstracts as hardened blocks. All sizes below are derived from the synthesized netlists by the floor plan script, so they move when synthesis does. The figures in this document come from the runs named beside them, on the six-dword netlists of the project's synthesis script. Sizes and placements of the floor plan stages are those of run r10 (partitions) and r11 (top) unless a section names an earlier run. The flow itself is described in ``flow/flow.mk`` and the scripts beside it.
 
 All levels use the slow corner (SS) for placement and its timing reports. Partitions route signals on M2 to M6 and have their supply pins on M6. The top routes signals on M2 to M7 and over a partition only on M7, which is vertical. M8 and M9 carry the top's power grid. No level routes signals on M1.
 
@@ -171,7 +171,7 @@ Both channels are closed while the top's logic is placed, so that all of it goes
 Cuts
 ----
 
-The table gives the free tracks and the wires at each cut of the top. Free tracks are the routing tracks of the layers named that cross the cut and are not taken by a supply wire. A wire is a net with pins on both sides of the cut and all its pins within the band that the cut crosses. The counts come from ``make cuts-xfb_top`` (``reports/cuts.rpt``) after detailed placement.
+The table gives the free tracks and the wires at each cut of the top. Free tracks are the routing tracks of the layers named that cross the cut and are not taken by a supply wire. A wire is a net with pins on both sides of the cut and all its pins within the band that the cut crosses. The counts come from ``make cuts-xfb_top`` (``reports/cuts.rpt``) after detailed placement of the six-dword netlists (run r11).
 
 .. list-table::
    :header-rows: 1
@@ -181,31 +181,31 @@ The table gives the free tracks and the wires at each cut of the top. Free track
      - Total
      - Wires
    * - Strip, between the slice columns
-     - M2 1,752, M4 1,639, M6 1,049
-     - 4,440
-     - 1,067
+     - M2 1,612, M4 1,507, M6 968
+     - 4,087
+     - 967
    * - Row channel, between the slice columns
-     - M2 275, M4 250, M6 169
-     - 694
-     - 51
+     - M2 270, M4 246, M6 160
+     - 676
+     - 1
    * - Packer channel, level with the row channel
      - M3 324, M5 226, M7 162
      - 712
-     - 414
+     - 319
    * - M7 over ``u_slice2``, at half its height
      - M7 2,151
      - 2,151
-     - 1,162
+     - 1,016
    * - M7 over ``u_slice3``, at half its height
      - M7 2,151
      - 2,151
-     - 981
+     - 858
    * - Packer foot
-     - M3 2,448, M5 1,836
-     - 4,284
-     - 789
+     - M3 2,196, M5 1,647
+     - 3,843
+     - 644
 
-M7 over the south slices carries the north slices' result buses and their inputs, at about half its free tracks. The packer channel carries the upper half of the packer's result bus at 58% of its tracks. A global route of the top, with the platform's 25% derating on every layer, leaves 12 gcell edges short of free tracks, at the two mouths of the packer channel (into the strip and into the row channel) and along its east side. That route was run by hand on this placement as a check. The flow itself stops before routing.
+M7 over the south slices carries the north slices' result buses and their inputs, at under half its free tracks, and the packer channel carries the upper half of the packer's result bus at 45% of its tracks. These counts take no account of the wires that pass through a cut with pins outside its band, nor of the clock tree. The first detailed route of the top (r11) left most of its shorts on M7 over the south slices, so the M7 count understates the demand there.
 
 Power grid
 ----------
@@ -263,6 +263,8 @@ The figures come from one run of ``make final-xfb_slice final-xfb_packer`` on th
      - 0, 0
 
 The packer's append loop keeps 264.6 ps to the clock at the slow corner on the bounded paths (``record_length`` to ``room``), and the fit decision keeps 268.5 ps to every register. Two paths into the loop registers lie outside the bounds and keep less, from the egress (``aw_loaded`` to ``may_issue``) 101.9 ps and from ``rst_n`` 23.0 ps. Change 1 does not lengthen them (see the constraints document, section on the append loop).
+
+The top's tree is built the same way, without a root gate. The partitions' clock pins are sinks whose insertion delay comes from their timing views, so the tree reaches the packer's pin first and the slices' pins later, by the difference of their insertion delays. The tree's nets are routed on M5 to M7 only, since on lower layers its long nets across the die added up to 190 ps a level. The top routes signals on M2 to M7. A few gcells at the partitions' edges beside the packer channel keep an overflow of one track after global routing, and up to eight such gcells are left to the detailed router, which the first pass capped at six iterations. Its results and misses are in run r11: it routes clean and meets hold, and misses setup by about 110 ps where the gated tree of a slice port's write-data bank spans the row channel.
 
 The tree builder clusters sinks by place, and the spare groups are spread evenly, so it gives spare flops that stand apart from other registers leaf buffers of their own (27 of 39 spare flops in the slice, 95 of 145 in the packer). Those leaves are part of the A0 tree, so an ECO that uses one of these flops draws no clock wire. The spare check therefore asks that every spare flop hangs on its clock's tree and reports how many share a leaf with other registers.
 

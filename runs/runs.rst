@@ -156,3 +156,33 @@ One row for each layout run that decided something; records of bench and other r
      - 0
      - 50,244
      - 8,383
+   * - r10
+     - slice
+     - routed, GDS, whole sign-off, recorded
+     - +38.4 (sign-off)
+     - 0
+     - +19.7
+     - 0
+     - 0
+     - 14,707
+     - 2,265
+   * - r10
+     - packer
+     - routed, GDS, whole sign-off, recorded
+     - +19.1 (sign-off)
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 50,244
+     - 8,383
+   * - r11
+     - top
+     - routed, GDS, whole sign-off, recorded
+     - -109.8 (sign-off)
+     - -7,721 (sign-off, 307 endpoints)
+     - +7.9
+     - 2 gcells over by one track
+     - 0
+     - 52,715
+     - 6,511
