@@ -74,7 +74,7 @@ Sign-off lines::
 
 Two ideas were tried on a copy of the placement and judged at global routing, and neither was kept. Moving every clock gate to the centre of its registers after the input registers move brought the worst of those registers from 954 to 825 ps, but setup still missed by 151 ps. Letting the tree builder copy clock gates made the same register later (1,117 ps).
 
-The crossings failure is a configuration fault: the shift-mode entry for the configuration registers names paths that the sign-off command no longer searches in shift mode. The entry was removed after this run.
+The crossings failure is a configuration fault: the shift-mode entry for the configuration registers names paths that the sign-off command no longer searches in shift mode. The entry was removed after this run, and ``signoff run signoff/xfb_top.toml --only crossings`` then passed 7 of 7 items.
 
 Own checks
 ----------
@@ -85,6 +85,7 @@ Own checks
 - Spares: 616 spare cells are 1.17% of the top's final 52,720 instances, against 2%. They were sized at 2.4% of the cells at global placement (26,141), and repair on the routed top then doubled the instance count.
 - Flat timing: setup at SS misses as above. Hold at SS and FF, and both corners in shift mode, pass.
 - Flat skew: 231.0 ps at SS and 170.2 ps at FF against 100 ps.
+- Idle against full-load power (``make check-power``, TT): idle 7.43 mW = 6.85 (top) + 4 x 0.079 (slice) + 0.264 (packer), full 27.80 mW = 12.80 + 4 x 2.44 + 5.26, so 26.7% against 15%.
 
 Next pass
 ---------
@@ -92,3 +93,4 @@ Next pass
 - Give each slice port's register bank a local clock: place its gate beside the registers and bound the gated subtree, or let synthesis split the gate by bank segment. Without the outliers the arrival spread is 80 ps.
 - Size the top's spares from its final instance count.
 - Relieve M7 over the south slices, where the first detailed route left its shorts.
+- Give the select pipeline's registers a clock gate with an early registered enable. Their load enables come from the slices' result ports, too late for a gate, so synthesis keeps multiplexers, and at idle they take 1.8 mW and the top's clock tree 3.4 mW of the top's 6.85 mW (the idle share over all levels is 26.7%).

@@ -8,7 +8,7 @@ The top level after detailed placement (run r11): slices 0 and 1 on the north ro
 
 **Status: not signed off.** Both partitions pass the sign-off command whole (run r10, `SIGNOFF PASS` for the slice and `SIGNOFF PASS` for the packer for the packer). The top has been taken through its first pass to GDS with its timing and routing misses, and its sign-off run is on record in r11. Every miss stands in `signoff/pending` with its figure. See "Open items".
 
-The RTL is not frozen yet: the first full pass (r11) calls for one more change, load enables on the top's always-loading pipeline registers for the idle power target (see "Open items").
+The RTL is not frozen yet: the first full pass (r11) calls for one more change, an early-enabled clock gate on the top's select pipeline for the idle power target (see "Open items").
 
 ## Targets and results
 
@@ -93,10 +93,11 @@ It runs the testbench, its mutants and coverage at every level as sign-off runs 
 Every miss below stands in `signoff/pending` with its figure.
 
 - The top misses setup at SS by about 110 ps (sign-off -109.8 ps, flat -106.6 ps) and fabric skew across the hierarchy (231 ps at SS, 170 ps at FF, against 100 ps). Both come from the top's port registers beside slice 1, whose inferred clock gate's subtree spans the row channel and arrives up to 200 ps late, and from the long paths from the ingress to the row channel (r11). The same subtree breaks the clock slew limit on five buffers.
-- Idle standard-cell power is 26.7% of full load over all levels (7.43 of 27.80 mW at TT), against 15%. The partitions idle at 3.3% (slice) and 5.0% (packer), but the top idles at 6.85 mW of its 12.80 mW: its clock tree takes 3.4 mW and the select pipeline's registers, which load every cycle, 1.8 mW. Load enables on those registers, so that synthesis gates their clock, are the last RTL change before freeze.
+- Idle standard-cell power is 26.7% of full load over all levels (7.43 of 27.80 mW at TT), against 15%. The partitions idle at 3.3% (slice) and 5.0% (packer), but the top idles at 6.85 mW of its 12.80 mW: its clock tree takes 3.4 mW and the select pipeline's registers 1.8 mW. Their load enables come from the slices' result ports, too late for a clock gate, so synthesis keeps multiplexers and the registers are clocked in every cycle. A clock gate with an early registered enable, for example from the sequencer's drain state, is the last RTL change before freeze.
 - The final top netlist fails one gate-level run (`+test=apb`) from every start: after 64 scan shifts with both resets held and a functional reset of the minimum length, a write reaches slice 2 while it is armed. The synthesized netlist, which has no scan chains, passes the same run. It is not yet diagnosed, and it may call for an RTL change too.
 - The top's spares are 1.17% of its final instances against 2%, because repair after routing doubled its instance count.
 - The slice's utilization is 33.3% against 52%, because its six SRAMs set the outline, and one region of its spare grid holds 0.45 of its share of spares.
 - Two paths that enter the packer's append loop from outside it keep less than the 250 ps reserve (101.9 ps and 23.0 ps); change 1 of B0 does not lengthen them (`doc/constraints.rst`).
 - Stepping B0: the RTL and testbench patches, the packer's trial ECO (r09) and its targets are in `eco/`, and `make signoff` runs them. The top's ECO for change 2 is not written yet, so `make signoff` reports that step as failed. The trial ECO's B0 append loop keeps 31.6 ps, and sign-off's frozen check fails on 24 vias onto the rewired spare pins, although the M1 mask is unchanged.
+- `make signoff` has not yet been run end to end from a clean checkout. Its steps were run one by one for r10 and r11 (the partitions' and the top's layouts, the three whole sign-off runs and the own checks), but not the B0 steps.
 - The sign-off command does not trace scan chains; `checks/` holds the project's own scan flush, four-state reset, SLVT, spare, power, flat timing and skew, floorplan and stage checks, each seen to fail on the damaged inputs in `tests/cases/`. See `doc/verification.rst` for the bench's known limits and the mutants that survive.
