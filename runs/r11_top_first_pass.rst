@@ -74,6 +74,8 @@ Sign-off lines::
 
 Two ideas were tried on a copy of the placement and judged at global routing, and neither was kept. Moving every clock gate to the centre of its registers after the input registers move brought the worst of those registers from 954 to 825 ps, but setup still missed by 151 ps. Letting the tree builder copy clock gates made the same register later (1,117 ps).
 
+The gate-level failure (``gatesim``, ``+test=apb`` on the final netlist from every start) was traced with a probe bound to the slices: during the bench's 64 scan shifts, ``rst_n``, ``wr_valid``, ``arm`` and ``go`` of slice 2 rise together at 40,413 ns, because the top's chains shift random values into the registers that drive them, while the slices, simulated as RTL, do not shift. The slice's ``write_before_arm`` assertion then fires. The slices' protocol checks must be off while ``scan_en`` is high.
+
 The crossings failure is a configuration fault: the shift-mode entry for the configuration registers names paths that the sign-off command no longer searches in shift mode. The entry was removed after this run, and ``signoff run signoff/xfb_top.toml --only crossings`` then passed 7 of 7 items.
 
 Own checks

@@ -94,7 +94,7 @@ Every miss below stands in `signoff/pending` with its figure.
 
 - The top misses setup at SS by about 110 ps (sign-off -109.8 ps, flat -106.6 ps) and fabric skew across the hierarchy (231 ps at SS, 170 ps at FF, against 100 ps). Both come from the top's port registers beside slice 1, whose inferred clock gate's subtree spans the row channel and arrives up to 200 ps late, and from the long paths from the ingress to the row channel (r11). The same subtree breaks the clock slew limit on five buffers.
 - Idle standard-cell power is 26.7% of full load over all levels (7.43 of 27.80 mW at TT), against 15%. The partitions idle at 3.3% (slice) and 5.0% (packer), but the top idles at 6.85 mW of its 12.80 mW: its clock tree takes 3.4 mW and the select pipeline's registers 1.8 mW. Their load enables come from the slices' result ports, too late for a clock gate, so synthesis keeps multiplexers and the registers are clocked in every cycle. A clock gate with an early registered enable, for example from the sequencer's drain state, is the last RTL change before freeze.
-- The final top netlist fails one gate-level run (`+test=apb`) from every start: after 64 scan shifts with both resets held and a functional reset of the minimum length, a write reaches slice 2 while it is armed. The synthesized netlist, which has no scan chains, passes the same run. It is not yet diagnosed, and it may call for an RTL change too.
+- The final top netlist fails one gate-level run (`+test=apb`) from every start. During the bench's scan shifts the top's chains drive random values into the slices' reset and control inputs, while the slices, simulated as RTL, do not shift, and a slice protocol assertion fires. The slices' assertions must be off while `scan_en` is high, a simulation-only RTL change that goes with the idle-power change.
 - The top's spares are 1.17% of its final instances against 2%, because repair after routing doubled its instance count.
 - The slice's utilization is 33.3% against 52%, because its six SRAMs set the outline, and one region of its spare grid holds 0.45 of its share of spares.
 - Two paths that enter the packer's append loop from outside it keep less than the 250 ps reserve (101.9 ps and 23.0 ps); change 1 of B0 does not lengthen them (`doc/constraints.rst`).
