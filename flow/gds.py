@@ -106,7 +106,11 @@ def main():
     print(f"gds: {args.top}, {instances} instances, {len(list(result.each_cell()))} cells, {vias} via cells")
     if errors:
         sys.exit(f"gds: {errors} errors")
-    result.write(args.out)
+    # No time stamps, so that the same layout always gives the same file and
+    # a sign-off run of a partition still names the GDS that the top reads.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    result.write(args.out, options)
 
 
 if __name__ == "__main__":
