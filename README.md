@@ -25,7 +25,7 @@ Figures come from the run named beside them (records in `runs/`), with `CAPTURE_
 | Append-loop setup slack | at least 250 ps after routing | 264.6 ps on the loop; two paths entering it from outside keep 101.9 and 23.0 ps | r08, r10 |
 | Fabric skew across the hierarchy | at most 100 ps | 231.0 ps at SS, 170.2 ps at FF (80 ps without the gated port registers beside slice 1) | r11 |
 | Static IR drop | top 1.5%, each partition 1.0% | slice 0.27%, packer 0.10%, top 0.68% (VDD) and 0.46% (VSS) | r10, r11 |
-| DRC and router violations | none | partitions 0; top TOP_DRC | r10, r11 |
+| DRC and router violations | none | 0 at every level (the top's DRC on 236 of its 1,176 windows, as the sign-off command samples them) | r10, r11 |
 | Cells as placed, all levels | about 105,000 | 162,531 after routing (4 x 14,707 + 50,244 + 52,715 in the top, whose count doubled in repair); 112,566 at first placement | r03, r10, r11 |
 | SLVT share per level | at most 25% | slice 0.0%, packer 0.4%, top 0.0% | own check, r10, r11 |
 | Idle standard-cell power | at most 15% of full load | 26.7% (7.43 of 27.80 mW at TT, all levels) | own check, r11 |
