@@ -6,7 +6,7 @@ Lleida-XFB is the transform-feedback capture unit of a mesh-shading GPU, one per
 
 The top level after detailed placement (run r11): slices 0 and 1 on the north row, 2 and 3 below, the packer as the east column and the top's own logic in the south strip.
 
-**Status: not signed off.** Both partitions pass the sign-off command whole (run r10, `SIGNOFF PASS` for the slice and `SIGNOFF PASS` for the packer for the packer). The top has been taken through its first pass to GDS with its timing and routing misses, and its sign-off run is on record in r11. Every miss stands in `signoff/pending` with its figure. See "Open items".
+**Status: not signed off.** Both partitions pass the sign-off command whole (run r10, `SIGNOFF PASS` at both levels, and again on the GDS that the top reads). The top has been taken through its first pass to GDS with its timing and routing misses, and its sign-off run is on record in r11. Every miss stands in `signoff/pending` with its figure. See "Open items".
 
 The RTL is not frozen yet: the first full pass (r11) calls for one more change, an early-enabled clock gate on the top's select pipeline for the idle power target (see "Open items").
 
@@ -26,7 +26,7 @@ Figures come from the run named beside them (records in `runs/`), with `CAPTURE_
 | Fabric skew across the hierarchy | at most 100 ps | 231.0 ps at SS, 170.2 ps at FF (80 ps without the gated port registers beside slice 1) | r11 |
 | Static IR drop | top 1.5%, each partition 1.0% | slice 0.27%, packer 0.10%, top 0.68% (VDD) and 0.46% (VSS) | r10, r11 |
 | DRC and router violations | none | 0 at every level (the top's DRC on 236 of its 1,176 windows, as the sign-off command samples them) | r10, r11 |
-| Cells as placed, all levels | about 105,000 | 162,531 after routing (4 x 14,707 + 50,244 + 52,715 in the top, whose count doubled in repair); 112,566 at first placement | r03, r10, r11 |
+| Cells as placed, all levels | about 105,000 | 161,787 after routing (4 x 14,707 + 50,244 + 52,715 in the top, whose count doubled in repair); 112,566 at first placement | r03, r10, r11 |
 | SLVT share per level | at most 25% | slice 0.0%, packer 0.4%, top 0.0% | own check, r10, r11 |
 | Idle standard-cell power | at most 15% of full load | 26.7% (7.43 of 27.80 mW at TT, all levels) | own check, r11 |
 | Utilization, slice | 52% | 33.3% after routing (macro-bound, in `signoff/pending`) | r10 |
