@@ -72,7 +72,7 @@ Sign-off lines::
     FAIL  crossings    7 of 8 items passed
             fail other/u_apb_regs.buffer_active: ... matches no crossing that an earlier entry has not taken
 
-The verdict was ``SIGNOFF FAIL xfb_top (not signed off): 23 passed; failed: gatesim, crossings, slack, clocks, electrical, levels``. DRC passed on the 236 of 1,176 windows that the command samples, and LVS traced every wire to the cells' pins. The levels check found no partition run on the GDS that the top read, because the GDS writer stamped the time into every file, so two builds of the same partition differed. The writer no longer does, and both partitions were run whole again on the rebuilt GDS.
+The verdict was ``SIGNOFF FAIL xfb_top (not signed off): 23 passed; failed: gatesim, crossings, slack, clocks, electrical, levels``. DRC passed on the 236 of 1,176 windows that the command samples, and LVS traced every wire to the cells' pins. The levels check found no partition run on the GDS that the top read, because the GDS writer stamped the time into every file, so two builds of the same partition differed. The writer no longer does. Both partitions were run whole again on the rebuilt GDS (``SIGNOFF PASS``, 28 and 27 checks), and ``signoff run signoff/xfb_top.toml --only levels`` then passed 2 of 2 items.
 
 Two ideas were tried on a copy of the placement and judged at global routing, and neither was kept. Moving every clock gate to the centre of its registers after the input registers move brought the worst of those registers from 954 to 825 ps, but setup still missed by 151 ps. Letting the tree builder copy clock gates made the same register later (1,117 ps).
 
