@@ -134,8 +134,18 @@ proc row {report name orientation layers at from to band_from band_to} {
 set cut_x [expr {($s2_ux + $s3_lx) / 2}]
 row $report "strip, between slice columns" vertical {M2 M4 M6} $cut_x [$core yMin] $s2_ly [$die yMin] $s2_ly
 
-# Row channel: across its height at the same x.
+# Row channel: across its height at the same x, and at its west mouth, where
+# the north slices' write data come in from the west column.
 row $report "row channel, between slice columns" vertical {M2 M4 M6} $cut_x $s2_uy $s0_ly $s2_uy $s0_ly
+row $report "row channel, west mouth" vertical {M2 M4 M6} $s0_lx $s2_uy $s0_ly $s2_uy $s0_ly
+
+# Strip: at its west end, below the first slice column.
+row $report "strip, west end" vertical {M2 M4 M6} $s2_lx [$core yMin] $s2_ly [$die yMin] $s2_ly
+
+# West column: across its width at the south slices' middle, the wires
+# between the ingress registers and the strip.
+set cut_y [expr {($s2_ly + $s2_uy) / 2}]
+row $report "west column, beside $slice2" horizontal {M3 M5 M7} $cut_y [$core xMin] $s2_lx [$die xMin] $s2_lx
 
 # Packer channel: across its width at the top of the south slices.
 set cut_y $s3_uy

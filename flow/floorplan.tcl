@@ -54,7 +54,8 @@ switch $FLOORPLAN_STYLE {
   column {
     set free_area [expr {$cell_area * $PLACEMENT_GROWTH / ($CORE_UTILIZATION / 100.0)}]
     set core_height [expr {$COLUMN_HEIGHT - 2 * $CORE_MARGIN}]
-    set core_width [expr {max($COLUMN_MIN_WIDTH, ($free_area + $macro_area) / $core_height)}]
+    set core_width [expr {max($COLUMN_MIN_WIDTH, ($free_area + $macro_area) / $core_height,
+      $COLUMN_MIN_AREA / $COLUMN_HEIGHT - 2 * $CORE_MARGIN)}]
   }
   top {
     source $flow_dir/top_outline.tcl

@@ -18,13 +18,20 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 if {$FLOORPLAN_STYLE eq "top"} {
-  # M7 straps reach down to the partitions' M6 pins; M8 and M9 are the mesh
-  # that the bumps feed. Cut pitches keep V6 and V8 within the spacing rules.
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch $PDN_M7_PITCH -offset 1.0
-  add_pdn_stripe -grid core -layer M8 -width $PDN_UPPER_WIDTH -spacing [expr {$PDN_UPPER_PITCH / 2 - $PDN_UPPER_WIDTH}] \
-    -pitch $PDN_UPPER_PITCH -offset 4.0
-  add_pdn_stripe -grid core -layer M9 -width $PDN_UPPER_WIDTH -spacing [expr {$PDN_UPPER_PITCH / 2 - $PDN_UPPER_WIDTH}] \
-    -pitch $PDN_UPPER_PITCH -offset 4.0
+  # M7 straps reach down to the partitions' M6 pins, with a VDD strap over
+  # the middle of each slice column; M8 and M9 are the mesh that the bumps
+  # feed. Cut pitches keep V6 and V8 within the spacing rules.
+  set core_box [[ord::get_db_block] getCoreArea]
+  set core_lx [expr {double([$core_box xMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  lassign [inst_box [lindex $SLICE_ORDER 0]] slice_lx slice_ly slice_ux slice_uy
+  set vdd_x [expr {($slice_lx + $slice_ux) / 2 - $core_lx - $PDN_M7_WIDTH / 2}]
+  set m7_offset [expr {fmod($vdd_x - $PDN_M7_WIDTH - $PDN_M7_SPACING, $PDN_M7_PITCH)}]
+  add_pdn_stripe -grid core -layer M7 -width $PDN_M7_WIDTH -spacing $PDN_M7_SPACING -pitch $PDN_M7_PITCH \
+    -offset $m7_offset -starts_with GROUND
+  add_pdn_stripe -grid core -layer M8 -width $PDN_M8_WIDTH -spacing [expr {$PDN_M8_PITCH / 2 - $PDN_M8_WIDTH}] \
+    -pitch $PDN_M8_PITCH -offset 4.0
+  add_pdn_stripe -grid core -layer M9 -width $PDN_M9_WIDTH -spacing [expr {$PDN_M9_PITCH / 2 - $PDN_M9_WIDTH}] \
+    -pitch $PDN_M9_PITCH -offset 4.0
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -7,13 +7,14 @@ proc place_block {name x y} {
   place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
 }
 
+set west_x [expr {$core_ux - $EAST_GAP - $packer_width - $PACKER_CHANNEL - $slice_gap - 2 * $slice_width}]
 set north_y [expr {$core_uy - $slice_height}]
 set south_y [expr {$north_y - $ROW_CHANNEL - $slice_height}]
-set east_x [expr {$core_lx + $slice_width + $SLICE_GAP}]
+set east_x [expr {$west_x + $slice_width + $slice_gap}]
 lassign $SLICE_ORDER slice0 slice1 slice2 slice3
-place_block $slice0 $core_lx $north_y
+place_block $slice0 $west_x $north_y
 place_block $slice1 $east_x $north_y
-place_block $slice2 $core_lx $south_y
+place_block $slice2 $west_x $south_y
 place_block $slice3 $east_x $south_y
 
 set packer [instances_of xfb_packer]

@@ -13,10 +13,11 @@ foreach name [signal_ports axi_*] {
   place_pin -pin_name $name -layer $layer -location [list $die_ux $y] -force_to_die_boundary
 }
 
-# West: the shader and descriptor ports, clock and reset at the strip's west end.
-set strip_top [expr {[lindex [inst_box [lindex $SLICE_ORDER 2]] 1] - $MACRO_HALO}]
+# West: the shader and descriptor ports, clock and reset beside the south
+# slice row, halfway between the strip and the row channel that they feed.
+lassign [inst_box [lindex $SLICE_ORDER 2]] south_lx south_ly south_ux south_uy
 set west [concat [signal_ports sw_*] [signal_ports wgd_*] [signal_ports clk] [signal_ports rst_n]]
-set_io_pin_constraint -region [format "left:%.3f-%.3f" $core_ly $strip_top] -pin_names $west
+set_io_pin_constraint -region [format "left:%.3f-%.3f" $south_ly $south_uy] -pin_names $west
 
 # South: APB, scan, the APB clock and reset.
 place_scan_pins $core_lx $core_ux M5

@@ -1,12 +1,16 @@
 # FLOOR PLAN
 # Slices 0 and 1 on the north row, 2 and 3 below, the packer as the east
-# column, the top's own logic in the strip along the south edge.
+# column. The top's own logic sits in a strip along the south edge and in a
+# column along the west edge, where the ingress registers feed the north
+# slices along the row channel and the south ones along the strip.
 set FLOORPLAN_STYLE top
 set DIE_STEP_X 0.432
 set DIE_STEP_Y 0.54
 set OUTLINE_RATIO 1.5               ;# width over height
 set CORE_MARGIN 2.16
-set SLICE_GAP 2.16                  ;# between slice columns: no top wires
+set STRIP_HEIGHT 30.0               ;# 6,200 um2 of routed top cells and about 1,000 east-west wires (r12)
+set WEST_COLUMN_MIN 15.0
+set SLICE_GAP_MIN 2.16              ;# between slice columns: no top wires
 set ROW_CHANNEL 11.88               ;# between slice rows: registers beside the north pair
 set PACKER_CHANNEL 11.664           ;# west of the packer: upper half of the result bus
 set EAST_GAP 3.024                  ;# packer to the die's east edge: AXI wires on M4 and M6
@@ -25,12 +29,23 @@ set PIN_LAYERS_VER {M3 M5}
 set PIN_LAYERS_HOR {M4 M6}
 
 # POWER
+# Sign-off's drop analysis draws each partition pin's current from the middle
+# of the pin, and the slices' M6 pins are 0.288 um straps across the whole
+# slice: with M7 straps 3.5 and 7.3 um away from that middle, 17 of the 22 mV
+# of r12's drop lay on those pins. A VDD strap over the middle of each slice
+# column and a VSS strap beside it take that current straight up. M8 and M9
+# are at the deck's widest (2 um) already, so their straps come three and
+# two and a half times as often; M9's pitch divides the bump pitch.
 set PDN_PIN_LAYER M9
 set PDN_M5_PITCH 5.4
 set PDN_M6_PITCH 5.4
-set PDN_M7_PITCH 10.8
-set PDN_UPPER_PITCH 20.0            ;# one VDD and one VSS strap on M8 and on M9
-set PDN_UPPER_WIDTH 2.0
+set PDN_M7_PITCH 10.8               ;# one VSS and one VDD strap side by side
+set PDN_M7_WIDTH 0.544              ;# the widest in the kit's width table
+set PDN_M7_SPACING 0.096
+set PDN_M8_PITCH 6.4                ;# one VDD and one VSS strap, 1.2 um apart
+set PDN_M8_WIDTH 2.0
+set PDN_M9_PITCH 8.0
+set PDN_M9_WIDTH 2.0
 set BUMP_PITCH 40.0                 ;# each rail's feeds along its M9 straps
 set BUMP_PAD 16.0
 
