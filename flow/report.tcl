@@ -52,3 +52,44 @@ puts $line
 set file [open $report a]
 puts $file $line
 close $file
+
+# CELLS BY KIND
+# By the names that synthesis, the spare step and each repair give them.
+set kinds {
+  spares {spare*}
+  hold {hold* eco_hold_delay*}
+  clock {clkbuf* eco_clock_delay*}
+  placement {load_slew* max_length* max_cap* max_fanout* rebuffer* input* output* wire* split* gain*}
+  scan_enable {scan_*}
+}
+set counts [dict create logic 0 flops 0 spares 0 hold 0 clock 0 placement 0 scan_enable 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {[$master isBlock] || [string match TAPCELL* $master_name] || [string match FILLER* $master_name]} {
+    continue
+  }
+  set kind logic
+  foreach {name patterns} $kinds {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set kind $name
+        break
+      }
+    }
+    if {$kind ne "logic"} {
+      break
+    }
+  }
+  if {$kind eq "logic" && [string match SDF* $master_name]} {
+    set kind flops
+  }
+  dict incr counts $kind
+}
+set line [format "Cells by kind: %d logic, %d scan flops, %d spares, %d placement buffers, %d scan-enable buffers, %d clock buffers, %d hold buffers" \
+  [dict get $counts logic] [dict get $counts flops] [dict get $counts spares] [dict get $counts placement] \
+  [dict get $counts scan_enable] [dict get $counts clock] [dict get $counts hold]]
+puts $line
+set file [open $report a]
+puts $file $line
+close $file
