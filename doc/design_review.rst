@@ -87,3 +87,43 @@ The plan was reviewed before design work by engineers who had no part in it, wor
      - blocks a target
      - The announcement of the end of a drain comes from the rows actually read.
      - ``conflicts`` (stale conflicting index row 255), overlap assertion in the select pipeline
+
+Review of the revised floor plan, IR shares and B0 pin access
+-------------------------------------------------------------
+
+After the first full pass (r10 to r12) the floor plan, the IR shares and the B0 pin access were revised and reviewed again in the same way, against the budgets and the first pass's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - A 3:2 top around the revised partitions alone leaves a strip of about 20 um: 6,950 um2 for 6,203 um2 of routed top cells, and about 1,044 horizontal tracks for the 967 wires of the strip cut.
+     - blocks a target
+     - A west column for the ingress logic and a strip of about 30 um. The north slices' write data come along the row channel from the west column.
+     - Top placement and global route with no overflow, the cut table in the floor plan document, the floor plan check (outline, channels); r15
+   * - R17
+     - The top's IR share cannot be met by widening M8 or M7, which are at the deck's widest, and the denser slice raises the drop on the old grid to about 27 mV against 14 mV.
+     - blocks a target
+     - The drop map was read by layer first (the slices' M6 pins were the limit under sign-off's model). A VDD strap over each slice column's middle, M8 and M9 straps two to three times as dense.
+     - Drop analysis of each grid candidate at 2_pdn, then ``--only ir`` on the routed top and the whole top run; r15
+   * - R18
+     - A logic band east of a 2 x 2 bank block does not route: 1,024 read bits and about 290 write and address wires cross the east column on M6 alone, 104% to 114% of its free tracks.
+     - blocks a target
+     - The logic band stands between the two bank columns, each column's pin edge facing it.
+     - Slice placement and global route with no overflow; r13
+   * - R19
+     - Slice pins under the banks cannot leave on M3, where the banks block it; crowding them into the band puts 1,016 wires on about 700 M7 tracks at the top.
+     - costs margin
+     - Pins under the banks are on M5 only and reach the band on M6 over the banks; M3 and M5 under the band.
+     - Slice global route (r13), top global route over the south slices (r15)
+   * - R20
+     - Spare pins with a via in A0 do not keep B0 frozen through M1: the router replaces the pin vias of every net that it reroutes (24 places in r09).
+     - blocks a target
+     - The B0 ECO connects to M2 stubs laid on every spare pin in A0 and never removes a V1 of an existing pin.
+     - Trial B0 ECOs on the new A0 databases with ``--only frozen`` passing, then the B0 whole runs; r14
