@@ -53,20 +53,32 @@ set scan_outputs {scan_out}
 source /opt/signoff/sdc.tcl
 set fabric [at_mean_arrival clk]
 
+# MINIMUM INPUT DELAYS
+# Each is the earliest arrival that the top delivers at the group, after the
+# packer's mean clock arrival, at FF and SS in both modes (run r12), less
+# 10 ps and rounded down to 5 ps. The AXI and scan data inputs come straight
+# from the top's ports, whose minimum of 0 counts from the top's own mean
+# arrival, so they can arrive ahead of the packer's mean. The scan enable
+# keeps 0, because its path is the top's tree across the die, which a smaller
+# floor plan shortens most.
+set min_control 25
+set min_config 5
+set min_result 25
+set min_axi -45
+set min_scan_enable 0
+set min_scan_data -20
+
 if {$mode eq "func"} {
   set_input_delay {*}$fabric -max 250 [get_ports [concat $control_in $config_in $result_in]]
-  set_input_delay {*}$fabric -min 0 [get_ports [concat $control_in $config_in $result_in]]
   set_output_delay {*}$fabric -max 200 [get_ports $status_out]
   set_output_delay {*}$fabric -min 0 [get_ports $status_out]
 
   set_input_delay {*}$fabric -max 495 [get_ports $axi_in]
-  set_input_delay {*}$fabric -min 0 [get_ports $axi_in]
   set_output_delay {*}$fabric -max 495 [get_ports $axi_out]
   set_output_delay {*}$fabric -min 0 [get_ports $axi_out]
 
   # Scan data is unobserved in functional mode and gets 40% of the period.
   set_input_delay {*}$fabric -max [expr {0.4 * $clk_period}] [get_ports $scan_inputs]
-  set_input_delay {*}$fabric -min 0 [get_ports $scan_inputs]
   set_output_delay {*}$fabric -max [expr {0.4 * $clk_period}] [get_ports $scan_outputs]
   set_output_delay {*}$fabric -min 0 [get_ports $scan_outputs]
 } else {
@@ -74,10 +86,16 @@ if {$mode eq "func"} {
   set all_in [get_ports [concat $control_in $config_in $result_in $axi_in $scan_inputs]]
   set all_out [get_ports [concat $status_out $axi_out $scan_outputs]]
   set_input_delay {*}$fabric -max 5000 $all_in
-  set_input_delay {*}$fabric -min 0 $all_in
   set_output_delay {*}$fabric -max 5000 $all_out
   set_output_delay {*}$fabric -min 0 $all_out
 }
+
+set_input_delay {*}$fabric -min $min_control [get_ports $control_in]
+set_input_delay {*}$fabric -min $min_config [get_ports $config_in]
+set_input_delay {*}$fabric -min $min_result [get_ports $result_in]
+set_input_delay {*}$fabric -min $min_axi [get_ports $axi_in]
+set_input_delay {*}$fabric -min $min_scan_enable [get_ports scan_en]
+set_input_delay {*}$fabric -min $min_scan_data [get_ports scan_in]
 
 # APPEND LOOP
 if {$mode eq "func"} {

@@ -51,21 +51,36 @@ set scan_outputs {scan_out}
 source /opt/signoff/sdc.tcl
 set fabric [at_mean_arrival clk]
 
+# MINIMUM INPUT DELAYS
+# Each is the earliest arrival that the top delivers at the group, after the
+# slice's mean clock arrival, at FF and SS in both modes and over the four
+# slices (run r12), less 10 ps and rounded down to 5 ps. Scan data comes
+# straight from the top's scan ports, whose minimum of 0 counts from the top's
+# own mean arrival, so it can arrive ahead of the slice's mean. The scan
+# enable keeps 0, because its path is the top's tree across the die, which a
+# smaller floor plan shortens most.
+set min_control 15
+set min_write 0
+set min_scan_enable 0
+set min_scan_data -30
+
 if {$mode eq "func"} {
   set_input_delay {*}$fabric -max 250 [get_ports [concat $control_in $write_in]]
-  set_input_delay {*}$fabric -min 0 [get_ports [concat $control_in $write_in]]
   set_output_delay {*}$fabric -max 350 [get_ports $result_out]
   set_output_delay {*}$fabric -min 0 [get_ports $result_out]
 
   # Scan data is unobserved in functional mode and gets 40% of the period.
   set_input_delay {*}$fabric -max [expr {0.4 * $clk_period}] [get_ports $scan_inputs]
-  set_input_delay {*}$fabric -min 0 [get_ports $scan_inputs]
   set_output_delay {*}$fabric -max [expr {0.4 * $clk_period}] [get_ports $scan_outputs]
   set_output_delay {*}$fabric -min 0 [get_ports $scan_outputs]
 } else {
   # Shift: the top's 4 ns and up to 1 ns of its routing to the slice.
   set_input_delay {*}$fabric -max 5000 [get_ports [concat $control_in $write_in $scan_inputs]]
-  set_input_delay {*}$fabric -min 0 [get_ports [concat $control_in $write_in $scan_inputs]]
   set_output_delay {*}$fabric -max 5000 [get_ports [concat $result_out $scan_outputs]]
   set_output_delay {*}$fabric -min 0 [get_ports [concat $result_out $scan_outputs]]
 }
+
+set_input_delay {*}$fabric -min $min_control [get_ports $control_in]
+set_input_delay {*}$fabric -min $min_write [get_ports $write_in]
+set_input_delay {*}$fabric -min $min_scan_enable [get_ports scan_en]
+set_input_delay {*}$fabric -min $min_scan_data [get_ports scan_in]

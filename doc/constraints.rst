@@ -136,9 +136,99 @@ The skew allowance is the limit on skew across the hierarchy. A top register and
      - 5 ns
      -
 
-The 861 ps is the period less the setup uncertainty. Every minimum delay at a partition port is 0. A negative minimum would cover the skew allowance for hold as well, but it would put hold buffers on every input pin, so hold across the partition boundary is left to the flat timing of the whole unit. The AXI budget counts from the packer's own mean arrival and takes no skew allowance, because the top's reference for its AXI ports is its own mean arrival and the top balances its tree to the packer's clock pin.
+The 861 ps is the period less the setup uncertainty. The minimum delays are derived from the routed top below, and every minimum output delay is 0, so hold at the top's side of the boundary is left to the flat timing of the whole unit. The AXI budget counts from the packer's own mean arrival and takes no skew allowance, because the top's reference for its AXI ports is its own mean arrival and the top balances its tree to the packer's clock pin.
 
 Three budgets are tight. The raw ``axi_awready`` and ``axi_wready`` drive the load enables of the AW and W output registers, and these have 366 ps inside the packer for their fan-out and the gate or register setup. The root clock gate sits at the partition's clock pin, ahead of the tree, so ``clk_en`` has its 611 ps less the tree's latency. Inferred clock gates sit part way down the tree and lose part of that latency in the same way, which matters where ``hold`` reaches their enables in the slice.
+
+Minimum input delays
+--------------------
+
+A partition's hold repair pads every input path until the data arrives after its capturing registers' clock by the hold time, the uncertainty and the flow's margin. With a minimum input delay of 0 the data is taken to leave the pin at the partition's mean clock arrival. The top's launch registers are clocked close to that mean, though, and their clock-to-output delay and the wire to the pin come on top. In r12, hold buffers were 2,672 of the slice's 14,707 cells and 6,488 of the packer's 50,244. Of those, 1,281 in the slice and 3,128 in the packer lie between an input port and the first register behind it, and 950 and 3,228 pad scan links (counted on the routed netlists).
+
+We measured the real arrivals on the routed unit of run r12 in OpenSTA, as the flat timing check reads it: every level's netlist and SPEF, the top's constraints, propagated clocks and 5% derates, at FF and SS in functional mode and at FF in shift mode. For every partition input, the arrival is the earliest at any cell pin on its net inside the partition, and the partition's clock arrival is the mean over its rising-edge registers, midway between early and late, without the SRAMs. The difference is what the top delivers after the partition's own mean, which is the reference of the partition's port budgets. The worst pin of each group over the four slices sets the slice's figure.
+
+The budget is the lowest difference over the corners and modes, less 10 ps, rounded down to 5 ps. The 10 ps covers the typical corner, which we did not time flat, and small changes of the top's clock tree in a rebuild. A second margin lies in the timer. With the budget counted from a reference pin, the partition's own run launches the data from that pin's early arrival, 13 to 17 ps ahead of the mean at FF and 26 to 33 ps at SS. As a cross-check we timed each r12 partition on its own in functional mode, with its SDC and a minimum of 0, and compared every input's hold slack there with its slack in the flat timing. In every group the flat slack was larger than the partition's own by at least 16 ps more than the new budget, so the partition's own run stays the more pessimistic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 22 10 10 18
+
+   * - Ports
+     - Partition clock, FF / SS
+     - Earliest arrival after it, FF / SS
+     - Budget
+     - Margin
+     - Earliest pin (FF)
+   * - Packer control (``rst_n``, ``clk_en``, ``cmd_*``)
+     - 381.1 / 672.0 ps
+     - 36.8 / 56.8 ps
+     - 25 ps
+     - 11.8 ps
+     - ``rst_n``
+   * - Packer configuration (``cfg_*``)
+     - 381.1 / 672.0 ps
+     - 19.2 / 44.7 ps
+     - 5 ps
+     - 14.2 ps
+     - ``cfg_base[115]``
+   * - Packer results (``res_*``)
+     - 381.1 / 672.0 ps
+     - 35.6 / 60.0 ps
+     - 25 ps
+     - 10.6 ps
+     - ``res_data[558]``
+   * - Packer ``axi_*`` inputs
+     - 381.1 / 672.0 ps
+     - -18.1 / -32.4 ps
+     - -45 ps
+     - 12.6 ps
+     - ``axi_bvalid``
+   * - Packer ``scan_in``
+     - 381.1 / 672.0 ps
+     - -6.4 / -9.6 ps
+     - -20 ps
+     - 10.4 ps
+     - ``scan_in[0]``
+   * - Packer ``scan_en``
+     - 381.1 ps at FF
+     - 253.2 ps at FF, shift
+     - 0
+     - 253.2 ps
+     - ``scan_en``
+   * - Slice control (``rst_n``, ``clk_en``, ``arm``, ``arm_count``, ``go``, ``hold``)
+     - 392.8 / 664.6 ps
+     - 29.1 / 53.3 ps
+     - 15 ps
+     - 14.1 ps
+     - slice 3 ``arm_count[0]``
+   * - Slice writes (``wr_*``, ``comp_sel``)
+     - 370.0 / 664.6 ps
+     - 10.1 / 26.2 ps
+     - 0
+     - 10.1 ps
+     - slice 0 ``wr_data[247]``
+   * - Slice ``scan_in``
+     - 392.8 / 679.0 ps
+     - -15.2 / -11.2 ps
+     - -30 ps
+     - 14.8 ps
+     - slice 3 ``scan_in[1]``
+   * - Slice ``scan_en``
+     - 392.8 ps at FF
+     - 244.9 ps at FF, shift
+     - 0
+     - 244.9 ps
+     - slice 3 ``scan_en``
+
+All figures are from run r12. The clock column gives the mean of the partition that holds the earliest pin (the slices lie between 362.5 and 395.2 ps at FF). At FF the arrivals in shift mode equal those in functional mode for every group but the AXI and scan data ports. The top times these from its own ports, with another reference pin in each mode, and in shift they arrive 4.5 ps later (packer ``scan_in`` -1.9 ps, slice ``scan_in`` -10.7 ps), so functional mode binds. The layout flow times the scan ports in functional mode with ``scan_en`` free, and the scan enable is constant there, so its figure is from shift mode. Shift mode at SS was not timed for this derivation. The flat timing check below covers it.
+
+The paths behind the earliest pins at FF are short. The launch register of ``cfg_base[115]`` switches at 390.9 ps and the packer's first cell sees the edge at 400.3 ps, after one top buffer. For slice 0's ``wr_data[247]`` the figures are 373.5 and 380.3 ps, for the packer's ``rst_n`` 409.7 and 417.9 ps, and for ``res_data[558]`` 409.1 and 416.7 ps. The wire and buffer between the top's register and the partition are 7 to 10 ps of each arrival, and the rest is the launch register's clock arrival and clock-to-output delay against the partition's mean.
+
+Two groups arrive ahead of the partition's mean and so get negative budgets, the packer's AXI inputs and the scan data of both partitions. These come straight from the top's ports through the port buffers, and a top port's own minimum of 0 counts from the top's reference pin (352.5 ps at FF, 29 ps ahead of the packer's mean). The minimum of 0 that these ports had before was not safe. Flat hold passed only because the partitions' hold margins covered it. For ``axi_wready`` the partition's own run read a hold slack 19.3 ps larger at SS than the flat timing, so the new budget leaves 26 ps.
+
+``scan_en`` keeps 0, although the top's enable tree delivers it about 250 ps after the partitions' mean. Its path is the longest that the top has, and it will shrink most with a smaller floor plan. Only 3 hold buffers in the packer and 1 in the slice stand behind it.
+
+The budgets hold only for a top that delivers its inputs as r12 does. When the top is rebuilt on a smaller floor plan, the wire and buffer part of each arrival (7 to 10 ps at FF) can shrink, and the clock tree that balances the top's launch registers against the partitions is built anew. The flat timing check (``make check-flat-timing``) therefore judges an item ``input budgets`` in each of its sessions. It reads the minimum input delays from both partition files and fails when any partition input arrives at its first cells earlier after the partition's mean clock arrival than its budget. It must pass at FF and SS in both modes after the rebuild. Where it fails, the group's budget must come down to the new arrival less the margin, and the partition must be laid out again. The flat hold item stays the final word on the boundary.
 
 Crossings and resets
 --------------------
