@@ -10,6 +10,8 @@ set corner [setting FLAT_CORNER slow]
 set mode [setting FLAT_MODE func]
 set checks [setting FLAT_CHECKS "timing skew"]
 set sdc_file [setting FLAT_SDC constraints/xfb_top.sdc]
+set partition_sdcs [dict create xfb_slice [setting FLAT_SLICE_SDC constraints/xfb_slice.sdc] \
+  xfb_packer [setting FLAT_PACKER_SDC constraints/xfb_packer.sdc]]
 set skew_limit [setting FLAT_SKEW_LIMIT 100]
 set annotated_min [setting FLAT_ANNOTATED_MIN 99]
 set path_count [setting FLAT_PATH_COUNT 10]
@@ -41,13 +43,14 @@ proc summary {} {
 
 # Every item still owed fails when the run stops early.
 set owed {}
-if {"timing" in $checks} { lappend owed "clock reach" setup hold }
+if {"timing" in $checks} { lappend owed "clock reach" setup hold "input budgets" }
 if {"skew" in $checks} { lappend owed skew }
 set skew_rule "at most $skew_limit ps between any two clk register or SRAM clock pins, late arrival"
 set rules [dict create \
   "clock reach" "every register and SRAM clock pin reached by its clock" \
   setup "slack >= 0 ps at SS with 5% OCV" \
   hold "slack >= 0 ps at SS and FF with 5% OCV" \
+  "input budgets" "every partition input reaches its first cells no earlier after the partition's mean clock arrival than its minimum input delay" \
   skew $skew_rule]
 
 proc stop {item text rule} {
@@ -91,7 +94,8 @@ foreach sram {fakeram7_64x256 fakeram_256x64 fakeram7_256x32} {
 }
 
 set missing {}
-foreach file [concat $libs $netlists [dict values $spefs] [list $sdc_file]] {
+set budget_files [expr {"timing" in $checks ? [dict values $partition_sdcs] : {}}]
+foreach file [concat $libs $netlists [dict values $spefs] [list $sdc_file] $budget_files] {
   if {$file eq "" || ![file isfile $file] || [file size $file] == 0} { lappend missing [expr {$file eq "" ? "(not given)" : $file}] }
 }
 if {[llength $missing]} {
@@ -302,6 +306,146 @@ proc crossing_paths {side} {
   return [llength $ends]
 }
 
+# INPUT BUDGETS
+# A partition is closed against its own minimum input delays, so the top must
+# never deliver an input earlier than that. The minimum delays are read from
+# the partition's file in a safe interpreter in which the other SDC commands
+# do nothing. A command that the reader does not know fails the item.
+proc min_input_delays {file mode} {
+  set reader [interp create -safe]
+  $reader eval [list set ::SIGNOFF_MODE $mode]
+  $reader eval {
+    set ::clock_tree_built 1
+    set ::delays {}
+    proc source {args} {}
+    proc at_mean_arrival {clock} { list -clock $clock }
+    proc get_ports {args} { lindex $args end }
+    foreach command {
+      create_clock set_clock_uncertainty set_propagated_clock all_clocks get_clocks set_case_analysis
+      get_lib_cells get_cells all_registers set_timing_derate set_driving_cell all_inputs all_outputs
+      set_load set_output_delay set_max_delay set_false_path
+    } {
+      proc $command {args} {}
+    }
+    proc set_input_delay {args} {
+      set min 0
+      set max 0
+      set words {}
+      for {set index 0} {$index < [llength $args]} {incr index} {
+        set word [lindex $args $index]
+        switch -- $word {
+          -min { set min 1 }
+          -max { set max 1 }
+          -clock - -reference_pin { incr index }
+          -add_delay - -clock_fall - -rise - -fall - -network_latency_included - -source_latency_included {}
+          default { lappend words $word }
+        }
+      }
+      if {[llength $words] != 2 || ![string is double -strict [lindex $words 0]]} {
+        error "set_input_delay $args: unread"
+      }
+      if {$min || !$max} { lappend ::delays [list [lindex $words 0] [concat {*}[lindex $words 1]]] }
+    }
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set failed [catch {$reader eval $text} message]
+  if {!$failed} { set delays [$reader eval { set ::delays }] }
+  interp delete $reader
+  if {$failed} { error "$file: $message" }
+  return $delays
+}
+
+# The last delay whose port pattern matches the port or its bus wins, as in
+# the timer.
+proc min_delay_of {delays port} {
+  set bus [regsub {\[\d+\]$} $port ""]
+  set found ""
+  foreach item $delays {
+    lassign $item delay patterns
+    foreach pattern $patterns {
+      if {[string match $pattern $port] || [string match $pattern $bus]} { set found $delay }
+    }
+  }
+  return $found
+}
+
+# The partition's clock arrival is the mean, midway between early and late,
+# over its rising-edge registers without the SRAMs, as the port budgets take
+# it. An input's arrival is its earliest at any cell pin on its net inside.
+proc check_input_budgets {} {
+  set item "input budgets"
+  set rule [dict get $::rules $item]
+  foreach {module file} $::partition_sdcs {
+    if {[catch {min_input_delays $file $::mode} message]} { stop $item "cannot read: $message" $rule }
+    dict set delays $module $message
+  }
+
+  set clock_pins [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins]
+  set worst [dict create]
+  set late_pins {}
+  set untimed 0
+  set judged_pins 0
+  foreach {instance module} $::partitions {
+    set sum 0.0
+    set count 0
+    foreach pin $clock_pins {
+      if {![string match $instance/* [get_full_name $pin]] || [get_property [$pin instance] is_memory]} continue
+      set early [get_property $pin arrival_min_rise]
+      set late [get_property $pin arrival_max_rise]
+      if {![finite $early] || ![finite $late]} continue
+      set sum [expr {$sum + ($early + $late) / 2}]
+      incr count
+    }
+    if {!$count} { stop $item "no clocked register in $instance" $rule }
+    set mean [expr {$sum / $count}]
+
+    foreach pin [get_pins $instance/* -filter "direction == input"] {
+      set port [string range [get_full_name $pin] [string length $instance/] end]
+      if {$port eq "clk"} continue
+      set net [get_nets -quiet [get_full_name $pin]]
+      if {$net eq ""} { stop $item "no net inside $instance at $port" $rule }
+      set arrivals {}
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        foreach edge {rise fall} {
+          set arrival [get_property $load arrival_min_$edge]
+          if {[finite $arrival]} { lappend arrivals $arrival }
+        }
+      }
+      # An unread input, or one that case analysis holds, has no arrival.
+      if {![llength $arrivals]} {
+        incr untimed
+        continue
+      }
+      set budget [min_delay_of [dict get $delays $module] $port]
+      if {$budget eq ""} { stop $item "no minimum input delay for $module $port in [dict get $::partition_sdcs $module]" $rule }
+      incr judged_pins
+      set relative [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}]
+      set margin [expr {$relative - $budget}]
+      if {$margin < 0} { lappend late_pins "$instance/$port [ps $margin] ps" }
+      set key [list $module [regsub {\[\d+\]$} $port ""]]
+      if {![dict exists $worst $key] || $margin < [lindex [dict get $worst $key] 0]} {
+        dict set worst $key [list $margin $relative $budget $instance/$port [ps $mean]]
+      }
+    }
+  }
+
+  puts "\nEarliest input arrival after each partition's mean clock arrival, $::corner, mode $::mode"
+  puts [format "%-11s %-14s %9s %9s %9s  %-26s %s" Partition Port Arrival/ps Budget/ps Margin/ps "Earliest pin" "Clock/ps"]
+  foreach key [lsort [dict keys $worst]] {
+    lassign [dict get $worst $key] margin relative budget pin mean
+    puts [format "%-11s %-14s %9.1f %9.1f %9.1f  %-26s %s" {*}$key $relative $budget $margin $pin $mean]
+  }
+  puts ""
+
+  owed_done $item
+  if {!$judged_pins} { stop $item "no partition input with an arrival" $rule }
+  set text "[llength $late_pins] of $judged_pins inputs arrive before their budget at $::corner, mode $::mode ($untimed without an arrival)"
+  if {[llength $late_pins]} { append text ", such as [join [lrange $late_pins 0 4] {, }]" }
+  judge [expr {![llength $late_pins]}] $item $text $rule
+}
+
 if {"timing" in $checks} {
   # A register that no clock edge reaches leaves all its paths unconstrained.
   set register_pins [all_registers -edge_triggered -clock_pins]
@@ -331,6 +475,7 @@ if {"timing" in $checks} {
     }
     judge [expr {$worst >= 0 && $count == 0}] $item "$text at $corner, mode $mode" [dict get $rules $item]
   }
+  check_input_budgets
   puts "timing done, [elapsed] s"
 }
 
