@@ -228,6 +228,35 @@ Two groups arrive ahead of the partition's mean and so get negative budgets, the
 
 ``scan_en`` keeps 0, although the top's enable tree delivers it about 250 ps after the partitions' mean. Its path is the longest that the top has, and it will shrink most with a smaller floor plan. Only 3 hold buffers in the packer and 1 in the slice stand behind it.
 
+We laid out the packer with the old and the new minimum delays (``make final-xfb_packer`` at 2 threads, from the same synthesized netlist). The old run gave the r12 netlist byte for byte. The slice is being given a new floor plan, so it was run only to its clock tree stage (``make cts-xfb_slice`` at 1 thread), with both files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Minimum 0
+     - New budgets
+   * - Packer hold buffers after routing
+     - 6,488
+     - 5,333
+   * - of which behind input ports, on scan links
+     - 3,128, 3,228
+     - 2,035, 3,197
+   * - Packer hold buffers after the clock tree stage
+     - 5,137
+     - 3,981
+   * - Packer cells after routing
+     - 50,244
+     - 48,969
+   * - Packer setup at SS, hold at FF, after routing
+     - +14.6 ps, +11.2 ps
+     - +4.4 ps, +12.5 ps
+   * - Slice hold buffers after the clock tree stage
+     - 1,727
+     - 1,724
+
+The packer loses 1,155 hold buffers (18%), most of them behind ``res_data`` (2,117 to 1,138). Behind the AXI inputs they rise from 12 to 58, because these now start 45 ps ahead of the mean. The clock tree stage's hold repair then stopped short of its 10 ps margin (RSZ-0064, +3.7 ps at FF), and the repair on routed wires made it up. Setup after routing came out 10 ps lower but met. The slice gains nothing. Its write bus, which holds most of its port hold buffers, keeps a budget of 0 because the earliest bits (slice 0's ``wr_data[247]`` and ``wr_data[241]``) arrive only 10 to 11 ps after the mean at FF, while half the bus arrives after 34.6 ps. Padding those few bits at the top, or placing their launch registers on a later clock branch, would let the bus's budget rise.
+
 The budgets hold only for a top that delivers its inputs as r12 does. When the top is rebuilt on a smaller floor plan, the wire and buffer part of each arrival (7 to 10 ps at FF) can shrink, and the clock tree that balances the top's launch registers against the partitions is built anew. The flat timing check (``make check-flat-timing``) therefore judges an item ``input budgets`` in each of its sessions. It reads the minimum input delays from both partition files and fails when any partition input arrives at its first cells earlier after the partition's mean clock arrival than its budget. It must pass at FF and SS in both modes after the rebuild. Where it fails, the group's budget must come down to the new arrival less the margin, and the partition must be laid out again. The flat hold item stays the final word on the boundary.
 
 Crossings and resets
@@ -313,4 +342,5 @@ The files were read in OpenSTA on the synthesized netlists of all three levels, 
 
 - In ``shift``, OpenSTA passes no clock through a clock gate whose test enable is held at 1, so the partitions' registers behind the root gate are reported unconstrained there (3,102 endpoints in the slice). The sign-off timing times them, but our own OpenSTA check of the partitions' shift mode is incomplete.
 - Synthesis ties the test enable of the clock gates that it infers to 0, and scan stitching connects every one to ``scan_en`` (the scan flush check counts them).
+- The sign-off configurations of the slice and the packer still give their data inputs a minimum of at most 0 (``input_ns``), so the sign-off command's constraint check will reject the positive budgets until those figures follow this note. That check was not run on the new files.
 - The budgets rest on the skew limit across the hierarchy and on the top placing its boundary registers beside the partitions. Flat timing of the routed unit (r11) misses both at the top's port registers beside slice 1: skew 231 ps at SS, setup -106.6 ps.
