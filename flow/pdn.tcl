@@ -23,10 +23,15 @@ if {$FLOORPLAN_STYLE eq "top"} {
   # feed. Cut pitches keep V6 and V8 within the spacing rules.
   set core_box [[ord::get_db_block] getCoreArea]
   set core_lx [expr {double([$core_box xMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-  lassign [inst_box [lindex $SLICE_ORDER 0]] slice_lx slice_ly slice_ux slice_uy
-  set vdd_x [expr {($slice_lx + $slice_ux) / 2 - $core_lx - $PDN_M7_WIDTH / 2}]
-  set m7_offset [expr {fmod($vdd_x - $PDN_M7_WIDTH - $PDN_M7_SPACING, $PDN_M7_PITCH)}]
-  add_pdn_stripe -grid core -layer M7 -width $PDN_M7_WIDTH -spacing $PDN_M7_SPACING -pitch $PDN_M7_PITCH \
+  lassign [inst_box [lindex $SLICE_ORDER 0]] west_lx west_ly west_ux west_uy
+  lassign [inst_box [lindex $SLICE_ORDER 1]] east_lx east_ly east_ux east_uy
+  set west_middle [expr {($west_lx + $west_ux) / 2}]
+  set columns_apart [expr {($east_lx + $east_ux) / 2 - $west_middle}]
+  set m7_pitch [expr {round($columns_apart / round($columns_apart / $PDN_M7_PITCH) * 1000) / 1000.0}]
+  set vdd_x [expr {$west_middle - $core_lx - $PDN_M7_WIDTH / 2}]
+  set m7_offset [expr {fmod($vdd_x - $PDN_M7_WIDTH - $PDN_M7_SPACING, $m7_pitch)}]
+  puts [format "Supply grid: M7 pitch %.3f um, offset %.3f um" $m7_pitch $m7_offset]
+  add_pdn_stripe -grid core -layer M7 -width $PDN_M7_WIDTH -spacing $PDN_M7_SPACING -pitch $m7_pitch \
     -offset $m7_offset -starts_with GROUND
   add_pdn_stripe -grid core -layer M8 -width $PDN_M8_WIDTH -spacing [expr {$PDN_M8_PITCH / 2 - $PDN_M8_WIDTH}] \
     -pitch $PDN_M8_PITCH -offset 4.0

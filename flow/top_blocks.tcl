@@ -7,10 +7,10 @@ proc place_block {name x y} {
   place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
 }
 
-set west_x [expr {$core_ux - $EAST_GAP - $packer_width - $PACKER_CHANNEL - $slice_gap - 2 * $slice_width}]
+set west_x [expr {$core_ux - $EAST_GAP - $packer_width - $PACKER_CHANNEL - $SLICE_GAP - 2 * $slice_width}]
 set north_y [expr {$core_uy - $slice_height}]
 set south_y [expr {$north_y - $ROW_CHANNEL - $slice_height}]
-set east_x [expr {$west_x + $slice_width + $slice_gap}]
+set east_x [expr {$west_x + $slice_width + $SLICE_GAP}]
 lassign $SLICE_ORDER slice0 slice1 slice2 slice3
 place_block $slice0 $west_x $north_y
 place_block $slice1 $east_x $north_y

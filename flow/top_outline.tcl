@@ -11,15 +11,12 @@ if {abs($packer_height - $rows_height) > 0.6} {
 set core_height [expr {max($rows_height, $packer_height) + $STRIP_HEIGHT}]
 set die_height [snap_up [expr {$core_height + 2 * $CORE_MARGIN}] $DIE_STEP_Y]
 set core_height [expr {$die_height - 2 * $CORE_MARGIN}]
-# The gap between the slice columns puts the middle of both on the M7 supply
-# pitch, so that each column gets a VDD strap over the middle of its pins.
-set slice_gap [expr {ceil(($slice_width + $SLICE_GAP_MIN) / $PDN_M7_PITCH - 1e-6) * $PDN_M7_PITCH - $slice_width}]
-set east_width [expr {2 * $slice_width + $slice_gap + $PACKER_CHANNEL + $packer_width + $EAST_GAP}]
+set east_width [expr {2 * $slice_width + $SLICE_GAP + $PACKER_CHANNEL + $packer_width + $EAST_GAP}]
 set core_width [expr {$die_height * $OUTLINE_RATIO - 2 * $CORE_MARGIN}]
 set west_column [expr {$core_width - $east_width}]
 if {$west_column < $WEST_COLUMN_MIN} {
   set core_width [expr {$east_width + $WEST_COLUMN_MIN}]
   set west_column $WEST_COLUMN_MIN
 }
-puts [format "Top outline: west column %.2f um wide, strip %.2f um tall, slice gap %.3f um" $west_column \
-  [expr {$core_height - max($rows_height, $packer_height)}] $slice_gap]
+puts [format "Top outline: west column %.2f um wide, strip %.2f um tall" $west_column \
+  [expr {$core_height - max($rows_height, $packer_height)}]]

@@ -10,7 +10,7 @@ set OUTLINE_RATIO 1.5               ;# width over height
 set CORE_MARGIN 2.16
 set STRIP_HEIGHT 30.0               ;# 6,200 um2 of routed top cells and about 1,000 east-west wires (r12)
 set WEST_COLUMN_MIN 15.0
-set SLICE_GAP_MIN 2.16              ;# between slice columns: no top wires
+set SLICE_GAP 2.16                  ;# between slice columns: no rows, no top wires
 set ROW_CHANNEL 11.88               ;# between slice rows: registers beside the north pair
 set PACKER_CHANNEL 11.664           ;# west of the packer: upper half of the result bus
 set EAST_GAP 3.024                  ;# packer to the die's east edge: AXI wires on M4 and M6
@@ -39,7 +39,7 @@ set PIN_LAYERS_HOR {M4 M6}
 set PDN_PIN_LAYER M9
 set PDN_M5_PITCH 5.4
 set PDN_M6_PITCH 5.4
-set PDN_M7_PITCH 10.8               ;# one VSS and one VDD strap side by side
+set PDN_M7_PITCH 10.8               ;# about; it divides the distance between the slice columns' middles
 set PDN_M7_WIDTH 0.544              ;# the widest in the kit's width table
 set PDN_M7_SPACING 0.096
 set PDN_M8_PITCH 6.4                ;# one VDD and one VSS strap, 1.2 um apart
