@@ -17,14 +17,19 @@ modes = ["func"]
 output_ns = [0.0, 0.200]
 
 [[timing.port]]
-name = ["rst_n", "clk_en", "cmd_*", "cfg_*", "res_*"]
+name = ["rst_n", "clk_en", "cmd_*", "res_*"]
 modes = ["func"]
-input_ns = [0.0, 0.250]
+input_ns = [0.025, 0.250]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.005, 0.250]
 
 [[timing.port]]
 name = ["axi_*"]
 modes = ["func"]
-input_ns = [0.0, 0.495]
+input_ns = [-0.045, 0.495]
 output_ns = [0.0, 0.495]
 
 [[timing.port]]
@@ -34,12 +39,38 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
 # PORT BUDGETS, SCAN SHIFT MODE
+# The minimum input delays are the functional ones, since both modes clock
+# the same registers from the same tree.
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["rst_n", "clk_en", "cmd_*", "res_*"]
+modes = ["shift"]
+input_ns = [0.025, 5.0]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["shift"]
+input_ns = [0.005, 5.0]
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["shift"]
+input_ns = [-0.045, 5.0]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [-0.020, 5.0]
 
 # DRIVERS AND LOADS
 

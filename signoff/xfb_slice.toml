@@ -10,7 +10,12 @@ gds = "build/xfb_slice/pnr/final.gds"
 # Derived from the top's registers beside each partition (doc/constraints.rst).
 
 [[timing.port]]
-name = ["rst_n", "clk_en", "arm", "arm_count*", "go", "hold", "wr_*", "comp_sel*"]
+name = ["rst_n", "clk_en", "arm", "arm_count*", "go", "hold"]
+modes = ["func"]
+input_ns = [0.015, 0.250]
+
+[[timing.port]]
+name = ["wr_*", "comp_sel*"]
 modes = ["func"]
 input_ns = [0.0, 0.250]
 
@@ -26,12 +31,28 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
 # PORT BUDGETS, SCAN SHIFT MODE
+# The minimum input delays are the functional ones, since both modes clock
+# the same registers from the same tree.
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["rst_n", "clk_en", "arm", "arm_count*", "go", "hold"]
+modes = ["shift"]
+input_ns = [0.015, 5.0]
+
+[[timing.port]]
+name = ["wr_*", "comp_sel*", "scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [-0.030, 5.0]
 
 # DRIVERS AND LOADS
 
