@@ -6,23 +6,26 @@ proc place_on_grid {name x y orientation} {
 }
 
 switch $FLOORPLAN_STYLE {
-  banks {
+  band {
     # SLICE SRAMS
-    # Each pair faces its pin gap: the left bank mirrored, the right one as drawn.
+    # The west column is mirrored, so that both columns face the band with
+    # their pin edges. Banks 0 and 1 stand in the west column, 2 and 3 in the east.
     set banks [instances_of fakeram7_64x256]
-    set bank_y [expr {floor(($core_uy - $bank_height) / 0.048) * 0.048}]
-    set x $core_lx
-    foreach {left right} $banks {
-      place_on_grid $left $x $bank_y MY
-      set x [expr {$x + $bank_width + $BANK_GAP}]
-      place_on_grid $right $x $bank_y R0
-      set x [expr {$x + $bank_width + $BANK_BACK_GAP}]
+    set east_x [expr {floor(($core_ux - $bank_width) / 0.054) * 0.054}]
+    set y [expr {ceil($core_ly / 0.048) * 0.048}]
+    foreach {west east} [list [lindex $banks 0] [lindex $banks 2] [lindex $banks 1] [lindex $banks 3]] {
+      place_on_grid $west $core_lx $y MY
+      place_on_grid $east $east_x $y R0
+      set y [expr {$y + $bank_height}]
     }
 
-    # The primitive and index SRAMs close the logic band at its ends, pins inward.
-    set band_y [expr {ceil($core_ly / 0.048) * 0.048}]
-    place_on_grid [instances_of fakeram_256x64] $core_lx $band_y MY
-    place_on_grid [instances_of fakeram7_256x32] [expr {$core_ux - $index_width}] $band_y R0
+    # The primitive and index SRAMs stand back to back at the north end of
+    # the band, each with its pins toward a column.
+    set pair_x [expr {($core_lx + $bank_width + $east_x - $primitive_width - $BANK_BACK_GAP - $index_width) / 2}]
+    place_on_grid [instances_of fakeram_256x64] $pair_x \
+      [expr {floor(($core_uy - $primitive_height) / 0.048) * 0.048}] R0
+    place_on_grid [instances_of fakeram7_256x32] [expr {$pair_x + $primitive_width + $BANK_BACK_GAP}] \
+      [expr {floor(($core_uy - $index_height) / 0.048) * 0.048}] MY
   }
   top {
     source $flow_dir/top_blocks.tcl

@@ -17,10 +17,10 @@ proc place_scan_pins {x_from x_to layer} {
 }
 
 switch $FLOORPLAN_STYLE {
-  banks {
-    # SLICE: every signal on the south edge, between the two end SRAMs
-    set pin_from [expr {[lindex [inst_box [instances_of fakeram_256x64]] 2] + $MACRO_HALO}]
-    set pin_to [expr {[lindex [inst_box [instances_of fakeram7_256x32]] 0] - $MACRO_HALO}]
+  band {
+    # SLICE: every signal on the south edge, over its whole width
+    set pin_from $core_lx
+    set pin_to $core_ux
     place_scan_pins $pin_from $pin_to M5
     set_io_pin_constraint -region bottom:$pin_from-$pin_to -pin_names [signal_ports *]
   }
@@ -35,9 +35,15 @@ switch $FLOORPLAN_STYLE {
 place_pins -hor_layers $PIN_LAYERS_HOR -ver_layers $PIN_LAYERS_VER
 
 # The slice keeps the placer's order but spreads its pins over the whole
-# stretch, so that the north slices' buses come down over the south ones
-# at even density on M7. Scan ports stay where their chains end.
-if {$FLOORPLAN_STYLE eq "banks"} {
+# edge, so that the north slices' buses come down over the south ones at even
+# density on M7. Scan ports stay where their chains end. M3 is blocked under
+# the banks, so pins there are on M5 alone.
+if {$FLOORPLAN_STYLE eq "band"} {
+  set bank_spans {}
+  foreach bank [instances_of fakeram7_64x256] {
+    lassign [inst_box $bank] x0 y0 x1 y1
+    lappend bank_spans [list [expr {$x0 - $MACRO_HALO}] [expr {$x1 + $MACRO_HALO}]]
+  }
   set order {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND} || [string match scan_in* [$bterm getName]]
@@ -51,8 +57,13 @@ if {$FLOORPLAN_STYLE eq "banks"} {
   set step [expr {($pin_to - $pin_from) / [llength $order]}]
   set position 0
   foreach item $order {
-    set layer [lindex $PIN_LAYERS_VER [expr {$position % [llength $PIN_LAYERS_VER]}]]
     set x [expr {$pin_from + ($position + 0.5) * $step}]
+    set layer [lindex $PIN_LAYERS_VER [expr {$position % [llength $PIN_LAYERS_VER]}]]
+    foreach span $bank_spans {
+      if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+        set layer M5
+      }
+    }
     place_pin -pin_name [lindex $item 0] -layer $layer -location [list $x 0] -force_to_die_boundary
     incr position
   }

@@ -1,5 +1,5 @@
 # FLOOR PLAN
-set FLOORPLAN_STYLE banks
+set FLOORPLAN_STYLE band
 set DIE_STEP_X 0.432                ;# sites and the M3 and M5 pitches
 set DIE_STEP_Y 0.54
 set CORE_UTILIZATION 52             ;# standard cells over core minus macros, percent
@@ -7,7 +7,7 @@ set PLACEMENT_GROWTH 1.13            ;# spares and placement repair, as in the f
 set CORE_MARGIN 1.08
 set MACRO_HALO 1.08
 set TAP_DISTANCE 25
-set BANK_GAP 10.0                   ;# between facing pin edges: read registers and hold buffers
+set BANK_GAP 10.0                   ;# least channel between a bank column and the band's SRAMs: read registers and hold buffers
 set BANK_BACK_GAP 1.08
 set MACRO_MASTERS {fakeram7_64x256 fakeram_256x64 fakeram7_256x32}
 
