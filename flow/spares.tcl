@@ -24,37 +24,118 @@ set group_count [expr {int(ceil($SPARE_SHARE * $logic_count / [llength $SPARE_GR
 # the pitch shrunk until the grid holds every group.
 set core [$spare_block getCoreArea]
 set core_box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
-set keepouts {}
+set macro_boxes {}
 foreach inst [$spare_block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend keepouts [list [expr {[microns [$box xMin]] - $MACRO_HALO - 2}] [expr {[microns [$box yMin]] - $MACRO_HALO - 2}] \
-      [expr {[microns [$box xMax]] + $MACRO_HALO + 2}] [expr {[microns [$box yMax]] + $MACRO_HALO + 2}]]
+    lappend macro_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
   }
+}
+set keepouts {}
+foreach box $macro_boxes {
+  lassign $box lx ly ux uy
+  lappend keepouts [list [expr {$lx - $MACRO_HALO - 2}] [expr {$ly - $MACRO_HALO - 2}] \
+    [expr {$ux + $MACRO_HALO + 2}] [expr {$uy + $MACRO_HALO + 2}]]
 }
 lassign $core_box core_lx core_ly core_ux core_uy
 set pitch [expr {sqrt(($core_ux - $core_lx) * ($core_uy - $core_ly) / $group_count)}]
-while {1} {
-  set sites {}
-  for {set y [expr {$core_ly + $pitch / 2}]} {$y < $core_uy - 2} {set y [expr {$y + $pitch}]} {
-    for {set x [expr {$core_lx + $pitch / 2}]} {$x < $core_ux - 4} {set x [expr {$x + $pitch}]} {
-      set clear 1
-      foreach box $keepouts {
-        lassign $box lx ly ux uy
-        if {$x > $lx - 4 && $x < $ux && $y > $ly && $y < $uy} {
-          set clear 0
-          break
+
+proc overlap_area {first second} {
+  lassign $first ax0 ay0 ax1 ay1
+  lassign $second bx0 by0 bx1 by1
+  set width [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+  set height [expr {min($ay1, $by1) - max($ay0, $by0)}]
+  return [expr {$width > 0 && $height > 0 ? $width * $height : 0.0}]
+}
+
+# A level whose macros leave narrow channels sets SPARE_SITES to cells: each
+# grid cell at least half free of macros then takes a group at its clear spot
+# nearest the centre, so that channels get their share of the free area. The
+# group's own row must clear every halo there. The plain grid stays the
+# default, because the B0 ECOs take their spares from it.
+if {[info exists SPARE_SITES] && $SPARE_SITES eq "cells"} {
+  set group_width [microns [[$spare_db findMaster $SPARE_TIE] getWidth]]
+  foreach master_name $SPARE_GROUP {
+    set group_width [expr {$group_width + [microns [[$spare_db findMaster $master_name] getWidth]]}]
+  }
+  set row_height [microns [[[lindex [$spare_block getRows] 0] getSite] getHeight]]
+  set halos {}
+  foreach box $macro_boxes {
+    lassign $box lx ly ux uy
+    lappend halos [list [expr {$lx - $MACRO_HALO}] [expr {$ly - $MACRO_HALO}] \
+      [expr {$ux + $MACRO_HALO}] [expr {$uy + $MACRO_HALO}]]
+  }
+  while {1} {
+    set sites {}
+    for {set cell_y $core_ly} {$cell_y + $pitch / 2 < $core_uy} {set cell_y [expr {$cell_y + $pitch}]} {
+      for {set cell_x $core_lx} {$cell_x + $pitch / 2 < $core_ux} {set cell_x [expr {$cell_x + $pitch}]} {
+        set cell [list $cell_x $cell_y [expr {min($cell_x + $pitch, $core_ux)}] [expr {min($cell_y + $pitch, $core_uy)}]]
+        lassign $cell x0 y0 x1 y1
+        set free [expr {($x1 - $x0) * ($y1 - $y0)}]
+        set area $free
+        foreach box $macro_boxes {
+          set free [expr {$free - [overlap_area $cell $box]}]
+        }
+        if {$free < 0.5 * $area} {
+          continue
+        }
+        set centre_x [expr {($x0 + $x1 - $group_width) / 2}]
+        set centre_y [expr {($y0 + $y1 - $row_height) / 2}]
+        set best {}
+        set best_distance 1e12
+        for {set y $y0} {$y + $row_height <= $y1} {set y [expr {$y + $row_height}]} {
+          for {set x $x0} {$x + $group_width <= $x1} {set x [expr {$x + 0.216}]} {
+            set group_box [list $x $y [expr {$x + $group_width}] [expr {$y + $row_height}]]
+            if {$x + $group_width > $core_ux || $y + $row_height > $core_uy} {
+              continue
+            }
+            set clear 1
+            foreach halo $halos {
+              if {[overlap_area $group_box $halo] > 0} {
+                set clear 0
+                break
+              }
+            }
+            set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+            if {$clear && $distance < $best_distance} {
+              set best [list $x $y]
+              set best_distance $distance
+            }
+          }
+        }
+        if {$best ne ""} {
+          lappend sites $best
         }
       }
-      if {$clear} {
-        lappend sites [list $x $y]
+    }
+    if {[llength $sites] >= $group_count} {
+      break
+    }
+    set pitch [expr {$pitch * 0.95}]
+  }
+} else {
+  while {1} {
+    set sites {}
+    for {set y [expr {$core_ly + $pitch / 2}]} {$y < $core_uy - 2} {set y [expr {$y + $pitch}]} {
+      for {set x [expr {$core_lx + $pitch / 2}]} {$x < $core_ux - 4} {set x [expr {$x + $pitch}]} {
+        set clear 1
+        foreach box $keepouts {
+          lassign $box lx ly ux uy
+          if {$x > $lx - 4 && $x < $ux && $y > $ly && $y < $uy} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          lappend sites [list $x $y]
+        }
       }
     }
+    if {[llength $sites] >= $group_count} {
+      break
+    }
+    set pitch [expr {$pitch * 0.95}]
   }
-  if {[llength $sites] >= $group_count} {
-    break
-  }
-  set pitch [expr {$pitch * 0.95}]
 }
 set chosen {}
 for {set i 0} {$i < $group_count} {incr i} {

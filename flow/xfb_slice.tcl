@@ -42,6 +42,7 @@ set SCAN_ENABLE_SETUP func            ;# timed at its functional budget too
 # SPARES
 set SPARE_SHARE 0.03                 ;# of the cells at global placement: the tree and hold repair add about a third
 set SPARE_CLOCKS {clk}
+set SPARE_SITES cells                ;# the channels beside the band's SRAMs take their share
 
 # CLOCK TREE
 set CTS_BUFFERS {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
