@@ -443,49 +443,88 @@ proc mirrored {inst} {
   return [expr {[$inst getOrient] in {MY R180 MXR90 MYR90}}]
 }
 
-foreach master [dict get [dict merge {FACING_PAIRS {}} $targets] FACING_PAIRS] {
-  set item "macro pairs $master"
-  measure $item "facing pairs, one of each mirrored" {
-    set banks [instances_of $master]
-    if {[llength $banks] == 0 || [llength $banks] % 2} {
-      error "[llength $banks] instances, not pairs"
+# The columns split at the core's middle. Each column stands at one x, its
+# macros stacked, with the pin edge toward the band between the columns.
+proc bank_columns {master} {
+  lassign [core_box] cx0 cy0 cx1 cy1
+  set west {}
+  set east {}
+  foreach inst [instances_of $master] {
+    lassign [box_of $inst] x0 y0 x1 y1
+    if {$x0 + $x1 < $cx0 + $cx1} {
+      lappend west $inst
+    } else {
+      lappend east $inst
     }
+  }
+  if {[llength $west] == 0 || [llength $east] == 0} {
+    error "[llength $west] instances west of the middle, [llength $east] east"
+  }
+  return [list $west $east]
+}
+
+foreach master [dict get [dict merge {BANK_COLUMNS {}} $targets] BANK_COLUMNS] {
+  set item "macro columns $master"
+  measure $item "two stacked columns, pin edges facing the band, the west one mirrored" {
+    lassign [bank_columns $master] west east
     set pass 1
-    set pairs {}
-    foreach {left right} $banks {
-      set left_side [pin_side $left]
-      set right_side [pin_side $right]
-      set gap [microns [expr {[lindex [box_of $right] 0] - [lindex [box_of $left] 2]}]]
-      if {$left_side ne "east" || $right_side ne "west" || [mirrored $left] == [mirrored $right]} {
-        set pass 0
+    set found {}
+    foreach column [list $west $east] side {west east} facing {east west} {
+      set column_x {}
+      set spans {}
+      foreach inst $column {
+        lassign [box_of $inst] x0 y0 x1 y1
+        lappend column_x $x0
+        lappend spans [list $y0 $y1]
+        set pin_side [pin_side $inst]
+        if {$pin_side ne $facing || [mirrored $inst] != ($side eq "west")} {
+          set pass 0
+        }
+        lappend found "[$inst getName] $side [$inst getOrient] pins $pin_side"
       }
-      lappend pairs [format "%s %s pins %s | %s %s pins %s, gap %.3f um" [$left getName] [$left getOrient] \
-        $left_side [$right getName] [$right getOrient] $right_side $gap]
+      if {[llength [lsort -unique $column_x]] != 1} {
+        set pass 0
+        lappend found "$side column not aligned"
+      }
+      set spans [lsort -integer -index 0 $spans]
+      foreach lower [lrange $spans 0 end-1] upper [lrange $spans 1 end] {
+        if {[lindex $upper 0] < [lindex $lower 1]} {
+          set pass 0
+          lappend found "$side column overlaps"
+        }
+      }
     }
-    result $item $pass [join $pairs "; "] "pins facing across the gap, one of each pair mirrored"
+    set band [microns [expr {[lindex [box_of [lindex $east 0]] 0] - [lindex [box_of [lindex $west 0]] 2]}]]
+    result $item $pass "[join $found {; }]; band [format %.3f $band] um" \
+      "two stacked columns, pin edges facing the band, the west one mirrored"
   }
 }
 
-foreach master [dict get [dict merge {PINS_INWARD {}} $targets] PINS_INWARD] {
-  set item "macro pins $master"
-  measure $item "pins toward the core centre" {
+# Macros in the band turn their pins to the column on their own side. The
+# band lies between the columns of the first master in BANK_COLUMNS.
+foreach master [dict get [dict merge {BAND_MACROS {}} $targets] BAND_MACROS] {
+  set item "macro band $master"
+  measure $item "inside the band, pins toward the nearer column" {
+    lassign [bank_columns [lindex [value $targets BANK_COLUMNS] 0]] west east
+    set band_x0 [lindex [box_of [lindex $west 0]] 2]
+    set band_x1 [lindex [box_of [lindex $east 0]] 0]
     set instances [instances_of $master]
     if {[llength $instances] == 0} {
       error "no instance"
     }
-    lassign [core_box] cx0 cy0 cx1 cy1
     set pass 1
     set found {}
     foreach inst $instances {
       lassign [box_of $inst] x0 y0 x1 y1
-      set inward [expr {($x0 + $x1) / 2.0 < ($cx0 + $cx1) / 2.0 ? "east" : "west"}]
+      set toward [expr {$x0 - $band_x0 < $band_x1 - $x1 ? "west" : "east"}]
       set side [pin_side $inst]
-      if {$side ne $inward} {
+      if {$side ne $toward || $x0 < $band_x0 || $x1 > $band_x1} {
         set pass 0
       }
-      lappend found "[$inst getName] [$inst getOrient] pins $side"
+      lappend found [format "%s %s pins %s, %.3f um from the west column, %.3f um from the east" \
+        [$inst getName] [$inst getOrient] $side [microns [expr {$x0 - $band_x0}]] [microns [expr {$band_x1 - $x1}]]]
     }
-    result $item $pass [join $found "; "] "pins toward the core centre"
+    result $item $pass [join $found "; "] "inside the band, pins toward the nearer column"
   }
 }
 
@@ -640,6 +679,84 @@ measure "pin layers" "$bottom_layer-$top_layer" {
   result "pin layers" [expr {[llength $wrong] == 0}] \
     "[lsort [dict keys $used]][expr {[llength $wrong] ? ", outside: [sample $wrong]" : ""}]" \
     "$bottom_layer-$top_layer"
+}
+
+# Pins that lie under a macro's span, halo included, keep to the layers that
+# can leave it northward.
+foreach {master layers} [dict get [dict merge {PIN_LAYERS_UNDER {}} $targets] PIN_LAYERS_UNDER] {
+  set item "pin layers under $master"
+  measure $item [join $layers " or "] {
+    set halo [microns [expr {round([value $settings MACRO_HALO] * $dbu)}]]
+    set spans {}
+    foreach inst [instances_of $master] {
+      lassign [box_of $inst] x0 y0 x1 y1
+      lappend spans [list [expr {[microns $x0] - $halo}] [expr {[microns $x1] + $halo}]]
+    }
+    if {[llength $spans] == 0} {
+      error "no instance"
+    }
+    set under 0
+    set used {}
+    set wrong {}
+    foreach bterm $signal_bterms {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+          foreach span $spans {
+            if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+              incr under
+              set layer [[$box getTechLayer] getName]
+              dict incr used $layer
+              if {$layer ni $layers} {
+                lappend wrong "[$bterm getName] $layer"
+              }
+              break
+            }
+          }
+        }
+      }
+    }
+    set counts {}
+    dict for {layer count} $used {
+      lappend counts "$count on $layer"
+    }
+    result $item [expr {[llength $wrong] == 0}] \
+      "$under pins under [llength $spans] instances[expr {$under ? " ([join $counts {, }])" : ""}][expr {[llength $wrong] ? ", [sample $wrong]" : ""}]" \
+      [join $layers " or "]
+  }
+}
+
+# Pins spread over an edge: their span against the core's width, and the
+# widest gap between neighbours against the mean step.
+foreach {edge least_span widest_gap} [dict get [dict merge {PIN_SPREAD {}} $targets] PIN_SPREAD] {
+  set item "pin spread $edge"
+  measure $item "span at least $least_span% of the core, no gap over $widest_gap steps" {
+    set positions {}
+    foreach bterm $signal_bterms {
+      if {[pin_edge $bterm] ne $edge} {
+        continue
+      }
+      lassign [box_of [lindex [$bterm getBPins] 0]] x0 y0 x1 y1
+      lappend positions [microns [expr {$edge in {south north} ? ($x0 + $x1) / 2 : ($y0 + $y1) / 2}]]
+    }
+    if {[llength $positions] < 2} {
+      error "[llength $positions] pins on the $edge edge"
+    }
+    set positions [lsort -real $positions]
+    lassign [core_box] cx0 cy0 cx1 cy1
+    set length [microns [expr {$edge in {south north} ? $cx1 - $cx0 : $cy1 - $cy0}]]
+    set span [expr {[lindex $positions end] - [lindex $positions 0]}]
+    set step [expr {$span / ([llength $positions] - 1)}]
+    set gap 0.0
+    foreach first [lrange $positions 0 end-1] second [lrange $positions 1 end] {
+      set gap [expr {max($gap, $second - $first)}]
+    }
+    set percent [expr {100.0 * $span / $length}]
+    result $item [expr {$percent >= $least_span && $gap <= $widest_gap * $step}] \
+      [format "%d pins over %.3f um, %.1f%% of the core; widest gap %.3f um, %.1f steps of %.3f um" \
+        [llength $positions] $span $percent $gap [expr {$gap / $step}] $step] \
+      "span at least $least_span% of the core, no gap over $widest_gap steps"
+  }
 }
 
 measure "signal wires" "none on M1 or above $top_layer" {

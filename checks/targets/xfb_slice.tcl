@@ -2,14 +2,16 @@
 set UTILIZATION 52                  ;# standard cells over core minus macros, percent
 set UTILIZATION_TOLERANCE 3
 set MACROS {fakeram7_64x256 4 fakeram_256x64 1 fakeram7_256x32 1}
-set FACING_PAIRS {fakeram7_64x256}
-set PINS_INWARD {fakeram_256x64 fakeram7_256x32}
+set BANK_COLUMNS {fakeram7_64x256}
+set BAND_MACROS {fakeram_256x64 fakeram7_256x32}
 
 # PINS
 set PIN_EDGES {
   {* south}
 }
 set PIN_OTHERS none                 ;# every port in one of the groups above
+set PIN_LAYERS_UNDER {fakeram7_64x256 M5}   ;# M3 is blocked under the banks
+set PIN_SPREAD {south 90 4}         ;# least span in percent of the core's width, widest gap in mean steps
 
 # ROUTING
 set ROUTING_LAYERS {M2 M6}

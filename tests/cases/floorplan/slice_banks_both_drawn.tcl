@@ -1,4 +1,4 @@
-# The first pair's mirrored bank goes back to the drawn orientation.
-lassign [instances_of fakeram7_64x256] left right
-lassign [$left getLocation] x y
-move $left $x $y [$right getOrient]
+# The west column's lower bank goes back to the drawn orientation.
+set bank [lindex [instances_of fakeram7_64x256] 0]
+lassign [$bank getLocation] x y
+move $bank $x $y R0

@@ -1,5 +1,5 @@
-# A flop half a micron west of the second bank, inside its halo.
-set bank [lindex [instances_of fakeram7_64x256] 1]
+# A flop half a micron west of an east bank, inside its halo.
+set bank [lindex [instances_of fakeram7_64x256] 2]
 set flop [lindex [instances_of SDFHx1_ASAP7_75t_R] 0]
 set bank_box [$bank getBBox]
 $flop setLocation [expr {[$bank_box xMin] - [dbu 0.5] - [[$flop getMaster] getWidth]}] \
