@@ -41,14 +41,15 @@ puts [format "Standard cells %.1f um2 with scan flops, macros %.1f um2" $cell_ar
 # OUTLINE
 switch $FLOORPLAN_STYLE {
   band {
-    # Two columns of two banks, the logic band between them. The columns set
-    # the height, and the band takes what the cells need at the target.
+    # Two columns of two banks above a strip of rows, the logic band between
+    # them. The columns set the height, and the band takes what the cells
+    # need at the target.
     set free_area [expr {$cell_area * $PLACEMENT_GROWTH / ($CORE_UTILIZATION / 100.0)}]
     lassign [macro_size fakeram7_64x256] bank_width bank_height
     lassign [macro_size fakeram_256x64] primitive_width primitive_height
     lassign [macro_size fakeram7_256x32] index_width index_height
     # One M4 pitch on the height leaves room to put the banks on the tracks.
-    set core_height [expr {2 * $bank_height + 0.048}]
+    set core_height [expr {2 * $bank_height + $BANK_STACK_GAP + $PIN_STRIP + 0.048}]
     set least_band [expr {$primitive_width + $index_width + $BANK_BACK_GAP + 2 * $BANK_GAP}]
     set core_width [expr {max(2 * $bank_width + $least_band, ($free_area + $macro_area) / $core_height)}]
   }

@@ -9,14 +9,15 @@ switch $FLOORPLAN_STYLE {
   band {
     # SLICE SRAMS
     # The west column is mirrored, so that both columns face the band with
-    # their pin edges. Banks 0 and 1 stand in the west column, 2 and 3 in the east.
+    # their pin edges. Banks 0 and 1 stand in the west column, 2 and 3 in the
+    # east, both above the pin strip.
     set banks [instances_of fakeram7_64x256]
     set east_x [expr {floor(($core_ux - $bank_width) / 0.054) * 0.054}]
-    set y [expr {ceil($core_ly / 0.048) * 0.048}]
+    set y [expr {ceil(($core_ly + $PIN_STRIP) / 0.048) * 0.048}]
     foreach {west east} [list [lindex $banks 0] [lindex $banks 2] [lindex $banks 1] [lindex $banks 3]] {
       place_on_grid $west $core_lx $y MY
       place_on_grid $east $east_x $y R0
-      set y [expr {$y + $bank_height}]
+      set y [expr {$y + $bank_height + $BANK_STACK_GAP}]
     }
 
     # The primitive and index SRAMs stand back to back at the north end of
