@@ -1,16 +1,18 @@
 Floor plan
 ==========
 
-The capture unit is laid out in three levels. The slice and the packer are placed and written out as abstracts, and the top places four slices and the packer from those abstracts as hardened blocks. All sizes below are derived from the synthesized netlists by the floor plan script, so they move when synthesis does. The figures in this document come from the runs named beside them, on the six-dword netlists of the project's synthesis script. Sizes and placements of the floor plan stages are those of run r10 (partitions) and r11 (top) unless a section names an earlier run. The flow itself is described in ``flow/flow.mk`` and the scripts beside it.
+The capture unit is laid out in three levels. The slice and the packer are placed and written out as abstracts, and the top places four slices and the packer from those abstracts as hardened blocks. All sizes below are derived from the synthesized netlists by the floor plan script, so they move when synthesis does. The figures in this document come from the runs named beside them, on the six-dword netlists of the project's synthesis script. Sizes and placements of the floor plan stages are those of run r10 (packer) and r11 (top) unless a section names another run. The flow itself is described in ``flow/flow.mk`` and the scripts beside it.
 
 All levels use the slow corner (SS) for placement and its timing reports. Partitions route signals on M2 to M6 and have their supply pins on M6. The top routes signals on M2 to M7 and over a partition only on M7, which is vertical. M8 and M9 carry the top's power grid. No level routes signals on M1.
 
 Slice
 -----
 
-The slice holds four vertex banks (``fakeram7_64x256``, 33.25 x 46.8 um), the primitive SRAM (``fakeram_256x64``, 16.72 x 42 um) and the index SRAM (``fakeram7_256x32``, 8.36 x 42 um). Every SRAM has all its pins on its left edge on M4.
+The slice holds four vertex banks (``fakeram7_64x256``, 33.25 x 46.8 um), the primitive SRAM (``fakeram_256x64``, 16.72 x 42 um) and the index SRAM (``fakeram7_256x32``, 8.36 x 42 um). Every SRAM has all its pins on its left edge on M4 and blocks M1 to M4 over its whole area. The figures of this section come from run r13.
 
-The banks stand in one row along the north edge as two facing pairs. In each pair the left bank is mirrored (MY), so that both pin edges face a 10 um gap. The gap holds the read registers and leaves room for the hold buffers that the SRAM inputs need later (about five for each input). The primitive and index SRAMs close the logic band along the south edge at its west and east ends, with their pins facing the band.
+The banks stand in two columns of two, one on each side of the core, with the logic band between them. Each column turns its pin edge to the band: the west column is mirrored (MY) and the east column is as drawn (R0). Banks 0 and 1 form the west column and banks 2 and 3 the east one. In a column the upper bank stands 0.96 um above the lower one, because a wire to the upper bank's lowest pin otherwise comes too close to the lower bank on M4. The primitive and index SRAMs stand back to back at the north end of the band, each with its pins toward the column on its side, so that the band is open to the south edge. Their channels to the columns (8.98 um) are left for the north banks' read registers and the hold buffers of their inputs.
+
+Under both columns lies a strip of rows, 5.4 um high. It holds the port buffers, registers and hold buffers of the south pins that lie under the banks, and it gives their wires M2, M4 and M6 into the band. In r13 the strip's parts under the banks hold 2,318 cells, among them 980 hold buffers, 477 port buffers and 232 of the 256 write-data registers. Without it every such wire entered the band on M6 at one of its two south corners, where detailed routing did not converge (see the run record of r13).
 
 .. list-table::
    :header-rows: 1
@@ -21,50 +23,60 @@ The banks stand in one row along the north edge as two facing pairs. In each pai
      - Orientation
    * - ``g_bank[0].u_vertex.u_ram``
      - ``fakeram7_64x256``
-     - 1.080, 45.504
+     - 1.080, 6.480
      - MY
    * - ``g_bank[1].u_vertex.u_ram``
      - ``fakeram7_64x256``
-     - 44.334, 45.504
-     - R0
+     - 1.080, 54.240
+     - MY
    * - ``g_bank[2].u_vertex.u_ram``
      - ``fakeram7_64x256``
-     - 78.678, 45.504
-     - MY
+     - 78.408, 6.480
+     - R0
    * - ``g_bank[3].u_vertex.u_ram``
      - ``fakeram7_64x256``
-     - 121.932, 45.504
+     - 78.408, 54.240
      - R0
    * - ``u_primitive.u_ram``
      - ``fakeram_256x64``
-     - 1.080, 1.104
-     - MY
+     - 43.308, 59.520
+     - R0
    * - ``u_index.u_ram``
      - ``fakeram7_256x32``
-     - 146.934, 1.104
-     - R0
+     - 61.074, 59.520
+     - MY
 
-The macros set the outline. The core is as wide as four banks, two pin gaps and a 1.08 um gap between the backs of the middle banks (154.08 um), and as tall as a bank, the primitive SRAM and two halos (90.96 um). Both are rounded up to the rows and sites, and a 1.08 um margin is added on each side.
+The columns set the core's height: two banks, the gap between them, the strip and one M4 pitch for putting the banks on their tracks (100.01 um). The band's width follows from the cells. The floor plan counts the netlist's cells with their scan flops, adds 13% for the spares and the buffers of placement repair, and divides by the 52% target to get the free area. The core's width is that free area plus the macros, over the height, but never less than two banks, the two band SRAMs with 1.08 um between their backs and an 8 um channel on each side. Both sizes are rounded up to the sites and rows, and a 1.08 um margin is added on each side.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - Die
-     - 156.384 x 93.420 um
-   * - Core
-     - 154.224 x 91.260 um
+   * - Standard cells with scan flops, at the floor plan
+     - 1,731.7 um2
+   * - Free area at 52%, with 13% growth
+     - 3,763.1 um2
    * - Macros
      - 7,277.8 um2
-   * - Standard cells with scan flops, at the floor plan
-     - 2,025.4 um2, 29.8% of the core minus macros
+   * - Core, as derived
+     - 110.40 x 100.01 um (the least width is 108.66 um)
+   * - Die
+     - 112.752 x 102.600 um, 11,568.4 um2
+   * - Core
+     - 110.592 x 100.440 um
+   * - Band between the columns
+     - 44.078 um, with channels of 8.98 um beside the band SRAMs
    * - Standard cells after detailed placement
-     - 2,288.8 um2, 33.7%
+     - 1,938.8 um2, 50.6% of the core minus macros
+   * - Standard cells after routing
+     - 2,190.3 um2, 57.2%
 
-The target of 52% standard cells in the core minus macros cannot be reached, because the netlist needs less area than the macros leave free. Even with the pin gaps closed, the banks alone are wider than the outline that 52% would allow. We keep the macro-bound outline, since it matches the top's slice rows, and the floor plan check's utilization item stays unmet for the slice for that reason. The free area is taken up later by the hold buffers at the SRAM inputs (1,172 inputs, about 430 um2 at five BUFx2 each) and by the clock tree. The placement density is set to 0.62, ten points above the target, so that the cells stay close to the pins and the banks.
+The placement density is 0.62. Rows are cut back from each macro by the 1.08 um halo, so there are no rows between the stacked banks or between the backs of the band SRAMs.
 
-Every signal pin is on the south edge, between the primitive and index SRAMs (x from 18.88 to 145.85 um), alternately on M3 and M5. The pin placer sets their order, and the pins are then spread evenly over that stretch, so that the north slices' buses come down over the south slices at an even density on M7. Each scan chain's two ports sit together at the middle of its quarter of the stretch.
+The spare groups are laid on a square grid over the core, shrunk until it holds them all. In the slice each grid cell that is at least half free of macros takes one group, at the spot nearest its centre where the group's row clears every halo, so that the channels beside the macros get their share. The packer and the top keep the plain grid of points clear of the macros and 2 um beyond their halos, because the B0 ECOs take their spares from it. In r13 the spare check finds every judged region of its 4 x 4 grid over the slice's rows at 0.58 to 1.24 times its share.
+
+Every signal pin is on the south edge and spread evenly over the core's whole width (x from 1.08 to 111.67 um). The pin placer sets their order, and the pins are then spread at an even pitch in that order, so that the north slices' buses come down over the south slices at an even density on M7. Under the banks (their width and halo) the pins are on M5 alone, since M3 is blocked there. Under the band they are alternately on M3 and M5. Each scan chain's two ports sit together at the middle of its quarter of the edge, where the stitcher starts and ends that chain. Of the 953 signal pins, 591 are under the banks.
 
 Packer
 ------
@@ -227,9 +239,9 @@ The layout times the functional mode with ``scan_en`` free, so that the scan lin
 
 Hold is repaired to a margin of 20 ps in the slice and 10 ps in the packer. Most hold buffers go to the input ports, whose minimum delay of 0 counts from the mean arrival and so meets the late derate of the capturing register, to the scan links and, in the slice, to the SRAM inputs. In the packer a 20 ps margin padded nearly every scan link (8,015 of them were under 20 ps before repair). Flat timing is expected to read 4 to 6 ps less hold than the block alone, which 10 ps still covers. After detailed routing, timing is repaired once more on extracted wires.
 
-Signals are routed on M2 to M6 with no layer adjustment. In both partitions the global route ends without overflow, the slice after five rounds of congestion repair and the packer after one, and detailed routing ends without violations. The global router asks for more than detailed routing can fill on 8.3% of the slice, at most 119%, in the SRAM pin gaps and over the banks, where only M5 and M6 are free. The SRAM pins and the banks set that demand, so a layer adjustment would not move it, and detailed routing clears it. The packer's tightest place asks for 117% on 1.3% of its area.
+Signals are routed on M2 to M6 with no layer adjustment. In both partitions the global route ends without overflow, the slice after three rounds of congestion repair and the packer after one, and detailed routing ends without violations. The global router asks for more than detailed routing can fill on 12.4% of the slice, at most 120%, along the banks' pin edges and over the macros, where only M5 and M6 are free. The SRAM pins and the banks set that demand, so a layer adjustment would not move it, and detailed routing clears it. The packer's tightest place asks for 117% on 1.3% of its area.
 
-The figures come from one run of ``make final-xfb_slice final-xfb_packer`` on the netlists of the project's synthesis script. Times are at the slow corner unless a corner is named, and slacks are after routing, from the flow's own extraction.
+The slice's figures come from ``make final-xfb_slice`` in run r13 and the packer's from ``make final-xfb_packer`` in run r10, both on the netlists of the project's synthesis script. Times are at the slow corner unless a corner is named, and slacks are after routing, from the flow's own extraction.
 
 .. list-table::
    :header-rows: 1
@@ -238,25 +250,22 @@ The figures come from one run of ``make final-xfb_slice final-xfb_packer`` on th
      - Slice
      - Packer
    * - Cells without taps and fill
-     - 14,707
+     - 13,571
      - 50,244
    * - Standard cells
-     - 2,265.0 um2, 33.3% of the core minus macros
+     - 2,190.3 um2, 57.2% of the core minus macros
      - 8,383.2 um2, 55.5% of the core
    * - Clock buffers, hold buffers
-     - 440, 2,672
+     - 482, 1,891
      - 1,957, 6,488
-   * - Tree latency and skew, as built
-     - 347 to 363 ps, 15.9 ps
-     - 439 to 461 ps, 22.2 ps
    * - Register clock arrival, late edge
-     - 331 to 358 ps, mean 349 ps
+     - 343 to 372 ps, mean 360 ps
      - 414 to 449 ps, mean 433 ps
    * - Setup WNS at SS and FF
-     - 34.1 ps, 291.0 ps
+     - 39.7 ps, 290.8 ps
      - 14.6 ps, 176.4 ps
    * - Hold WNS at SS and FF
-     - 60.4 ps, 21.0 ps
+     - 54.2 ps, 20.2 ps
      - 28.3 ps, 11.2 ps
    * - Overflow, detailed route violations
      - 0, 0
@@ -268,9 +277,8 @@ The top's tree is built the same way, without a root gate. The partitions' clock
 
 Inferred clock gates at the top drive 32 register bits at most, so each stands beside its registers, and the select pipeline's registers have the RTL's own gates. Global routes price the top's clock trunks 150 to 170 ps later than the tree's estimate, while extraction after detailed routing comes back close to the estimate. Hold is therefore not repaired on the top's global routes, only behind the tree and on extracted wires. After routing, a scripted ECO stage moves the packer's clock pin about 50 ps later with two small buffers, because the tree reached the packer's registers ahead of the top's mean arrival, which the AXI port budgets count from. It then takes out the AXI outputs' hold buffers that the fast corner's hold margin can spare and routes the changed nets again. Run r12 gives the figures: setup +6.4 ps at SS at sign-off, and a flat skew of 93.0 ps at SS and 83.7 ps at FF over every fabric register and SRAM clock pin.
 
-The tree builder clusters sinks by place, and the spare groups are spread evenly, so it gives spare flops that stand apart from other registers leaf buffers of their own (27 of 39 spare flops in the slice, 95 of 145 in the packer). Those leaves are part of the A0 tree, so an ECO that uses one of these flops draws no clock wire. The spare check therefore asks that every spare flop hangs on its clock's tree and reports how many share a leaf with other registers.
+The tree builder clusters sinks by place, and the spare groups are spread evenly, so it gives spare flops that stand apart from other registers leaf buffers of their own (29 of 37 spare flops in the slice in r13, 95 of 145 in the packer in r10). Those leaves are part of the A0 tree, so an ECO that uses one of these flops draws no clock wire. The spare check therefore asks that every spare flop hangs on its clock's tree and reports how many share a leaf with other registers.
 
 Open points:
 
-- In the slice, one region of the 3 x 3 grid that the spare check lays over the core (``r1c2``, beside the index and primitive macros) holds 16 spare cells for a share of 36 (0.45, against at least 0.5). The spare insertion keeps its grid points clear of the macros and their halos, and this region lies between macro edges. The cause is not yet pinned down.
 - The inferred gates of the packer's AW and W registers take ``axi_wready`` and ``axi_awready`` about 180 ps ahead of the mean arrival, since each drives a large register bank. They are the tightest paths outside the append loop.

@@ -236,3 +236,43 @@ One row for each layout run that decided something; records of bench and other r
      - 0
      - 48,690
      - 6,203
+   * - r13
+     - slice, trial A (band floor plan)
+     - global route, stopped in detailed routing
+     - +20.6 (global routes)
+     - 0
+     - +20.1
+     - 0
+     - 168 when stopped
+     - not measured
+     - not measured
+   * - r13
+     - slice, trial B (pin strip)
+     - routed, GDS
+     - +40.4 (flow, extracted)
+     - 0
+     - +20.1
+     - 0
+     - 2
+     - 13,622
+     - 2,170
+   * - r13
+     - slice, trial C (stacked banks parted)
+     - routed, GDS
+     - +37.3 (flow, extracted)
+     - 0
+     - +20.1
+     - 0
+     - 0
+     - 13,484
+     - 2,176
+   * - r13
+     - slice, trial D (band sized by the cells)
+     - routed, GDS, whole sign-off
+     - +38.2 (sign-off)
+     - 0
+     - +19.3
+     - 0
+     - 0
+     - 13,571
+     - 2,190
