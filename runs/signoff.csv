@@ -16,9 +16,9 @@ xfb_packer,timed_endpoints,49128
 xfb_packer,wire_length_um,337437
 xfb_slice,bench_cycles_per_ktri,1000
 xfb_slice,bench_end_to_beat_cycles,12
-xfb_slice,cell_area_um2,2265.05
-xfb_slice,core_area_um2,11585.8
-xfb_slice,die_area_um2,14609.4
+xfb_slice,cell_area_um2,2190.3
+xfb_slice,core_area_um2,11107.9
+xfb_slice,die_area_um2,11568.4
 xfb_slice,excepted_endpoints,0
 xfb_slice,exceptions,1
 xfb_slice,hold_slack_ns,0.019742
