@@ -1,5 +1,5 @@
 # FLOOR PLAN
-set FLOORPLAN_STYLE banks
+set FLOORPLAN_STYLE band
 set DIE_STEP_X 0.432                ;# sites and the M3 and M5 pitches
 set DIE_STEP_Y 0.54
 set CORE_UTILIZATION 52             ;# standard cells over core minus macros, percent
@@ -7,8 +7,10 @@ set PLACEMENT_GROWTH 1.13            ;# spares and placement repair, as in the f
 set CORE_MARGIN 1.08
 set MACRO_HALO 1.08
 set TAP_DISTANCE 25
-set BANK_GAP 10.0                   ;# between facing pin edges: read registers and hold buffers
+set BANK_GAP 8.0                    ;# least channel between a bank column and the band's SRAMs: read registers and hold buffers
 set BANK_BACK_GAP 1.08
+set BANK_STACK_GAP 0.96             ;# M4 room between the lower bank's top pin and the upper bank
+set PIN_STRIP 5.4                   ;# rows under the banks: the south pins' registers and their way into the band
 set MACRO_MASTERS {fakeram7_64x256 fakeram_256x64 fakeram7_256x32}
 
 # ROUTING
@@ -42,6 +44,7 @@ set SCAN_ENABLE_SETUP func            ;# timed at its functional budget too
 # SPARES
 set SPARE_SHARE 0.03                 ;# of the cells at global placement: the tree and hold repair add about a third
 set SPARE_CLOCKS {clk}
+set SPARE_SITES cells                ;# the channels beside the band's SRAMs take their share
 
 # CLOCK TREE
 set CTS_BUFFERS {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
