@@ -6,7 +6,7 @@ set DIE_STEP_Y 0.54
 set CORE_UTILIZATION 50             ;# standard cells over the core, percent
 set PLACEMENT_GROWTH 1.085          ;# spares and placement repair, as in the first run
 set CORE_MARGIN 1.08
-set COLUMN_HEIGHT 217.08              ;# two slice rows of 102.6 um and the 11.88 um row channel
+set COLUMN_HEIGHT 211.68              ;# two slice rows of 99.9 um and the 11.88 um row channel
 set COLUMN_MIN_WIDTH 45.0
 # The column is wire-bound: the die takes the least area of its goal, which
 # leaves the cells at about 48% of the core at placement and 53% after routing.

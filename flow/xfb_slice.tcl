@@ -10,7 +10,7 @@ set TAP_DISTANCE 25
 set BANK_GAP 8.0                    ;# least channel between a bank column and the band's SRAMs: read registers and hold buffers
 set BANK_BACK_GAP 1.08
 set BANK_STACK_GAP 0.96             ;# M4 room between the lower bank's top pin and the upper bank
-set PIN_STRIP 5.4                   ;# rows under the banks: the south pins' registers and their way into the band
+set PIN_STRIP 2.7                   ;# five rows under the banks: the south pins' registers and their way into the band
 set MACRO_MASTERS {fakeram7_64x256 fakeram_256x64 fakeram7_256x32}
 
 # ROUTING
