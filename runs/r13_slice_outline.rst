@@ -129,3 +129,34 @@ What was not checked:
 
 - The top has not been rebuilt on the new outline. Its outline, channels, cuts and pin tracks come from the old slice, so the top's floor plan, the packer's height (two slice rows and the channel) and the flat checks must be redone at integration.
 - No second arrangement of a different kind (for example the band SRAMs at the band's south end) was taken to global route, since the first reached the goal with timing met.
+
+Trial E: a lower strip for the top
+----------------------------------
+
+Integration showed that D's outline is too tall for the top. With slices 102.6 um tall the slice rows and the row channel are 217.08 um, and a 3:2 top with its 30 um strip is then 94,800 um2 against the top's goal of at most 92,000, with a west column of about 50 um. The top's area follows from the slice's height alone (1.5 times the square of the die's height), so the strip under the banks was lowered again and each height was taken to detailed routing in the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - Die (um, um2)
+     - Cells at placement
+     - Global route: overflow, area over 100%, tightest
+     - Detailed route violations
+   * - none
+     - 119.232 x 97.200, 11,589
+     - 50.8%
+     - 0, 18.1%, 135%
+     - 180 after the router's last iteration, at the band's south corners as in A
+   * - 2.7 um (five rows)
+     - 115.776 x 99.900, 11,566
+     - 50.9%
+     - 0, 14.4%, 121%
+     - 0
+   * - 3.24 um (six rows)
+     - 115.344 x 100.440, 11,585
+     - 50.5%
+     - 0, 13.7%, 121%
+     - 0
+
+Five rows are enough for the wires from under the banks to reach the band below the banks, so E keeps them: 115.776 x 99.900 um, 57.6% after routing, setup +41.7 ps at SS in the flow's report, 2,013 hold buffers and 13,859 cells after routing. A top of 3:2 around it is about 369 x 246 um (90,950 um2). The whole sign-off of this section's figures is D's; E's comes with the top's run (r15).
