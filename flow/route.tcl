@@ -49,6 +49,8 @@ source $flow_dir/clock_report.tcl
 source $flow_dir/report.tcl
 check_routed_timing $ROUTE_MIN_SETUP_SLACK $ROUTE_MIN_HOLD_SLACK
 
+source $flow_dir/spare_stubs.tcl
+
 # DETAILED ROUTE
 # ROUTE_END_ITER caps the router's iterations where a level would otherwise
 # spend hours on its last violations; sign-off then counts what is left.
@@ -63,6 +65,7 @@ detailed_route -output_drc $report_dir/6_route.drc.rpt -bottom_routing_layer $MI
 # Extraction takes off what the global routes foretold, mostly hold at the
 # fast corner; the layout tool's own step repairs and routes again.
 run_hook routed_repair
+finish_spare_stubs [list -output_drc $report_dir/6_route.drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER -verbose 1 {*}$iteration_options]
 
 # ANTENNAS
 # The kit has no antenna rules, so the check is expected to find nothing.
