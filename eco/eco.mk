@@ -11,7 +11,7 @@ B0_DIR := $(BUILD)/b0
 B0_SRC := $(B0_DIR)/src
 B0_SOURCES := rtl tb models designs constraints signoff tools flow eco Makefile
 B0_PATCHES := eco/b0/rtl.patch eco/b0/tb.patch eco/b0/constraints.patch
-B0_CONFIGS := eco/b0/xfb_top_b0.toml eco/b0/xfb_packer_b0.toml
+B0_CONFIGS := signoff/xfb_top_b0.toml signoff/xfb_packer_b0.toml
 
 .PHONY: b0-source b0-bench b0-packer b0-synth-xfb_packer b0-packer-eq b0-packer-compare b0-packer-views
 .PHONY: b0-top b0-synth-xfb_top b0-top-eq b0-top-compare
@@ -21,7 +21,6 @@ $(B0_SRC)/.patched: $(call stamp,$(B0_PATCHES) $(B0_CONFIGS) $(shell find $(B0_S
 	rm -rf $(B0_SRC)
 	mkdir -p $(B0_SRC)
 	cp -rp $(B0_SOURCES) $(B0_SRC)/
-	cp $(B0_CONFIGS) $(B0_SRC)/signoff/
 	for patch in $(B0_PATCHES); do patch -d $(B0_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	ln -s $(abspath $(BUILD)) $(B0_SRC)/build
 	touch $@
@@ -36,7 +35,7 @@ b0-bench-%: b0-source
 
 # SIGN-OFF
 # A whole run of a level's B0 configuration, from the copy
-B0_SIGNOFF := $(patsubst eco/b0/%_b0.toml,b0-signoff-%,$(B0_CONFIGS))
+B0_SIGNOFF := $(patsubst signoff/%_b0.toml,b0-signoff-%,$(B0_CONFIGS))
 .PHONY: $(B0_SIGNOFF)
 $(B0_SIGNOFF): b0-signoff-%: b0-source
 	cd $(B0_SRC) && $(SIGNOFF) run signoff/$*_b0.toml -j $(SIGNOFF_JOBS) --out build/signoff/$*_b0
@@ -50,13 +49,13 @@ B0_START ?= $(BUILD)/xfb_packer/pnr
 
 # The ECO reads the patched constraints from the copy.
 $(B0_PACKER)/eco.odb: $(B0_START)/final.odb $(B0_START)/final.spef \
-    $(call stamp,eco/b0/packer_eco.tcl eco/b0/eco_procs.tcl eco/b0/constraints.patch constraints/xfb_packer.sdc flow/xfb_packer.tcl $(PNR_COMMON)) \
-    | $(B0_SRC)/.patched
+    $(call stamp,eco/b0/packer_eco.tcl eco/b0/eco_procs.tcl eco/b0/route_held.tcl eco/b0/constraints.patch constraints/xfb_packer.sdc flow/xfb_packer.tcl $(PNR_COMMON)) \
+    $(wildcard $(PNR_HOOKS)/pnr_eco_checks.tcl) | $(B0_SRC)/.patched
 	@mkdir -p $(B0_PACKER)/logs
 	@echo "xfb_packer: B0 ECO"
 	LEVEL=xfb_packer FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(B0_PACKER) THREADS=$(THREADS) \
 	CORNERS="$(REPAIR_CORNERS)" SDC=$(B0_SRC)/constraints/xfb_packer.sdc ECO_DIR=$(B0_PACKER) \
-	A0_DB=$(B0_START)/final.odb A0_SPEF=$(B0_START)/final.spef \
+	A0_DB=$(B0_START)/final.odb A0_SPEF=$(B0_START)/final.spef PNR="$(PNR)" \
 	$(PNR) eco/b0/packer_eco.tcl > $(B0_PACKER)/logs/eco.log 2>&1 || { tail -n 30 $(B0_PACKER)/logs/eco.log; exit 1; }
 	@if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(B0_PACKER)/logs/eco.log; then \
 	  echo "xfb_packer: B0 ECO: a constraint matches nothing"; rm -f $@; exit 1; \
@@ -140,14 +139,14 @@ B0_TOP_BLOCKS := $(BUILD)/xfb_slice/pnr/xfb_slice.lef $(B0_PACKER_VIEWS)/xfb_pac
 B0_TOP_VIEWS := $(foreach corner,slow fast typical,$(BUILD)/xfb_slice/pnr/xfb_slice_$(corner).lib) $(B0_PACKER_LIBS)
 
 $(B0_TOP)/eco.odb: $(B0_TOP_START)/final.odb $(B0_TOP_START)/final.spef $(B0_TOP_BLOCKS) $(B0_TOP_VIEWS) \
-    $(call stamp,eco/b0/top_eco.tcl eco/b0/eco_procs.tcl constraints/xfb_top.sdc flow/xfb_top.tcl $(PNR_COMMON)) \
-    $(wildcard $(PNR_HOOKS)/pnr_eco_route_options.tcl $(PNR_HOOKS)/pnr_eco_checks.tcl) | $(B0_SRC)/.patched
+    $(call stamp,eco/b0/top_eco.tcl eco/b0/eco_procs.tcl eco/b0/route_held.tcl constraints/xfb_top.sdc flow/xfb_top.tcl $(PNR_COMMON)) \
+    $(wildcard $(PNR_HOOKS)/pnr_eco_checks.tcl) | $(B0_SRC)/.patched
 	@mkdir -p $(B0_TOP)/logs
 	@echo "xfb_top: B0 ECO"
 	@start=$$(date +%s); \
 	LEVEL=xfb_top FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(B0_TOP) THREADS=$(THREADS) \
 	CORNERS="$(REPAIR_CORNERS)" SDC=$(B0_SRC)/constraints/xfb_top.sdc BLOCK_LEFS="$(B0_TOP_BLOCKS)" ECO_DIR=$(B0_TOP) \
-	A0_DB=$(B0_TOP_START)/final.odb A0_SPEF=$(B0_TOP_START)/final.spef \
+	A0_DB=$(B0_TOP_START)/final.odb A0_SPEF=$(B0_TOP_START)/final.spef PNR="$(PNR)" \
 	$(PNR) eco/b0/top_eco.tcl > $(B0_TOP)/logs/eco.log 2>&1 || { tail -n 30 $(B0_TOP)/logs/eco.log; exit 1; }; \
 	echo "eco $$(( $$(date +%s) - start )) s" > $(B0_TOP)/logs/runtime.txt
 	@if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(B0_TOP)/logs/eco.log; then \

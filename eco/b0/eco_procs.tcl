@@ -1,3 +1,4 @@
+set eco_script_dir [file dirname [info script]]
 source $::env(FLOW_DIR)/load.tcl
 read_db $::env(A0_DB)
 source $flow_dir/session.tcl
@@ -282,16 +283,343 @@ proc wire_gate {gate output inputs} {
   return $net
 }
 
+# VIAS ONTO M1
+# Each via onto M1 as {via x y} at its origin, from a net's wire, and the M2
+# rectangles of that wire.
+set m1_layer [[ord::get_db_tech] findLayer M1]
+set m2_layer [[ord::get_db_tech] findLayer M2]
+set wire_shape [odb::dbShape]
+proc wire_shapes {net} {
+  global wire_shape
+  set vias {}
+  set rects {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return [list $vias $rects]
+  }
+  set itr [odb::dbWireShapeItr]
+  $itr begin $wire
+  while {[$itr next $wire_shape]} {
+    set box [$wire_shape getBox]
+    if {[$wire_shape isVia]} {
+      set via [$wire_shape getTechVia]
+      set via_box [$via getBBox]
+      set x [expr {[$box xMin] - [$via_box xMin]}]
+      set y [expr {[$box yMin] - [$via_box yMin]}]
+      if {[[$via getBottomLayer] getName] eq "M1"} {
+        lappend vias [list [$via getName] $x $y]
+      }
+      foreach via_rect [$via getBoxes] {
+        if {[$via_rect getTechLayer] ne "NULL" && [[$via_rect getTechLayer] getName] eq "M2"} {
+          lappend rects [list [expr {$x + [$via_rect xMin]}] [expr {$y + [$via_rect yMin]}] \
+            [expr {$x + [$via_rect xMax]}] [expr {$y + [$via_rect yMax]}]]
+        }
+      }
+    } elseif {[[$wire_shape getTechLayer] getName] eq "M2"} {
+      lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [list [lsort -unique $vias] $rects]
+}
+
+proc all_m1_vias {} {
+  global block
+  set found {}
+  foreach net [$block getNets] {
+    foreach via [lindex [wire_shapes $net] 0] {
+      dict lappend found $via [$net getName]
+    }
+  }
+  return $found
+}
+
+proc pin_at {iterm x y} {
+  foreach geometry [$iterm getGeometries] {
+    lassign $geometry layer rect
+    if {[$layer getName] eq "M1" && $x >= [$rect xMin] && $x <= [$rect xMax] && $y >= [$rect yMin] && $y <= [$rect yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The M2 of A0 along a track on either side of a via: the span of the M2
+# shapes of the wire that join the via's own.
+proc m2_span {x y rects} {
+  set low [expr {$x - 14}]
+  set high [expr {$x + 14}]
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach rect $rects {
+      lassign $rect x1 y1 x2 y2
+      if {$y1 <= $y - 9 && $y2 >= $y + 9 && $x1 <= $high && $x2 >= $low && ($x1 < $low || $x2 > $high)} {
+        set low [expr {min($low, $x1)}]
+        set high [expr {max($high, $x2)}]
+        set grown 1
+      }
+    }
+  }
+  return [list $low $high]
+}
+
+# The stubs of the vias on one span of A0, as {x net x1 x2} sorted by x. Each
+# run of vias of one net keeps the span up to STUB_REACH beyond its vias, and
+# up to the middle of the gap to the next run of another net, which leaves
+# STUB_END_GAP between the two ends.
+set STUB_MIN_LENGTH 37
+set STUB_END_GAP 36
+set STUB_REACH 45
+proc span_stubs {low high vias} {
+  global STUB_MIN_LENGTH STUB_END_GAP STUB_REACH
+  set vias [lsort -integer -index 0 $vias]
+  set runs {}
+  foreach via $vias {
+    lassign $via x net
+    if {$runs ne {} && [lindex $runs end 0] eq $net} {
+      lset runs end 2 $x
+    } else {
+      lappend runs [list $net $x $x]
+    }
+  }
+  set starts [list $low]
+  set ends {}
+  for {set index 0} {$index < [llength $runs] - 1} {incr index} {
+    set left [expr {[lindex $runs $index 2] + 14}]
+    set right [expr {[lindex $runs [expr {$index + 1}] 1] - 14}]
+    set cut [expr {($left + $right - $STUB_END_GAP) / 2}]
+    lappend ends [expr {max($left, $cut)}]
+    lappend starts [expr {min($right, $cut + $STUB_END_GAP)}]
+  }
+  lappend ends $high
+  set stubs {}
+  set short 0
+  foreach run $runs start $starts end $ends {
+    set start [expr {max($start, [lindex $run 1] - $STUB_REACH)}]
+    set end [expr {min($end, [lindex $run 2] + $STUB_REACH)}]
+    if {$end - $start < $STUB_MIN_LENGTH} {
+      incr short
+    }
+    foreach via $vias {
+      if {[lindex $via 1] eq [lindex $run 0] && [lindex $via 0] >= [lindex $run 1] && [lindex $via 0] <= [lindex $run 2]} {
+        lappend stubs [list [lindex $via 0] [lindex $run 0] $start $end]
+      }
+    }
+  }
+  return [list $stubs $short]
+}
+
 # ROUTING
-# The tie nets stay open to the router until it is done.
-proc route_eco {{options {}}} {
-  global report_dir MIN_ROUTING_LAYER MAX_ROUTING_LAYER tie_nets
-  global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
-  detailed_route -output_drc $report_dir/eco.drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
-    -top_routing_layer $MAX_ROUTING_LAYER -verbose 1 {*}$options
-  foreach net $tie_nets {
+# Every pin of a touched net keeps each via onto M1 that A0 gave it, with a
+# stub of M2, whatever net the pin is on now. The router joins the stubs from
+# M2 up in a scratch session read from the DEF, where every other net is held
+# as special wiring. The session's wires are then replayed here onto the
+# stubs.
+proc route_eco {} {
+  global block touched pins_before eco_dir report_dir m1_layer m2_layer eco_script_dir
+  set touched [lsort -unique $touched]
+
+  # Pins and their nets in A0
+  set a0_net [dict create]
+  foreach net $touched {
+    set name [$net getName]
+    if {[dict exists $pins_before $name]} {
+      foreach iterm [dict get $pins_before $name] {
+        dict set a0_net $iterm $net
+      }
+    }
+  }
+
+  # Stubs of every via onto M1 of the touched nets' A0 wires
+  set a0_shapes [dict create]
+  foreach net $touched {
+    dict set a0_shapes $net [wire_shapes $net]
+  }
+  set held_vias {}
+  set spans [dict create]
+  foreach net $touched {
+    foreach iterm [$net getITerms] {
+      set source [expr {[dict exists $a0_net $iterm] ? [dict get $a0_net $iterm] : $net}]
+      if {![dict exists $a0_shapes $source]} {
+        dict set a0_shapes $source [wire_shapes $source]
+      }
+      lassign [dict get $a0_shapes $source] vias rects
+      foreach via $vias {
+        lassign $via via_name x y
+        if {[pin_at $iterm $x $y]} {
+          lassign [m2_span $x $y $rects] low high
+          dict lappend spans [list $source $y $low $high] [list $x [$net getName] $iterm $via_name]
+          lappend held_vias [list $source $via]
+        }
+      }
+    }
+  }
+  set stub_list [dict create]
+  foreach net $touched {
+    dict set stub_list [$net getName] {}
+  }
+  set short 0
+  dict for {span vias} $spans {
+    lassign $span source y low high
+    set vias [lsort -integer -index 0 $vias]
+    lassign [span_stubs $low $high $vias] stubs span_short
+    incr short $span_short
+    foreach stub $stubs via $vias {
+      lassign $stub x name x1 x2
+      lassign $via x name iterm via_name
+      dict lappend stub_list $name [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $via_name $x $y $x1 $x2]
+    }
+  }
+  global held_m1_vias
+  set held_m1_vias [lsort -unique [lmap item $held_vias {lindex $item 1}]]
+  set lost {}
+  dict for {net shapes} $a0_shapes {
+    foreach via [lindex $shapes 0] {
+      if {[lsearch -exact $held_vias [list $net $via]] < 0} {
+        lappend lost "[$net getName] [lindex $via 0] at [microns [lindex $via 1]] [microns [lindex $via 2]]"
+      }
+    }
+  }
+  if {$lost ne {}} {
+    error "B0 ECO: vias onto M1 on no pin of a touched net: $lost"
+  }
+  note "[llength $touched] nets routed again, [llength $held_vias] vias onto M1 held with stubs, $short stubs under the minimum length of M2"
+
+  # A spare output's own net of A0 is left without pins once the output
+  # drives its new net.
+  foreach net $touched {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict unset stub_list [$net getName]
+      note "net [$net getName] has no pins left and is removed"
+      odb::dbNet_destroy $net
+    }
+  }
+  set touched [lmap name [dict keys $stub_list] {$block findNet $name}]
+
+  # The touched nets keep only their stubs.
+  set encoder [odb::dbWireEncoder]
+  set tech [ord::get_db_tech]
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set net_stubs [dict get $stub_list [$net getName]]
+    if {$net_stubs ne {}} {
+      $encoder begin [odb::dbWire_create $net]
+      foreach stub $net_stubs {
+        lassign $stub inst pin via_name x y x1 x2
+        $encoder newPath $m1_layer ROUTED
+        $encoder addPoint $x $y
+        $encoder addTechVia [$tech findVia $via_name]
+        $encoder newPath $m2_layer ROUTED
+        $encoder addPoint [expr {$x1 + 9}] $y
+        $encoder addPoint [expr {$x2 - 9}] $y
+      }
+      $encoder end
+    }
+  }
+
+  # Scratch session
+  write_def $eco_dir/eco_edit.def
+  set file [open $eco_dir/eco_nets.tcl w]
+  dict for {name net_stubs} $stub_list {
+    puts $file [list $name $net_stubs]
+  }
+  close $file
+  file delete $eco_dir/eco_wires.tcl
+  if {[catch {exec {*}$::env(PNR) $eco_script_dir/route_held.tcl > $eco_dir/logs/route_held.log 2>@1} message]} {
+    error "B0 ECO: the scratch routing session failed, see $eco_dir/logs/route_held.log: $message"
+  }
+  set file [open $eco_dir/eco_wires.tcl]
+  set routed [read $file]
+  close $file
+
+  # Replay
+  foreach {name steps} $routed {
+    set net [$block findNet $name]
+    if {$steps eq {}} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      $encoder begin [odb::dbWire_create $net]
+    } else {
+      $encoder append [$net getWire]
+    }
+    set ids [dict create]
+    foreach step $steps {
+      set args [lassign $step kind]
+      switch $kind {
+        path {
+          lassign $args layer type
+          $encoder newPath [$tech findLayer $layer] $type
+        }
+        junction {
+          lassign $args junction layer type
+          $encoder newPath [dict get $ids $junction] $type
+        }
+        short {
+          lassign $args junction layer type
+          $encoder newPathShort [dict get $ids $junction] [$tech findLayer $layer] $type
+        }
+        point {
+          lassign $args id x y
+          dict set ids $id [$encoder addPoint $x $y]
+        }
+        point_ext {
+          lassign $args id x y extension
+          dict set ids $id [$encoder addPoint $x $y $extension]
+        }
+        tech_via {
+          lassign $args id via_name
+          dict set ids $id [$encoder addTechVia [$tech findVia $via_name]]
+        }
+        rect {
+          $encoder addRect {*}$args
+        }
+      }
+    }
+    $encoder end
+  }
+  foreach net $::tie_nets {
     $net setDoNotTouch 1
   }
+}
+
+# CHECKS
+# Every via onto M1 of the touched nets stands where it stood in A0, and no
+# other is added; the other nets' wires are as in A0.
+proc check_eco {} {
+  global touched held_m1_vias report_dir
+  set after {}
+  foreach net $touched {
+    lappend after {*}[lindex [wire_shapes $net] 0]
+  }
+  set after [lsort -unique $after]
+  set gone {}
+  foreach via $held_m1_vias {
+    if {[lsearch -exact $after $via] < 0} {
+      lappend gone $via
+    }
+  }
+  set new {}
+  foreach via $after {
+    if {[lsearch -exact $held_m1_vias $via] < 0} {
+      lappend new $via
+    }
+  }
+  note "vias onto M1 of the touched nets: [llength $held_m1_vias] in A0, [llength $gone] gone, [llength $new] new"
+  foreach via [concat $gone $new] {
+    lassign $via name x y
+    note "  [expr {$via in $gone ? "gone" : "new"}]: $name at [microns $x] [microns $y]"
+  }
+  note "antenna violations: [check_antennas -report_file $report_dir/eco.antenna.rpt]"
+  run_hook eco_checks
+  check_cells
+  global m1_changes
+  set m1_changes [expr {[llength $gone] + [llength $new]}]
 }
 
 # CELLS AFTER THE ECO
@@ -340,4 +668,15 @@ proc write_eco {spare_registers} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $eco_dir/eco.spef
   read_parasitics $eco_dir/eco.spef
+}
+
+# Violations in a rule report of the router; a missing report is an error.
+proc rule_violations {report} {
+  if {![file exists $report]} {
+    error "B0 ECO: no rule report $report"
+  }
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  return $count
 }

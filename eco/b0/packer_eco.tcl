@@ -189,7 +189,6 @@ set placing_gate [take_spare OAI21x1_ASAP7_75t_R [center_of [list [$placing find
 release_spares
 
 # EDITS
-global_route -start_incremental
 lappend touched {*}$tie_nets
 
 # The overflow pulse reads the stop terms with the stopped bits in place of
@@ -227,22 +226,8 @@ foreach inst $used_spares {
 }
 
 # ROUTING
-# Only the touched nets lose their wires; the rest stay, and no wire is drawn
-# below M2.
-set touched [lsort -unique $touched]
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-note "[llength $touched] nets routed again: [lsort [lmap net $touched {$net getName}]]"
 route_eco
-note "antenna violations: [check_antennas -report_file $report_dir/eco.antenna.rpt]"
-note "wiring faults: [check_wiring]"
-
-# CELLS AFTER THE ECO
-check_cells
+check_eco
 
 # RESULTS
 write_eco [list $placing u_append.placing]
@@ -257,3 +242,7 @@ tee -file $report_dir/eco_paths.rpt -quiet -append [list report_checks -path_del
 tee -file $report_dir/eco_paths.rpt -quiet -append [list report_checks -path_delay min -corner fast -to [get_pins $placing_name/D] \
   -digits 1]
 tee -file $report_dir/eco_paths.rpt -quiet -append {report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1}
+
+if {$m1_changes} {
+  error "B0 ECO: $m1_changes vias onto M1 differ from A0"
+}

@@ -85,45 +85,6 @@ proc report_timing_lines {label} {
 read_parasitics $::env(A0_SPEF)
 report_timing_lines A0
 
-# M1 VIAS OF A0
-# Every via onto M1, by net, to compare with the result.
-set m1_layer [[ord::get_db_tech] findLayer M1]
-set decoder [odb::dbWireDecoder]
-proc m1_vias {net} {
-  global decoder
-  set wire [$net getWire]
-  set found {}
-  if {$wire eq "NULL"} {
-    return $found
-  }
-  $decoder begin $wire
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op == $odb::dbWireDecoder_TECH_VIA} {
-      set via [$decoder getTechVia]
-    } elseif {$op == $odb::dbWireDecoder_VIA} {
-      set via [$decoder getVia]
-    } else {
-      continue
-    }
-    if {[[$via getBottomLayer] getName] eq "M1"} {
-      lappend found [list [$via getName] {*}[$decoder getPoint]]
-    }
-  }
-  return $found
-}
-
-proc all_m1_vias {} {
-  global block
-  set found {}
-  foreach net [$block getNets] {
-    foreach via [m1_vias $net] {
-      dict lappend found $via [$net getName]
-    }
-  }
-  return $found
-}
-set vias_before [all_m1_vias]
-
 # THE STATUS LOGIC IN A0
 # The overflow event, the reset that the APB registers see, the clearing write
 # of the aborted flag (index STATUS, write done, data bit 4), the read select of
@@ -253,7 +214,6 @@ set reset_net [lindex [carriers $reset [center_of [list $next_gate]]] 0]
 release_spares
 
 # EDITS
-global_route -start_incremental
 
 # The flag: set by the event, kept unless a write of one to bit 12 of STATUS
 # clears it, and reset with the APB registers. Its QN feeds the gates and still
@@ -296,143 +256,9 @@ foreach inst $used_spares {
   $inst setDoNotTouch 1
 }
 
-# PIN ACCESS
-# A touched net that lost no pin keeps its wire, and its new pins are joined
-# to it. Any other touched net is routed again from M2 up. Either way each pin
-# keeps the via onto M1 that A0 gave it, also where the pin changed nets, so
-# that only the outputs of spare gates, which A0 left open, need new vias.
-proc pin_at {iterms x y} {
-  foreach iterm $iterms {
-    foreach geometry [$iterm getGeometries] {
-      lassign $geometry layer rect
-      if {[$layer getName] eq "M1" && $x >= [$rect xMin] && $x <= [$rect xMax] && $y >= [$rect yMin] && $y <= [$rect yMax]} {
-        return $iterm
-      }
-    }
-  }
-  return "NULL"
-}
-
-set touched [lsort -unique $touched]
-set pin_vias {}
-set loose_vias 0
-foreach net $touched {
-  foreach via [lsort -unique [m1_vias $net]] {
-    lassign $via name x y
-    set iterm [pin_at [dict get $pins_before [$net getName]] $x $y]
-    if {$iterm eq "NULL"} {
-      incr loose_vias
-    } else {
-      dict lappend pin_vias $iterm [list [[ord::get_db_tech] findVia $name] $x $y]
-    }
-  }
-}
-if {$loose_vias} {
-  error "B0 ECO: $loose_vias vias onto M1 of the touched nets lie on no pin"
-}
-
-set encoder [odb::dbWireEncoder]
-set extended {}
-set rerouted {}
-set stubs 0
-foreach net $touched {
-  set pins_then [dict get $pins_before [$net getName]]
-  set lost 0
-  foreach iterm $pins_then {
-    if {[$iterm getNet] ne $net} {
-      incr lost
-    }
-  }
-  set wire [$net getWire]
-  set kept {}
-  if {!$lost && $wire ne "NULL"} {
-    lappend extended [$net getName]
-    foreach iterm [$net getITerms] {
-      if {[dict exists $pin_vias $iterm] && $iterm ni $pins_then} {
-        lappend kept {*}[dict get $pin_vias $iterm]
-      }
-    }
-    if {$kept eq {}} {
-      continue
-    }
-    $encoder append $wire
-  } else {
-    lappend rerouted [$net getName]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    foreach iterm [$net getITerms] {
-      if {[dict exists $pin_vias $iterm]} {
-        lappend kept {*}[dict get $pin_vias $iterm]
-      }
-    }
-    if {$kept eq {}} {
-      continue
-    }
-    $encoder begin [odb::dbWire_create $net]
-  }
-  foreach via $kept {
-    lassign $via tech_via x y
-    $encoder newPath $m1_layer ROUTED
-    $encoder addPoint $x $y
-    $encoder addTechVia $tech_via
-    incr stubs
-  }
-  $encoder end
-}
-note "[llength $extended] nets keep their wire and gain pins: [lsort $extended]"
-note "[llength $rerouted] nets routed again: [lsort $rerouted]"
-note "$stubs vias of A0 kept at pins that changed nets or lost their wire"
-
 # ROUTING
-# The tie nets go first where the router allows it, so that the spares that
-# stay tied keep their vias.
-set route_options {}
-run_hook eco_route_options
-route_eco $route_options
-if {[file size $report_dir/eco.drc.rpt] > 0} {
-  error "B0 ECO: the router left violations in $report_dir/eco.drc.rpt"
-}
-note "router violations: 0"
-note "antenna violations: [check_antennas -report_file $report_dir/eco.antenna.rpt]"
-run_hook eco_checks
-
-# CELLS AFTER THE ECO
-check_cells
-
-# M1 VIAS AFTER THE ECO
-# A via counts as kept where the same via stands at the same place, whatever
-# its net; one that changed nets stays on a pin that changed nets.
-set vias_after [all_m1_vias]
-set gone {}
-set new {}
-dict for {via nets} $vias_before {
-  if {![dict exists $vias_after $via]} {
-    lappend gone "[lindex $nets 0] [lindex $via 0] at [microns [lindex $via 1]] [microns [lindex $via 2]]"
-  }
-}
-set spare_outputs 0
-dict for {via nets} $vias_after {
-  if {![dict exists $vias_before $via]} {
-    lassign $via name x y
-    set net [$block findNet [lindex $nets 0]]
-    set iterm [pin_at [$net getITerms] $x $y]
-    if {$iterm ne "NULL" && [$iterm getInst] in $used_spares && [$iterm isOutputSignal]} {
-      incr spare_outputs
-    }
-    lappend new "[lindex $nets 0] $name at [microns $x] [microns $y]"
-  }
-}
-set renamed 0
-dict for {via nets} $vias_after {
-  if {[dict exists $vias_before $via] && [dict get $vias_before $via] ne $nets} {
-    incr renamed
-  }
-}
-note "M1 vias: [dict size $vias_before] in A0, [llength $gone] gone, [llength $new] new ($spare_outputs on outputs of spare gates), $renamed kept on another net"
-foreach line [concat [lmap item $gone {set item "gone: $item"}] [lmap item $new {set item "new: $item"}]] {
-  note "  $line"
-}
+route_eco
+check_eco
 
 # RESULTS
 write_eco [list $flag u_apb_regs.overflow]
@@ -459,3 +285,7 @@ foreach {corner delay} {slow max fast min slow min} {
   }
 }
 tee -file $report_dir/eco_paths.rpt -quiet -append {report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1}
+
+if {$m1_changes} {
+  error "B0 ECO: $m1_changes vias onto M1 differ from A0"
+}

@@ -10,7 +10,7 @@ gds = "build/b0/xfb_top/eco.gds"
 [frozen]
 start = "build/xfb_top/pnr/final.def"
 keep = ["ports", "pins", "outline", "placement", "base_layers"]
-layers = ["M1"]
+layers = ["V0", "M1"]
 reason = "stepping B0 reuses the base masks of A0, so the sticky overflow bit is built from spare cells of A0 and rewired on M2 and above, with no cell added, moved or resized and M1 as routed in A0"
 
 # STEPPING B0
