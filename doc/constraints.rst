@@ -190,7 +190,22 @@ The packer's append loop carries a maximum delay of 638 ps in ``func``. Change 1
      - every register
      - the decision also reaches the pass register (``pass_q``, ``slot_q``, ``hit_q``), ``seq_busy`` and the input queue (``hold``, ``used``) in the same cycle, and the B0 change lengthens those paths too
 
-Paths that enter the loop registers from outside the loop are not bounded, because change 1 does not lengthen them. Its gates sit between the fit decision and the loop registers (the place enable, the test of every buffer and the stop register), and the reset multiplexer stays the last gate in front of each register. After routing (r08) two such paths keep less than 250 ps, ``u_egress.aw_loaded`` to ``may_issue`` with 101.9 ps and the ``rst_n`` input to ``room`` with 23.0 ps. With the trial ECO in place (r09) the whole packer's worst slack moved only from 23.0 to 21.6 ps, so neither path passes the changed logic.
+Paths that enter the loop registers from outside the loop are not bounded. Change 1 puts no gate on them, because its gates sit between the fit decision and the loop registers (the place enable, the test of every buffer and the stop register), and the reset multiplexer stays the last gate in front of each register. It does load one of their nets: the next state of the new placing register reads the term of ``rst_n`` and no reposition that also holds the stopped bits. After routing (r08) two such paths keep less than 250 ps. We timed both at the slow corner on the A0 packer and on the B0 ECO of r14, which joins the spares from M2 up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - A0 (r08)
+     - B0 (r14)
+   * - ``u_egress.aw_loaded`` to ``may_issue``
+     - 101.9 ps
+     - 101.9 ps
+   * - ``rst_n`` to ``room[30]``
+     - 23.0 ps
+     - 18.2 ps
+
+The first path is not lengthened. The second loses 4.8 ps, because the AND gate of that term drives one more input and a rerouted wire (14.5 to 17.4 fF), which slows the gate behind it by 4 ps (the r09 trial, with other wires, lost 1.4 ps). Change 1 therefore lengthens the ``rst_n`` path by load, not by logic, and neither path has the 250 ps reserve. Giving them the reserve needs a bound on them and a new layout, which is still open.
 
 We measured both groups against the clock alone after placement, with ideal clocks and placement parasitics, once before the bounds (the placement of this file without them) and once with them (``make place-xfb_packer``, 42,651 cells, 50.1% of the core).
 

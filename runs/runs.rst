@@ -236,3 +236,13 @@ One row for each layout run that decided something; records of bench and other r
      - 0
      - 48,690
      - 6,203
+   * - r14
+     - packer, B0
+     - A0 route with spare stubs (stopped at 36 outputs); B0 ECO routed from M2 up on the r12 packer
+     - +18.2 (B0 ECO, extracted)
+     - not measured
+     - +11.2
+     - not measured
+     - 0 in the scratch route; 226 dead ends and overlaps of stubs in the edit session
+     - not measured
+     - not measured
