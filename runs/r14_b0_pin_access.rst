@@ -70,7 +70,14 @@ The stage stops there, so no A0 packer with stubs was written. The B0 ECO of the
      - 11.2 ps
      - 11.2 ps
 
-The 6 new vias are those of the six spare outputs that the change drives, so the frozen check on this result is expected to fail ``layer/M1`` with 6 changes until A0 has its stubs. The 226 faults of the edit session's checks are 123 dead ends and 103 overlaps of one net with itself, where stubs end or a routed wire lies over a stub; the scratch route counted no violation, and no short or spacing fault is among them.
+The 6 new vias are those of the six spare outputs that the change drives. The frozen check of ``signoff/xfb_packer_b0.toml``, given this DEF in a scratch copy of the configuration, finds exactly these:
+
+::
+
+   FAIL  frozen       6 of 7 items passed, 150 s
+           fail layer/M1: 6 changes: eco_b0_fit_0_1_3 (VIA12 new at 45.765 15.885), eco_b0_place (VIA12 new at 47.007 24.885), ... and 1 more
+
+``ports``, ``pins``, ``outline``, ``placement``, ``base_layers`` and ``layer/V0`` pass. The 226 faults of the edit session's checks are 123 dead ends and 103 overlaps of one net with itself, where stubs end or a routed wire lies over a stub; the scratch route counted no violation, and no short or spacing fault is among them.
 
 Unchecked and open
 ------------------
