@@ -1,14 +1,17 @@
 # Every output of a spare gate gets a net of its own with a via onto M1 and
-# a stub of M2, laid before detailed routing so that the router routes around
-# them. A metal-only ECO then reaches the spare from M2 and leaves M1 as it
-# is. The inputs get theirs from the routes of the tie nets.
+# a stub of M2, so that a metal-only ECO reaches the spare from M2 and leaves
+# M1 as it is. The inputs get theirs from the routes of the tie nets.
+#
+# The stubs are special wiring. The router moves or drops an ordinary wire of
+# a net with one pin to make way for others, while special wiring stays
+# where it is and is routed around.
 set stub_block [ord::get_db_block]
 set stub_tech [ord::get_db_tech]
-set stub_m1 [$stub_tech findLayer M1]
 set stub_m2 [$stub_tech findLayer M2]
 set stub_via [$stub_tech findVia VIA12]
 set stub_tracks [lsort -integer [[$stub_block findTrackGrid $stub_m2] getGridY]]
-set STUB_HALF_LENGTH 10             ;# nm either side of the via, plus the wire's end: 38 nm, over the minimum area of M2
+set STUB_LENGTH 38                  ;# nm, over the minimum area of M2
+set STUB_CLEARANCE 40               ;# nm beyond a stub's ends on its own and the next tracks
 
 # Places for a via on M2 tracks over the upright bars of a pin, nearest the
 # bar's middle first
@@ -31,59 +34,178 @@ proc stub_points {iterm} {
   return [lsort -integer -index 2 $points]
 }
 
-# Outputs of spare gates with no wire get a stub at their next place; the
-# router drops a stub that it cannot route around.
-set stub_encoder [odb::dbWireEncoder]
-set stub_tries [dict create]
-proc add_spare_stubs {{redo {}}} {
-  global stub_block stub_encoder stub_m1 stub_m2 stub_via STUB_HALF_LENGTH stub_tries
-  set count 0
-  foreach inst [$stub_block getInsts] {
-    if {![regexp {^spare_([0-9]+_[0-9]+)$} [$inst getName] -> index]} {
+# Cells by row, to find the pins that a stub lies over
+set stub_rows [dict create]
+foreach inst [$stub_block getInsts] {
+  dict lappend stub_rows [[$inst getBBox] yMin] $inst
+}
+
+# Shapes near a cell: the M1 bars of the other signal pins and the M2
+# obstructions of the cells in its row, each as {x1 y1 x2 y2}
+proc near_shapes {inst iterm} {
+  global stub_rows
+  set box [$inst getBBox]
+  set bars {}
+  set blocked {}
+  foreach other [dict get $stub_rows [$box yMin]] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - 200 || [$other_box xMin] > [$box xMax] + 200} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isOutputSignal] || ($net ne "NULL" && [$net getWire] ne "NULL" && "[$inst getName]/[[$iterm getMTerm] getName]" ni $redo)
-          || ($net ne "NULL" && [llength [$net getITerms]] > 1)} {
+    foreach pin [$other getITerms] {
+      if {$pin eq $iterm || [[$pin getMTerm] getSigType] in {POWER GROUND}} {
         continue
       }
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+      foreach geometry [$pin getGeometries] {
+        lassign $geometry layer rect
+        if {[$layer getName] eq "M1"} {
+          lappend bars [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
       }
-      set points [stub_points $iterm]
-      if {$points eq {}} {
-        error "Spare stubs: no place for a via on [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    set transform [$other getTransform]
+    foreach obstruction [[$other getMaster] getObstructions] {
+      if {[$obstruction getTechLayer] ne "NULL" && [[$obstruction getTechLayer] getName] eq "M2"} {
+        set rect [$obstruction getBox]
+        $transform apply $rect
+        lappend blocked [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
       }
-      dict incr stub_tries [$inst getName]
-      lassign [lindex $points [expr {([dict get $stub_tries [$inst getName]] - 1) % [llength $points]}]] x y
-      if {$net eq "NULL"} {
-        set net [odb::dbNet_create $stub_block spare_out_net_$index]
-        set held [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        $iterm connect $net
-        $inst setDoNotTouch $held
-      }
-      $stub_encoder begin [odb::dbWire_create $net]
-      $stub_encoder newPath $stub_m2 ROUTED
-      $stub_encoder addPoint [expr {$x - $STUB_HALF_LENGTH}] $y
-      $stub_encoder addPoint [expr {$x + $STUB_HALF_LENGTH}] $y
-      $stub_encoder newPath $stub_m1 ROUTED
-      $stub_encoder addPoint $x $y
-      $stub_encoder addTechVia $stub_via
-      $stub_encoder end
-      incr count
     }
   }
-  return $count
+  return [list $bars $blocked]
 }
-puts "Spare stubs: [add_spare_stubs] outputs"
 
-# Every signal pin of a spare cell has a via onto M1 inside its pin, on its
-# own net, or one of the cell's own under an M2 pin.
+# Bars that could take a via under the stub or within the keep-out of its
+# ends. The router can reach such a pin on another track, so they only rank
+# the places.
+proc stub_cost {bars y x1 x2} {
+  set cost 0
+  foreach bar $bars {
+    lassign $bar bar_x1 bar_y1 bar_x2 bar_y2
+    if {$bar_y1 <= $y - 11 && $bar_y2 >= $y + 11 && $bar_x2 >= $x1 - 40 && $bar_x1 <= $x2 + 40} {
+      incr cost
+    }
+  }
+  return $cost
+}
+
+# Fixed M2 nearby, stubs already laid and obstructions, must leave a track
+# free beside the stub or STUB_CLEARANCE beyond its ends, for the spacing
+# and keep-out rules of line ends.
+set stub_laid {}
+proc stub_clear {y x1 x2 blocked} {
+  global stub_laid STUB_CLEARANCE
+  foreach rect [concat $stub_laid $blocked] {
+    lassign $rect other_x1 other_y1 other_x2 other_y2
+    if {$other_y1 < $y + 9 + 36 && $other_y2 > $y - 9 - 36
+        && $x1 < $other_x2 + $STUB_CLEARANCE && $x2 > $other_x1 - $STUB_CLEARANCE} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The stub's M2 runs from the via towards the middle of its cell, so that it
+# lies over its own cell rather than a neighbour's pins, or else either way.
+proc stub_place {inst iterm} {
+  global STUB_LENGTH
+  set box [$inst getBBox]
+  set center [expr {([$box xMin] + [$box xMax]) / 2}]
+  lassign [near_shapes $inst $iterm] bars blocked
+  set best {}
+  set best_cost 1e9
+  set rank 0
+  foreach point [stub_points $iterm] {
+    lassign $point x y
+    set inward [expr {$x > $center ? [list [expr {$x + 14 - $STUB_LENGTH}] [expr {$x + 14}]] \
+      : [list [expr {$x - 14}] [expr {$x - 14 + $STUB_LENGTH}]]}]
+    foreach span [list $inward [list [expr {$x - $STUB_LENGTH / 2}] [expr {$x + $STUB_LENGTH / 2}]] \
+        [list [expr {$x - 14}] [expr {$x - 14 + $STUB_LENGTH}]] [list [expr {$x + 14 - $STUB_LENGTH}] [expr {$x + 14}]]] {
+      lassign $span x1 x2
+      if {![stub_clear $y $x1 $x2 $blocked]} {
+        continue
+      }
+      set cost [expr {[stub_cost $bars $y $x1 $x2] * 100 + [incr rank]}]
+      if {$cost < $best_cost} {
+        set best [list $x $y $x1 $x2]
+        set best_cost $cost
+      }
+    }
+  }
+  return $best
+}
+
+# STUBS
+# Outputs that drive nothing: the scan flops' outputs feed the chain and have
+# wires of their own.
+set stub_count 0
+foreach inst [$stub_block getInsts] {
+  if {![regexp {^spare_([0-9]+_[0-9]+)$} [$inst getName] -> index]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || ($net ne "NULL" && [llength [$net getITerms]] > 1)} {
+      continue
+    }
+    set place [stub_place $inst $iterm]
+    if {$place eq {}} {
+      error "Spare stubs: no place for a via on [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    lassign $place x y x1 x2
+    lappend stub_laid [list $x1 [expr {$y - 9}] $x2 [expr {$y + 9}]]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $stub_block spare_out_net_$index]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm connect $net
+      $inst setDoNotTouch $held
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $swire $stub_m2 $x1 [expr {$y - 9}] $x2 [expr {$y + 9}] NONE
+    odb::dbSBox_create $swire $stub_via $x $y NONE
+    $net setSpecial
+    incr stub_count
+  }
+}
+puts "Spare stubs: $stub_count outputs"
+
+# CHECK
+# After routing, every signal pin of a spare cell has a via onto M1 inside
+# the pin on its own net, or one of the cell's own under an M2 pin.
+proc m1_via_points {net} {
+  set points {}
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set shape [odb::dbShape]
+    set itr [odb::dbWireShapeItr]
+    $itr begin $wire
+    while {[$itr next $shape]} {
+      if {[$shape isVia] && [[[$shape getTechVia] getBottomLayer] getName] eq "M1"} {
+        set box [$shape getBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] && [$sbox getTechVia] ne "NULL" && [[[$sbox getTechVia] getBottomLayer] getName] eq "M1"} {
+        set box [$sbox getBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  return $points
+}
+
 proc check_spare_stubs {} {
   global stub_block
-  set shape [odb::dbShape]
   set pins 0
   set missing {}
   foreach inst [$stub_block getInsts] {
@@ -102,16 +224,9 @@ proc check_spare_stubs {} {
           set found 1
         }
       }
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        set itr [odb::dbWireShapeItr]
-        $itr begin [$net getWire]
-        while {!$found && [$itr next $shape]} {
-          if {![$shape isVia] || [[[$shape getTechVia] getBottomLayer] getName] ne "M1"} {
-            continue
-          }
-          set box [$shape getBox]
-          set x [expr {([$box xMin] + [$box xMax]) / 2}]
-          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$net ne "NULL" && !$found} {
+        foreach point [m1_via_points $net] {
+          lassign $point x y
           foreach geometry [$iterm getGeometries] {
             lassign $geometry layer rect
             if {[$layer getName] eq "M1" && $x >= [$rect xMin] && $x <= [$rect xMax] && $y >= [$rect yMin] && $y <= [$rect yMax]} {
@@ -126,23 +241,6 @@ proc check_spare_stubs {} {
     }
   }
   puts "Spare stubs: [expr {$pins - [llength $missing]}] of $pins spare pins have a via onto M1"
-  return $missing
-}
-
-# Stubs that the router dropped are laid again at their next place, and the
-# router runs again, up to STUB_ROUNDS times.
-set STUB_ROUNDS 4
-proc finish_spare_stubs {route_options} {
-  global STUB_ROUNDS
-  for {set round 1} {$round <= $STUB_ROUNDS} {incr round} {
-    set missing [check_spare_stubs]
-    if {$missing eq {}} {
-      return
-    }
-    puts "Spare stubs: round $round lays [add_spare_stubs $missing] stubs again"
-    detailed_route {*}$route_options
-  }
-  set missing [check_spare_stubs]
   if {$missing ne {}} {
     error "Spare stubs: no via onto M1 at [llength $missing] spare pins: [lrange $missing 0 19]"
   }
