@@ -284,39 +284,54 @@ proc wire_gate {gate output inputs} {
 }
 
 # VIAS ONTO M1
-# Each via onto M1 as {via x y} at its origin, from a net's wire, and the M2
-# rectangles of that wire.
+# Each via onto M1 as {via x y} at its origin, from a net's wire and special
+# wiring (the spare stubs of A0), and the M2 rectangles of both.
 set m1_layer [[ord::get_db_tech] findLayer M1]
 set m2_layer [[ord::get_db_tech] findLayer M2]
 set wire_shape [odb::dbShape]
+proc add_via_shapes {via box vias_name rects_name} {
+  upvar $vias_name vias $rects_name rects
+  set via_box [$via getBBox]
+  set x [expr {[$box xMin] - [$via_box xMin]}]
+  set y [expr {[$box yMin] - [$via_box yMin]}]
+  if {[[$via getBottomLayer] getName] eq "M1"} {
+    lappend vias [list [$via getName] $x $y]
+  }
+  foreach via_rect [$via getBoxes] {
+    if {[$via_rect getTechLayer] ne "NULL" && [[$via_rect getTechLayer] getName] eq "M2"} {
+      lappend rects [list [expr {$x + [$via_rect xMin]}] [expr {$y + [$via_rect yMin]}] \
+        [expr {$x + [$via_rect xMax]}] [expr {$y + [$via_rect yMax]}]]
+    }
+  }
+}
+
 proc wire_shapes {net} {
   global wire_shape
   set vias {}
   set rects {}
   set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return [list $vias $rects]
+  if {$wire ne "NULL"} {
+    set itr [odb::dbWireShapeItr]
+    $itr begin $wire
+    while {[$itr next $wire_shape]} {
+      set box [$wire_shape getBox]
+      if {[$wire_shape isVia]} {
+        add_via_shapes [$wire_shape getTechVia] $box vias rects
+      } elseif {[[$wire_shape getTechLayer] getName] eq "M2"} {
+        lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
   }
-  set itr [odb::dbWireShapeItr]
-  $itr begin $wire
-  while {[$itr next $wire_shape]} {
-    set box [$wire_shape getBox]
-    if {[$wire_shape isVia]} {
-      set via [$wire_shape getTechVia]
-      set via_box [$via getBBox]
-      set x [expr {[$box xMin] - [$via_box xMin]}]
-      set y [expr {[$box yMin] - [$via_box yMin]}]
-      if {[[$via getBottomLayer] getName] eq "M1"} {
-        lappend vias [list [$via getName] $x $y]
-      }
-      foreach via_rect [$via getBoxes] {
-        if {[$via_rect getTechLayer] ne "NULL" && [[$via_rect getTechLayer] getName] eq "M2"} {
-          lappend rects [list [expr {$x + [$via_rect xMin]}] [expr {$y + [$via_rect yMin]}] \
-            [expr {$x + [$via_rect xMax]}] [expr {$y + [$via_rect yMax]}]]
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        if {[$sbox getTechVia] ne "NULL"} {
+          add_via_shapes [$sbox getTechVia] [$sbox getBox] vias rects
         }
+      } elseif {[[$sbox getTechLayer] getName] eq "M2"} {
+        set box [$sbox getBox]
+        lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
-    } elseif {[[$wire_shape getTechLayer] getName] eq "M2"} {
-      lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
   return [list [lsort -unique $vias] $rects]
@@ -437,6 +452,7 @@ proc route_eco {} {
   }
   set held_vias {}
   set spans [dict create]
+  set m2_pins {}
   foreach net $touched {
     foreach iterm [$net getITerms] {
       set source [expr {[dict exists $a0_net $iterm] ? [dict get $a0_net $iterm] : $net}]
@@ -444,19 +460,44 @@ proc route_eco {} {
         dict set a0_shapes $source [wire_shapes $source]
       }
       lassign [dict get $a0_shapes $source] vias rects
+      set via_count 0
       foreach via $vias {
         lassign $via via_name x y
         if {[pin_at $iterm $x $y]} {
           lassign [m2_span $x $y $rects] low high
           dict lappend spans [list $source $y $low $high] [list $x [$net getName] $iterm $via_name]
           lappend held_vias [list $source $via]
+          incr via_count
         }
+      }
+      if {$via_count == 0} {
+        lappend m2_pins [list $net $iterm]
       }
     }
   }
   set stub_list [dict create]
   foreach net $touched {
     dict set stub_list [$net getName] {}
+  }
+
+  # A pin without a via onto M1 in A0 that has M2 of its own (XOR2x1's
+  # inputs, say) is reached on that M2 as in A0, and its M2 stands in for it
+  # as a stub without a via. Left to the router, it would get a new via.
+  set m2_pin_count 0
+  foreach item $m2_pins {
+    lassign $item net iterm
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {[$layer getName] ne "M2"} {
+        continue
+      }
+      if {[$rect dy] != 18} {
+        error "B0 ECO: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has M2 that is not one track wide"
+      }
+      set y [expr {([$rect yMin] + [$rect yMax]) / 2}]
+      dict lappend stub_list [$net getName] [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {} {} $y [$rect xMin] [$rect xMax]]
+      incr m2_pin_count
+    }
   }
   set short 0
   dict for {span vias} $spans {
@@ -483,7 +524,7 @@ proc route_eco {} {
   if {$lost ne {}} {
     error "B0 ECO: vias onto M1 on no pin of a touched net: $lost"
   }
-  note "[llength $touched] nets routed again, [llength $held_vias] vias onto M1 held with stubs, $short stubs under the minimum length of M2"
+  note "[llength $touched] nets routed again, [llength $held_vias] vias onto M1 held with stubs, $short stubs under the minimum length of M2, $m2_pin_count pins reached on their own M2"
 
   # A spare output's own net of A0 is left without pins once the output
   # drives its new net.
@@ -506,7 +547,11 @@ proc route_eco {} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    set net_stubs [dict get $stub_list [$net getName]]
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    set net_stubs [lmap stub [dict get $stub_list [$net getName]] {expr {[lindex $stub 2] eq "" ? [continue] : $stub}}]
     if {$net_stubs ne {}} {
       $encoder begin [odb::dbWire_create $net]
       foreach stub $net_stubs {
