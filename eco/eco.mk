@@ -129,6 +129,27 @@ $(B0_PACKER_VIEWS)/xfb_packer_%.lib: $(B0_PACKER_VIEWS)/final.odb $(B0_PACKER_VI
 B0_PACKER_LIBS := $(foreach corner,slow fast typical,$(B0_PACKER_VIEWS)/xfb_packer_$(corner).lib)
 b0-packer-views: $(B0_PACKER_VIEWS)/xfb_packer.lef $(B0_PACKER_LIBS)
 
+# A0 STUBS ON A ROUTED TOP
+# The route stage lays the spare stubs ahead of detailed routing. A top that
+# was routed without them gets them on a copy of its routed database, where
+# the router moves what they block; B0_TOP_START=$(B0_TOP_STUBS) then starts
+# the top's ECO from that copy.
+B0_TOP_STUBS := $(B0_DIR)/xfb_top_a0_stubs
+
+$(B0_TOP_STUBS)/final.odb: $(BUILD)/xfb_top/pnr/final.odb $(BLOCK_LEFS_xfb_top) $(BLOCK_VIEWS_xfb_top) \
+    $(call stamp,eco/b0/a0_stubs.tcl flow/spare_stubs.tcl flow/xfb_top.tcl $(PNR_COMMON))
+	@mkdir -p $(B0_TOP_STUBS)/logs
+	@echo "xfb_top: A0 stubs on the routed copy"
+	LEVEL=xfb_top FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(B0_TOP_STUBS) THREADS=$(THREADS) \
+	CORNERS="$(REPAIR_CORNERS)" SDC=constraints/xfb_top.sdc BLOCK_LEFS="$(BLOCK_LEFS_xfb_top)" A0_DB=$< \
+	$(PNR) eco/b0/a0_stubs.tcl > $(B0_TOP_STUBS)/logs/stubs.log 2>&1 || { tail -n 30 $(B0_TOP_STUBS)/logs/stubs.log; exit 1; }
+
+$(B0_TOP_STUBS)/final.def $(B0_TOP_STUBS)/final.v $(B0_TOP_STUBS)/final.spef: $(B0_TOP_STUBS)/final.odb
+	@test -f $@
+
+.PHONY: b0-top-a0-stubs
+b0-top-a0-stubs: $(B0_TOP_STUBS)/final.def $(B0_TOP_STUBS)/final.spef
+
 # TOP ECO
 # The sticky overflow bit of STATUS, from spares of the routed A0 top, with
 # the B0 packer's views in place of A0's. B0_TOP_START may name a kept copy of
