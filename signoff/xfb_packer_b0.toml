@@ -1,4 +1,4 @@
-include = "signoff/xfb_packer.limits.toml"
+include = ["signoff/xfb_packer.limits.toml", "signoff/xfb_packer.ports.toml"]
 design = "designs/xfb_packer.json"
 
 [files]
@@ -29,48 +29,6 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
-
-# PORT BUDGETS, FUNCTIONAL MODE
-# Derived from the top's registers beside the packer and the top's AXI budget
-# (doc/constraints.rst). The status outputs come before axi_*, which would
-# otherwise also match axi_error.
-
-[[timing.port]]
-name = ["hold", "capturing", "drained", "busy", "axi_error", "stopped*", "ovf_pulse", "tri_*"]
-modes = ["func"]
-output_ns = [0.0, 0.200]
-
-[[timing.port]]
-name = ["rst_n", "clk_en", "cmd_*", "cfg_*", "res_*"]
-modes = ["func"]
-input_ns = [0.0, 0.250]
-
-[[timing.port]]
-name = ["axi_*"]
-modes = ["func"]
-input_ns = [0.0, 0.495]
-output_ns = [0.0, 0.495]
-
-[[timing.port]]
-name = ["scan_*"]
-modes = ["func"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
-
-# PORT BUDGETS, SCAN SHIFT MODE
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-# DRIVERS AND LOADS
-
-[[timing.port]]
-name = ["*"]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
 
 # STRUCTURE
 
