@@ -222,11 +222,63 @@ M7 over the south slices carries the north slices' result buses and their inputs
 Power grid
 ----------
 
-Every level has rails on M1 and M2 at the row pitch, and straps on M5 (0.12 um) and M6 (0.288 um) at a pitch of 5.4 um. In a partition the M6 straps are the supply pins. The SRAMs' M4 supply bars are joined to the M5 straps over each macro.
+Every level has rails on M1 and M2 at the row pitch, and straps on M5 (0.12 um) and M6 (0.288 um) at a pitch of 5.4 um. In a partition the M6 straps are the supply pins, and each runs across the partition's whole width. The SRAMs' M4 supply bars are joined to the M5 straps over each macro.
 
-The top adds straps on M7 (0.544 um, pitch 10.8 um), which reach down to the partitions' M6 pins and to its own M6 straps, and a mesh of 2 um straps on M8 and M9 with one VDD and one VSS strap every 20 um. Vias from M6 to M7 are cut at a pitch of 0.078 um and from M8 to M9 at 0.114 um. M8 and M9 get a resistance by ``set_layer_rc``, since the platform gives them none.
+The top adds straps on M7, M8 and M9 and is fed from bump-like sources on its M9 straps: each rail has a 16 um pad on a 40 um grid, the VSS pads offset from the VDD pads by half a pitch in y, and the PDN step writes five feed points along the strap under each pad to ``build/xfb_top/pnr/power_sources.txt``. The static IR drop budget is 2.5% per rail, shared as 0.5% for each partition and 2.0% for the top.
 
-The top is fed from bump-like sources on its M9 straps: each rail has a 16 um pad on a 40 um grid, and the VSS pads are offset from the VDD pads by half a pitch in y. The PDN step writes the feed points, five along the strap under each pad, to ``build/xfb_top/pnr/power_sources.txt`` (70 VDD and 66 VSS pads). The IR drop budget is 1.5% for the top and 1.0% for each partition. It has not been analysed yet, because the power figures come later.
+The grid was designed from the drop of run r12, which was 22.3 mV (3.18%) on VDD at the middle of slice 1. We read which part limits by analysing r12's routed top again with one layer's resistance set a hundred times lower at a time (VDD, the same powers and feeds as sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer made nearly ideal
+     - Worst drop (mV)
+   * - None (r12 as routed)
+     - 22.3
+   * - M9
+     - 20.1
+   * - M8
+     - 14.5
+   * - M7
+     - 17.8
+   * - Vias V6 to V8
+     - 21.3
+   * - M6
+     - 5.3
+   * - M7, M8, M9 and V6 to V8 together
+     - 9.1
+
+The limit was M6, which at the top is the slices' own supply pins. Sign-off's drop analysis takes each partition pin's current from the middle of the pin, and the nearest M7 straps stood 3.5 and 7.3 um from the middle of every slice, so each 0.288 um pin strap carried its share of the slice's 46 mA that far. M8 and M9 came next. M7, M8 and M9 are all at their widest already (0.544 um on M7, the end of its width table, and 2 um on M8 and M9, the deck's maximum width rule), so the grid takes more straps instead:
+
+- M7 straps come in pairs, VSS and then VDD 0.64 um apart, with the VDD strap right over the middle of each slice column. The pitch divides the distance between the two columns' middles into steps of about 10.8 um, so both columns are served with the slice gap at 2.16 um.
+- M8 straps have a pitch of 6.4 um (one VDD and one VSS strap, 1.2 um apart), and M9 straps a pitch of 8 um, which divides the bump pitch.
+- Vias from M6 to M7 are cut at a pitch of 0.078 um and from M8 to M9 at 0.114 um, as before.
+
+Each candidate was judged by the same analysis on its PDN stage before any routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid (on r12's floor plan unless noted)
+     - Aligned slices VDD / VSS (mV)
+     - Other slices VDD / VSS (mV)
+   * - M7 pairs aligned, M8 and M9 at 20 um
+     - 16.7 / 15.3
+     - 22.3 / 18.2
+   * - and M8 at 10 um, M9 2 um at 10 um
+     - 7.6 / 9.9
+     - 14.3 / 13.1
+   * - and M8 and M9 at 6 um
+     - 5.7 / 7.8
+     - 12.8 / 12.2
+   * - M8 at 6.4 um, M9 at 8 um (chosen)
+     - 5.4 / 7.7
+     - 12.3 / 11.0
+   * - Chosen grid on the revised floor plan, every slice column aligned
+     - 6.2 / 8.0
+     - none
+
+These figures are from our own runs of the solver at the partitions' r12 powers and are not sign-off results; the routed top's sign-off figure is in its run record.
 
 Clock tree and routing
 ----------------------
