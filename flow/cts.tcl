@@ -14,6 +14,29 @@ clock_tree_synthesis -buf_list $CTS_BUFFERS {*}$cts_options
 report_cts -out_file $report_dir/5_cts.tree.rpt
 detailed_placement
 
+# GATES HIGH IN THE TREE
+# Clock gates whose enables come from the ports in GATE_CLOCK_DELAY_PORTS
+# drive large register banks, so the tree reaches them far ahead of the mean
+# arrival that those ports' budgets count from. Delay cells ahead of their
+# clock pins move them later.
+if {[info exists GATE_CLOCK_DELAY_PORTS]} {
+  set delayed 0
+  foreach pin [get_fanout -from [get_ports $GATE_CLOCK_DELAY_PORTS] -endpoints_only -flat] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match ICG* [get_property $cell ref_name]] || [get_property $pin lib_pin_name] ne "ENA"} {
+      continue
+    }
+    for {set index 0} {$index < $GATE_CLOCK_DELAY_COUNT} {incr index} {
+      set buffer [insert_buffer -buffer_cell $GATE_CLOCK_DELAY_CELL -load_pins [get_pins [get_full_name $cell]/CLK] \
+        -buffer_name gate_clock_delay -net_name gate_clock_delay]
+      set_dont_touch $buffer
+    }
+    incr delayed
+  }
+  puts "Clock gates delayed: $delayed"
+  detailed_placement
+}
+
 # CONSTRAINTS BEHIND THE TREE
 # Port delays now count from the tree's mean arrival.
 set ::clock_tree_built 1

@@ -58,6 +58,12 @@ set SPARE_CLOCKS {clk}
 set CTS_BUFFERS {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set CTS_MAX_SKEW 25                 ;# ps, leaves room inside the 30 ps port-register window
 set CTS_MAX_SLEW 70                 ;# ps at the slow corner; the typical one stays under 60
+# The AW and W output registers' clock gates take the raw AXI readies, and
+# stood about 190 ps ahead of the mean arrival: two small buffers ahead of
+# each gate's clock pin move it about 40 ps later.
+set GATE_CLOCK_DELAY_PORTS {axi_awready axi_wready}
+set GATE_CLOCK_DELAY_CELL BUFx2_ASAP7_75t_R
+set GATE_CLOCK_DELAY_COUNT 2
 
 # TIMING REPAIR
 set SETUP_MARGIN 10                 ;# ps
