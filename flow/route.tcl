@@ -65,7 +65,7 @@ detailed_route -output_drc $report_dir/6_route.drc.rpt -bottom_routing_layer $MI
 # Extraction takes off what the global routes foretold, mostly hold at the
 # fast corner; the layout tool's own step repairs and routes again.
 run_hook routed_repair
-check_spare_stubs
+finish_spare_stubs
 
 # ANTENNAS
 # The kit has no antenna rules, so the check is expected to find nothing.

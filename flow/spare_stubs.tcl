@@ -4,14 +4,17 @@
 #
 # The stubs are special wiring. The router moves or drops an ordinary wire of
 # a net with one pin to make way for others, while special wiring stays
-# where it is and is routed around.
+# where it is and is routed around. It does not count its own faults against
+# fixed wire of a net with one pin, though, and left line ends of other nets
+# too close to the stubs. So M2 around each stub is blocked while the stage
+# routes, and the blockages are taken out again before the stage writes.
 set stub_block [ord::get_db_block]
 set stub_tech [ord::get_db_tech]
 set stub_m2 [$stub_tech findLayer M2]
 set stub_via [$stub_tech findVia VIA12]
 set stub_tracks [lsort -integer [[$stub_block findTrackGrid $stub_m2] getGridY]]
 set STUB_LENGTH 38                  ;# nm, over the minimum area of M2
-set STUB_CLEARANCE 40               ;# nm beyond a stub's ends on its own and the next tracks
+set STUB_CLEARANCE 80               ;# nm between stubs up to two tracks apart: a blockage and its end gaps
 
 # Places for a via on M2 tracks over the upright bars of a pin, nearest the
 # bar's middle first
@@ -40,8 +43,8 @@ foreach inst [$stub_block getInsts] {
   dict lappend stub_rows [[$inst getBBox] yMin] $inst
 }
 
-# Shapes near a cell: the M1 bars of the other signal pins and the M2
-# obstructions of the cells in its row, each as {x1 y1 x2 y2}
+# Shapes near a cell: the M1 bars of the other signal pins, and the M2 of
+# the pins and obstructions of the cells in its row, each as {x1 y1 x2 y2}
 proc near_shapes {inst iterm} {
   global stub_rows
   set box [$inst getBBox]
@@ -60,6 +63,8 @@ proc near_shapes {inst iterm} {
         lassign $geometry layer rect
         if {[$layer getName] eq "M1"} {
           lappend bars [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        } elseif {[$layer getName] eq "M2"} {
+          lappend blocked [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
         }
       }
     }
@@ -75,30 +80,43 @@ proc near_shapes {inst iterm} {
   return [list $bars $blocked]
 }
 
-# Bars that could take a via under the stub or within the keep-out of its
-# ends. The router can reach such a pin on another track, so they only rank
-# the places.
+# Bars that could take a via on the stub's track or the next ones within the
+# blockages around it. The router can reach such a pin on another track, so
+# they only rank the places.
 proc stub_cost {bars y x1 x2} {
   set cost 0
   foreach bar $bars {
     lassign $bar bar_x1 bar_y1 bar_x2 bar_y2
-    if {$bar_y1 <= $y - 11 && $bar_y2 >= $y + 11 && $bar_x2 >= $x1 - 40 && $bar_x1 <= $x2 + 40} {
-      incr cost
+    foreach track [list [expr {$y - 36}] $y [expr {$y + 36}]] {
+      if {$bar_y1 <= $track - 11 && $bar_y2 >= $track + 11 && $bar_x2 >= $x1 - 60 && $bar_x1 <= $x2 + 60} {
+        incr cost
+      }
     }
   }
   return $cost
 }
 
-# Fixed M2 nearby, stubs already laid and obstructions, must leave a track
-# free beside the stub or STUB_CLEARANCE beyond its ends, for the spacing
-# and keep-out rules of line ends.
+# A stub keeps STUB_CLEARANCE from another on the same or the next track,
+# clear of its blockages, and a corner spacing from one two tracks away. The
+# cells' M2 stands a track off, or 32 nm beyond the stub's ends, or runs a
+# spacing away along the whole stub and 20 nm past it (XOR2x1's inputs).
 set stub_laid {}
 proc stub_clear {y x1 x2 blocked} {
   global stub_laid STUB_CLEARANCE
-  foreach rect [concat $stub_laid $blocked] {
+  foreach rect $stub_laid {
     lassign $rect other_x1 other_y1 other_x2 other_y2
-    if {$other_y1 < $y + 9 + 36 && $other_y2 > $y - 9 - 36
-        && $x1 < $other_x2 + $STUB_CLEARANCE && $x2 > $other_x1 - $STUB_CLEARANCE} {
+    set clearance [expr {$other_y1 < $y + 9 + 54 && $other_y2 > $y - 9 - 54 ? $STUB_CLEARANCE : 20}]
+    if {$other_y1 < $y + 9 + 90 && $other_y2 > $y - 9 - 90
+        && $x1 < $other_x2 + $clearance && $x2 > $other_x1 - $clearance} {
+      return 0
+    }
+  }
+  foreach rect $blocked {
+    lassign $rect other_x1 other_y1 other_x2 other_y2
+    set beside [expr {$other_y1 < $y + 9 + 20 && $other_y2 > $y - 9 - 20}]
+    set spaced [expr {$other_y1 >= $y + 9 + 18 || $other_y2 <= $y - 9 - 18}]
+    if {$beside && $x1 < $other_x2 + 32 && $x2 > $other_x1 - 32
+        && !($spaced && $other_x1 <= $x1 - 20 && $other_x2 >= $x2 + 20)} {
       return 0
     }
   }
@@ -133,6 +151,21 @@ proc stub_place {inst iterm} {
     }
   }
   return $best
+}
+
+# M2 beyond the stub's ends and on the next tracks beside it. The blocks
+# on its own track stand 32 nm off its ends, past the 31 nm that the rule of
+# line ends asks, so that the router counts nothing against the stub itself.
+set stub_blockages {}
+proc block_stub {x1 x2 y} {
+  global stub_block stub_m2 stub_blockages
+  set left [expr {$x1 - 42}]
+  set right [expr {$x2 + 42}]
+  foreach rect [list [list $left [expr {$y - 9}] [expr {$x1 - 32}] [expr {$y + 9}]] \
+      [list [expr {$x2 + 32}] [expr {$y - 9}] $right [expr {$y + 9}]] \
+      [list $left [expr {$y + 27}] $right [expr {$y + 45}]] [list $left [expr {$y - 45}] $right [expr {$y - 27}]]] {
+    lappend stub_blockages [odb::dbObstruction_create $stub_block $stub_m2 {*}$rect]
+  }
 }
 
 # STUBS
@@ -171,6 +204,7 @@ foreach inst [$stub_block getInsts] {
     odb::dbSBox_create $swire $stub_m2 $x1 [expr {$y - 9}] $x2 [expr {$y + 9}] NONE
     odb::dbSBox_create $swire $stub_via $x $y NONE
     $net setSpecial
+    block_stub $x1 $x2 $y
     incr stub_count
   }
 }
@@ -178,7 +212,8 @@ puts "Spare stubs: $stub_count outputs"
 
 # CHECK
 # After routing, every signal pin of a spare cell has a via onto M1 inside
-# the pin on its own net, or one of the cell's own under an M2 pin.
+# the pin on its own net, or one of the cell's own under an M2 pin. The
+# blockages then go.
 proc m1_via_points {net} {
   set points {}
   set wire [$net getWire]
@@ -204,8 +239,8 @@ proc m1_via_points {net} {
   return $points
 }
 
-proc check_spare_stubs {} {
-  global stub_block
+proc finish_spare_stubs {} {
+  global stub_block stub_blockages
   set pins 0
   set missing {}
   foreach inst [$stub_block getInsts] {
@@ -244,4 +279,8 @@ proc check_spare_stubs {} {
   if {$missing ne {}} {
     error "Spare stubs: no via onto M1 at [llength $missing] spare pins: [lrange $missing 0 19]"
   }
+  foreach obstruction $stub_blockages {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set stub_blockages {}
 }

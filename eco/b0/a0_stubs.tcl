@@ -14,7 +14,7 @@ if {[info exists ROUTE_END_ITER]} {
 }
 detailed_route -output_drc $report_dir/stubs.drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
   -top_routing_layer $MAX_ROUTING_LAYER -verbose 1 {*}$iteration_options
-check_spare_stubs
+finish_spare_stubs
 puts "Antenna violations: [check_antennas -report_file $report_dir/stubs.antenna.rpt]"
 
 # RESULTS
