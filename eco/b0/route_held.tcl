@@ -54,6 +54,34 @@ foreach net [$block getNets] {
 }
 puts "ECO route: $held nets held as special wiring"
 
+# STUB BLOCKAGES
+# The router counts no fault against fixed wire of a net with one pin, so
+# the spare stubs of A0 that stay unused get the route stage's blockages.
+set blockages 0
+foreach net [$block getNets] {
+  if {![string match spare_out_net_* [$net getName]] || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M2"} {
+        continue
+      }
+      set box [$sbox getBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set left [expr {[$box xMin] - 42}]
+      set right [expr {[$box xMax] + 42}]
+      foreach rect [list [list $left [expr {$y - 9}] [expr {[$box xMin] - 32}] [expr {$y + 9}]] \
+          [list [expr {[$box xMax] + 32}] [expr {$y - 9}] $right [expr {$y + 9}]] \
+          [list $left [expr {$y + 27}] $right [expr {$y + 45}]] [list $left [expr {$y - 45}] $right [expr {$y - 27}]]] {
+        odb::dbObstruction_create $block $m2_layer {*}$rect
+        incr blockages
+      }
+    }
+  }
+}
+puts "ECO route: $blockages blockages around unused spare stubs"
+
 # PINS ON THE STUBS
 # A pin that keeps its via onto M1 leaves the net, and the M2 end of its stub
 # stands in for it as a pin of the net, so that the router reaches it from M2
