@@ -87,3 +87,4 @@ Unchecked and open
 - The top's stubs were not tried on a copy of its routed database, and the top's B0 ECO was not run with the new routing.
 - The equivalence targets (``b0-packer-eq``, ``b0-top-eq``) were not run again. The edits are those of r09 and of the top's trial.
 - The ``rst_n`` path into the loop loses 4.8 ps to change 1 (Timing constraints, section Crossings and resets), and neither entering path has the 250 ps reserve.
+- The stubs were laid again as special wiring in r15, which replaces the rounds of this run and passes the frozen checks.

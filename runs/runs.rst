@@ -246,3 +246,13 @@ One row for each layout run that decided something; records of bench and other r
      - 0 in the scratch route; 226 dead ends and overlaps of stubs in the edit session
      - not measured
      - not measured
+   * - r15
+     - packer and top, B0
+     - packer A0 route and final with special spare stubs; B0 ECOs of the packer and of a stubbed copy of the r12 top
+     - +16.1 (B0 packer ECO, extracted)
+     - not measured
+     - +11.2
+     - not measured
+     - 0 in the packer's route; sign-off routing and drc pass on the B0 packer
+     - 50,243
+     - 8,383

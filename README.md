@@ -98,6 +98,6 @@ Every miss below stands in `signoff/pending` with its figure.
 - The top's whole sign-off run (r12) was made before two later fixes. One hold path of scan shift (`presetn` into its synchronizer, -8.5 ps at FF) is padded by the ECO stage since, and `signoff run signoff/xfb_top.toml --only slack` then passes 36 of 36 items. The select pipeline's simulation-only block was merged into its checks, and `--only design` then passes. The levels check failed because the partitions' runs predate the last RTL commit. Both partitions have been run whole again on it (`SIGNOFF PASS`, the same figures), and `--only levels` then passes 2 of 2 items; the top's whole run has not been repeated.
 - The slice's utilization is 33.3% against 52%, because its six SRAMs set the outline, and one region of its spare grid holds 0.45 of its share of spares.
 - Two paths that enter the packer's append loop from outside it keep less than the 250 ps reserve (101.9 ps and 23.0 ps). Change 1 leaves the first as it is and takes 4.8 ps from the `rst_n` path by load (r14, Timing constraints); neither has the reserve yet.
-- Stepping B0: both ECOs (`eco/b0/packer_eco.tcl`, `eco/b0/top_eco.tcl`) run on the A0 databases and their netlists are proved equal to the patched RTL, with no cell added, removed, moved or resized. The B0 sign-off runs have not been made. The top's trial shows that sign-off's frozen check fails on M1 at 12 places, 8 of which are spare outputs that have no via in A0. The route stage now gives every spare output a via and an M2 stub, and the ECOs route from M2 up onto stubs that hold every via onto M1 of A0 (r14). On the packer the router still drops 36 of 1,015 stubs, so its route stage stops there, and no frozen check has passed yet. The r14 ECO on the r12 packer adds only the 6 vias of spare outputs without a stub and leaves 20.2 ps on the B0 append loop.
+- Stepping B0: both ECOs (`eco/b0/packer_eco.tcl`, `eco/b0/top_eco.tcl`) run on the A0 databases and their netlists are proved equal to the patched RTL, with no cell added, removed, moved or resized. The route stage gives every spare output a via onto M1 and an M2 stub as special wiring, and the ECOs route from M2 up onto stubs that hold every via onto M1 of A0 (r15). On the packer, rerouted with the stubs, and on a stubbed copy of the r12 top, sign-off's frozen check passes, and the packer's B0 result passes its routing check. The B0 append loop keeps 25.2 ps. The A0 top itself has no stubs until it is routed again, and the whole B0 sign-off runs have not been made.
 - `make signoff` has not yet been run end to end from a clean checkout. Its steps were run one by one for r12.
 - The sign-off command does not trace scan chains; `checks/` holds the project's own scan flush, four-state reset, SLVT, spare, power, flat timing and skew, floorplan and stage checks, each seen to fail on the damaged inputs in `tests/cases/`. See `doc/verification.rst` for the bench's known limits and the mutants that survive.
