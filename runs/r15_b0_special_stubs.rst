@@ -20,11 +20,11 @@ The packer's A0 route and final stages were run again from the r12 clock tree at
 ::
 
    Spare stubs: 1015 outputs
-   [INFO DRT-0199]   Number of violations = 0.
+   (detailed routing: 0 violations)
    Spare stubs: 3770 of 3770 spare pins have a via onto M1
    Antenna violations: 0
 
-The routed repair's own route also ended with 0 violations, and the route report (``6_route.drc.rpt``) is empty. The router did not count 629 faults that it files under cells and blockages (DRT-9916). They were not looked at one by one; sign-off's ``routing`` check on the B0 packer, which keeps this A0 wiring but for the touched nets, passes.
+The routed repair's own route also ended with 0 violations, and the route report (``6_route.drc.rpt``) is empty. The router did not count 629 faults that it files under cells and blockages. They were not looked at one by one; sign-off's ``routing`` check on the B0 packer, which keeps this A0 wiring but for the touched nets, passes.
 
 The top's routed r12 database took its 1,064 stubs in 96 s of wall time. The router moved the wires that the stubs and their blockages met, and ended with 0 violations, 3952 of 3952 spare pins with a via onto M1 and no antenna violation. It reported one loop, which it does not count.
 
@@ -85,7 +85,7 @@ Both timing columns are the ECO's reports with extracted parasitics; r15's A0 is
 Dead ends and overlaps
 ----------------------
 
-The B0 packer's edit session reports 246 wiring faults (``check_wiring``) and the same count from the router's rule check on the wires as they stand. They are dead ends of stub M2 past the point where the routed wire joins it, and places where the routed wire lies on a stub of its own net. Both come from the way the scratch route's wires are replayed onto the stubs as separate paths of one net. Sign-off's ``routing`` check passes on this result, so it sees none of them. Each overlap is metal of one net on itself, and each dead end is M2 of its own net that ends without a further joint, so neither is a short or a spacing fault. One packer stub was cut shorter than the minimum length of M2, where vias of two nets share one A0 wire, and only ``drc`` judges its area (see below). We have not cleaned the faults up.
+The B0 packer's edit session reports 246 wiring faults (the router's check of the metal for opens and dead ends) and the same count from the router's rule check on the wires as they stand. They are dead ends of stub M2 past the point where the routed wire joins it, and places where the routed wire lies on a stub of its own net. Both come from the way the scratch route's wires are replayed onto the stubs as separate paths of one net. Sign-off's ``routing`` check passes on this result, so it sees none of them. Each overlap is metal of one net on itself, and each dead end is M2 of its own net that ends without a further joint, so neither is a short or a spacing fault. One packer stub was cut shorter than the minimum length of M2, where vias of two nets share one A0 wire, and only ``drc`` judges its area (see below). We have not cleaned the faults up.
 
 Unchecked and open
 ------------------
