@@ -86,8 +86,8 @@ set ROUTE_LAYER_ADJUSTMENTS {}
 set ROUTE_REPAIR_HOLD 0
 # On the revised floor plan 26 gcells stay over by one or two tracks, at the
 # row channel's west mouth, where the north slices' write data come in, and
-# at the packer channel's edges (r15).
-set ROUTE_MAX_OVERFLOW 40              ;# gcells at partition edges, left to the detailed router
+# at the packer channel's edges, and 48 after repair on global routes (r16).
+set ROUTE_MAX_OVERFLOW 60              ;# gcells at partition edges, left to the detailed router
 # The first pass goes to GDS with its misses, which sign-off then measures:
 # global routes left the north slices' port registers 180 ps short (r10).
 set ROUTE_MIN_SETUP_SLACK -250      ;# ps on global routes, or detailed routing is not started
