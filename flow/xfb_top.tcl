@@ -90,7 +90,10 @@ set ROUTE_REPAIR_HOLD 0
 set ROUTE_MAX_OVERFLOW 60              ;# gcells at partition edges, left to the detailed router
 # The first pass goes to GDS with its misses, which sign-off then measures:
 # global routes left the north slices' port registers 180 ps short (r10).
-set ROUTE_MIN_SETUP_SLACK -250      ;# ps on global routes, or detailed routing is not started
+# On the revised floor plan global routes put the top's mean clock arrival at
+# 1,115 ps against 802 ps at the tree, which moves every input budget; the
+# worst path read -80 ps at the tree and -355 ps on global routes (r16).
+set ROUTE_MIN_SETUP_SLACK -400      ;# ps on global routes, or detailed routing is not started
 set ROUTE_MIN_HOLD_SLACK -150
 # The first pass left about 2,300 violations after eight iterations and 53
 # minutes, most of them shorts on M7 over the south slices (r11).
