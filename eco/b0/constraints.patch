@@ -1,9 +1,9 @@
 --- a/constraints/xfb_packer.sdc
 +++ b/constraints/xfb_packer.sdc
-@@ -78,18 +78,3 @@
-   set_output_delay {*}$fabric -max 5000 $all_out
-   set_output_delay {*}$fabric -min 0 $all_out
- }
+@@ -96,18 +96,3 @@
+ set_input_delay {*}$fabric -min $min_axi [get_ports $axi_in]
+ set_input_delay {*}$fabric -min $min_scan_enable [get_ports scan_en]
+ set_input_delay {*}$fabric -min $min_scan_data [get_ports scan_in]
 -
 -# APPEND LOOP
 -if {$mode eq "func"} {
