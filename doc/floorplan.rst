@@ -81,7 +81,7 @@ Every signal pin is on the south edge and spread evenly over the core's whole wi
 Packer
 ------
 
-The packer is the east column of the die and has no macros. Its height is that of the two slice rows and the channel between them (2 x 93.42 + 11.88 = 198.72 um). Its width follows from its cells at 50% of the core after placement, and it is never narrower than 45 um. The floor plan counts the netlist's cells with their scan flops and 8.5% on top for the spares and the buffers of placement repair, which is what the first placement added. The placement density is 0.60.
+The packer is the east column of the die and has no macros. Its height is that of the two slice rows and the channel between them (2 x 99.9 + 11.88 = 211.68 um). It is wire-bound, so its die takes the least area of its goal (16,500 to 18,300 um2), which leaves the cells at 47.3% of the core after placement and 52.5% after routing; at 50% after placement the die would be about 15,700 um2, under the goal. It is never narrower than 45 um. The placement density is 0.60. The figures are from run r16.
 
 .. list-table::
    :header-rows: 1
@@ -89,13 +89,15 @@ The packer is the east column of the die and has no macros. Its height is that o
    * - Figure
      - Value
    * - Die
-     - 88.128 x 198.720 um
+     - 78.192 x 211.680 um, 16,552 um2
    * - Core
-     - 85.968 x 196.560 um
+     - 76.032 x 209.520 um
    * - Standard cells with scan flops, at the floor plan
-     - 7,759.3 um2, 45.9% of the core
+     - 6,953.5 um2, 43.6% of the core
    * - Standard cells after detailed placement
-     - 8,427.7 um2, 49.9%
+     - 7,527.2 um2, 47.3%
+   * - Standard cells after routing
+     - 8,356.4 um2, 52.5%
 
 The crossbar is bit-sliced along the height: bit *b* of every result dword, lane and partial beat belongs to slice *b*, with bit 0 at the bottom. The pins follow the same order.
 
@@ -116,9 +118,9 @@ The crossbar is bit-sliced along the height: bit *b* of every result dword, lane
 Top
 ---
 
-The top places slices 0 and 1 on the north row, slices 2 and 3 below them and the packer as the east column. Its own logic sits in a strip along the south edge. The slices are all R0, with their pins on their south edges. A slice lies on the top's M3 and M5 tracks (x on a 0.432 um grid), and the packer also has its M4 and M6 pins on the top's tracks (y on a 0.192 um grid).
+The top places slices 0 and 1 on the north row, slices 2 and 3 below them and the packer as the east column. Its own logic sits in a strip along the south edge and in a column along the west edge. The west column holds the ingress logic beside the west ports and feeds the north slices' write data along the row channel and the south slices' along the strip. The slices are all R0, with their pins on their south edges. A slice lies on the top's M3 and M5 tracks (x on a 0.432 um grid), and the packer also has its M4 and M6 pins on the top's tracks (y on a 0.192 um grid). The figures are from run r16.
 
-The die's width is the sum of the partitions and the channels with a 2.16 um margin on each side. Its height follows from the 3:2 outline, and the strip takes what is left below the slice rows.
+The strip is 30 um tall, for the top's own cells (6,203 um2 after routing in r12) and the east-west wires of its cut. The die's height is the slice rows and the strip, and its width follows from the 3:2 outline. The west column takes what is left beside the partitions and channels: 38.45 um, wider than the 15 to 20 um that the plan expected, because the slice's strip of rows under its banks (see the slice section) makes it 99.9 um tall against about 97 um. A narrower column would need a taller strip or a wider slice, and the top's area goal allows neither at 3:2.
 
 .. list-table::
    :header-rows: 1
@@ -126,21 +128,23 @@ The die's width is the sum of the partitions and the channels with a 2.16 um mar
    * - Figure
      - Value
    * - Die
-     - 422.064 x 281.880 um (1.497 : 1)
+     - 369.360 x 246.240 um (1.500 : 1), 90,952 um2
    * - Core
-     - 417.744 x 277.560 um
+     - 365.040 x 241.920 um
    * - Strip height
-     - 78.34 um
+     - 30.24 um
+   * - West column
+     - 38.45 um
    * - Gap between the slice columns
-     - 2.16 um, no top wires
+     - 2.16 um, no rows and no top wires
    * - Row channel, between the slice rows
-     - 11.99 um
+     - 11.84 um
    * - Packer channel, west of the packer
      - 11.66 um
    * - Packer to the die's east edge
-     - 5.18 um, for the AXI wires and port buffers
+     - 3.02 um, for the AXI wires and port buffers
    * - Standard cells after detailed placement
-     - 4,025.6 um2, 10.1% of the core minus the partitions
+     - 4,369.5 um2, 17.1% of the core minus the partitions
 
 .. list-table::
    :header-rows: 1
@@ -149,31 +153,31 @@ The die's width is the sum of the partitions and the channels with a 2.16 um mar
      - Lower left (um)
      - Orientation
    * - ``u_slice0``
-     - 2.160, 186.240
+     - 40.608, 144.000
      - R0
    * - ``u_slice1``
-     - 160.704, 186.240
+     - 158.544, 144.000
      - R0
    * - ``u_slice2``
-     - 2.160, 80.832
+     - 40.608, 32.256
      - R0
    * - ``u_slice3``
-     - 160.704, 80.832
+     - 158.544, 32.256
      - R0
    * - ``u_packer``
-     - 328.752, 80.832
+     - 285.984, 32.256
      - R0
 
-The strip's utilization is low and set by routing, as the wider packer column adds height that only the strip can take. The placement density is 0.50.
+The placement density is 0.50.
 
-Both channels are closed while the top's logic is placed, so that all of it goes to the strip. Each partition input's register, together with any buffers between it and the pin, is then moved just outside the pin that it drives: into the row channel for the north slices, into the strip for the south slices and the packer's foot, and into the packer channel for the packer's west pins. In an earlier run without this step (the same scripts and a top netlist from the same synthesis script), the placer put the first level of the select pipeline into the row channel, and the north slices' result buses ran along the channel, where the global router found up to 170% of its tracks asked for.
+Both channels are closed while the top's logic is placed, so that all of it goes to the strip and the west column. Each partition input's register, together with any buffers between it and the pin, is then moved just outside the pin that it drives: into the row channel for the north slices, into the strip for the south slices and the packer's foot, and into the packer channel for the packer's west pins. In an earlier run without this step (the same scripts and a top netlist from the same synthesis script), the placer put the first level of the select pipeline into the row channel, and the north slices' result buses ran along the channel, where the global router found up to 170% of its tracks asked for.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Ports
-   * - West, at the strip's west end
+   * - West, beside the south slice row
      - ``sw_*``, ``wgd_*``, ``clk``, ``rst_n``
    * - East
      - ``axi_*``, each on the layer and track of the packer pin that it faces
@@ -183,7 +187,7 @@ Both channels are closed while the top's logic is placed, so that all of it goes
 Cuts
 ----
 
-The table gives the free tracks and the wires at each cut of the top. Free tracks are the routing tracks of the layers named that cross the cut and are not taken by a supply wire. A wire is a net with pins on both sides of the cut and all its pins within the band that the cut crosses. The counts come from ``make cuts-xfb_top`` (``reports/cuts.rpt``) after detailed placement of the six-dword netlists (run r11).
+The table gives the free tracks and the wires at each cut of the top. Free tracks are the routing tracks of the layers named that cross the cut and are not taken by a supply wire. A wire is a net with pins on both sides of the cut and all its pins within the band that the cut crosses. The counts come from ``make cuts-xfb_top`` (``reports/cuts.rpt``) after detailed placement (run r16).
 
 .. list-table::
    :header-rows: 1
@@ -193,31 +197,43 @@ The table gives the free tracks and the wires at each cut of the top. Free track
      - Total
      - Wires
    * - Strip, between the slice columns
-     - M2 1,612, M4 1,507, M6 968
-     - 4,087
-     - 967
+     - M2 673, M4 627, M6 398
+     - 1,698
+     - 1,125
+   * - Strip, at its west end
+     - M2 673, M4 627, M6 398
+     - 1,698
+     - 174
+   * - West column, beside ``u_slice2``
+     - M3 1,068, M5 741, M7 541
+     - 2,350
+     - 650
+   * - Row channel, at its west mouth
+     - M2 271, M4 247, M6 173
+     - 691
+     - 64
    * - Row channel, between the slice columns
-     - M2 270, M4 246, M6 160
-     - 676
-     - 1
+     - M2 271, M4 247, M6 173
+     - 691
+     - 195
    * - Packer channel, level with the row channel
-     - M3 324, M5 226, M7 162
-     - 712
-     - 319
+     - M3 324, M5 226, M7 163
+     - 713
+     - 159
    * - M7 over ``u_slice2``, at half its height
-     - M7 2,151
-     - 2,151
-     - 1,016
+     - M7 1,589
+     - 1,589
+     - 429
    * - M7 over ``u_slice3``, at half its height
-     - M7 2,151
-     - 2,151
-     - 858
+     - M7 1,590
+     - 1,590
+     - 363
    * - Packer foot
-     - M3 2,196, M5 1,647
-     - 3,843
-     - 644
+     - M3 2,172, M5 1,629
+     - 3,801
+     - 688
 
-M7 over the south slices carries the north slices' result buses and their inputs, at under half its free tracks, and the packer channel carries the upper half of the packer's result bus at 45% of its tracks. These counts take no account of the wires that pass through a cut with pins outside its band, nor of the clock tree. The first detailed route of the top (r11) left most of its shorts on M7 over the south slices, so the M7 count understates the demand there.
+The strip cut is the fullest at 66% of its free tracks. M7 over the south slices now keeps about 1,590 free tracks after the denser supply pairs, for up to 429 wires that run the whole height of the slice. These counts take no account of the wires that pass through a cut with pins outside its band, nor of the clock tree. The global router's tightest place is not a cut but the row channel's west mouth, where slice 0's write-data port registers stand in the channel beside their pins and the write data come in from the west column (see the run record of r16).
 
 Power grid
 ----------
