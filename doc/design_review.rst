@@ -106,24 +106,24 @@ After the first full pass (r10 to r12) the floor plan, the IR shares and the B0 
      - A 3:2 top around the revised partitions alone leaves a strip of about 20 um: 6,950 um2 for 6,203 um2 of routed top cells, and about 1,044 horizontal tracks for the 967 wires of the strip cut.
      - blocks a target
      - A west column for the ingress logic and a strip of about 30 um. The north slices' write data come along the row channel from the west column.
-     - Top placement and global route with no overflow, the cut table in the floor plan document, the floor plan check (outline, channels); r15
+     - Top placement and global route with no overflow, the cut table in the floor plan document, the floor plan check (outline, channels); r16 (not met: the top's detailed route did not converge)
    * - R17
      - The top's IR share cannot be met by widening M8 or M7, which are at the deck's widest, and the denser slice raises the drop on the old grid to about 27 mV against 14 mV.
      - blocks a target
      - The drop map was read by layer first (the slices' M6 pins were the limit under sign-off's model). A VDD strap over each slice column's middle, M8 and M9 straps two to three times as dense.
-     - Drop analysis of each grid candidate at 2_pdn, then ``--only ir`` on the routed top and the whole top run; r15
+     - Drop analysis of each grid candidate at 2_pdn and on the placed top (0.72% and 1.22%, r16); ``--only ir`` on the routed top and the whole top run not yet made
    * - R18
      - A logic band east of a 2 x 2 bank block does not route: 1,024 read bits and about 290 write and address wires cross the east column on M6 alone, 104% to 114% of its free tracks.
      - blocks a target
      - The logic band stands between the two bank columns, each column's pin edge facing it.
-     - Slice placement and global route with no overflow; r13
+     - Slice placement and global route with no overflow; r13 (no overflow, detailed route clean)
    * - R19
      - Slice pins under the banks cannot leave on M3, where the banks block it; crowding them into the band puts 1,016 wires on about 700 M7 tracks at the top.
      - costs margin
      - Pins under the banks are on M5 only and reach the band on M6 over the banks; M3 and M5 under the band.
-     - Slice global route (r13), top global route over the south slices (r15)
+     - Slice global route (r13), top global route over the south slices (r16: 40 of the top's 97,942 first-iteration violations lay over the partitions)
    * - R20
      - Spare pins with a via in A0 do not keep B0 frozen through M1: the router replaces the pin vias of every net that it reroutes (24 places in r09).
      - blocks a target
      - The B0 ECO connects to M2 stubs laid on every spare pin in A0 and never removes a V1 of an existing pin.
-     - Trial B0 ECOs on the new A0 databases with ``--only frozen`` passing, then the B0 whole runs; r14
+     - Trial B0 ECOs with ``--only frozen`` passing on the packer rerouted with stubs and on a stubbed copy of the r12 top (r14, r15); on the new A0 databases and the B0 whole runs not yet made

@@ -296,3 +296,43 @@ One row for each layout run that decided something; records of bench and other r
      - 0 in the packer's route; sign-off routing and drc pass on the B0 packer
      - 50,243
      - 8,383
+   * - r13
+     - slice, trial E (strip of five rows)
+     - routed, GDS; whole sign-off in r16
+     - +41.7 (flow, extracted)
+     - 0
+     - +20.2
+     - 0
+     - 0
+     - 13,859
+     - 2,206
+   * - r16
+     - slice (r13 E with stubs)
+     - routed, GDS, whole sign-off (``SIGNOFF PASS``)
+     - +42.1 (sign-off)
+     - 0
+     - +18.6
+     - 0
+     - 0
+     - 13,858
+     - 2,206
+   * - r16
+     - packer (211.68 um column, gate clock delays)
+     - routed, GDS, whole sign-off
+     - +10.6 (flow, extracted)
+     - 0
+     - see record
+     - 0
+     - 1 in the router's report, against a stub blockage
+     - 50,405
+     - 8,356
+   * - r16
+     - top (revised floor plan, new grid)
+     - global route; detailed route stopped
+     - -377.6 (global routes)
+     - not measured
+     - -147.6 (global routes)
+     - 84 gcells
+     - 80,152 when stopped
+     - 30,272 (placement)
+     - 4,370 (placement)

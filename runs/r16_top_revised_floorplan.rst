@@ -1,0 +1,48 @@
+r16: the top on the revised floor plan, and a grid for its IR share
+==================================================================
+
+The partitions were re-planned for their die-area goals (r13 for the slice), so the top was floored again at 3:2 around them, with a 30 um strip and a west column, and given a new supply grid for its 2.0% IR share. Both partitions were rebuilt first with the spare stubs of r15 and the derived minimum input budgets. The top reached placement and global routing with its area goal met and its drop well inside its share, but its detailed route did not converge, so it has no routed database and no sign-off run. The routed top of record is still r12's.
+
+Partitions
+----------
+
+- Slice: trial E of r13 (strip of five rows under the banks), 115.776 x 99.900 um (11,566 um2), 50.9% at placement and 57.6% after routing, spare stubs on all 988 spare pins. The whole sign-off run passed with ``--record``: ``SIGNOFF PASS xfb_slice: 28 passed``, setup +42.1 ps at SS, hold +18.6 ps, 32.4 mW.
+- Packer: two slice rows and the row channel tall (211.68 um), at the least area of its die goal, 78.192 x 211.680 um (16,552 um2), 47.3% at placement and 52.5% after routing. On this column the AXI ready paths into the AW and W registers' clock gates missed setup by 30.6 ps on global routes and 12.1 ps after routing, because those gates stand about 190 ps ahead of the mean arrival that the AXI budgets count from. Two BUFx2 ahead of each of the 94 gates' clock pins, added in the tree stage, brought the final setup to +10.6 ps. The delayed registers cost hold buffers at their data inputs: 6,749 hold buffers against 5,289 without the delays and 6,488 in r12 (the new minimum input budgets saved 1,155 of r12's, the gate delays took more back).
+
+Floor plan
+----------
+
+The outline code now sizes the strip (30 um, for the 6,203 um2 of routed top cells of r12 and the strip cut) and lets the west column take what the 3:2 outline leaves. With the 99.9 um slice that is 38.45 um, against the 15 to 20 um that the plan expected. The die is 369.360 x 246.240 um, 90,952 um2, under the goal of 92,000.
+
+A first trial widened the gap between the slice columns to 6 um so that both columns' middles fell on a 10.8 um M7 pitch. The gap then had rows, placement buffering put about 800 buffers in it on the way to the north slices, and global routing overflowed 10,681 gcells around it. The gap is back at 2.16 um with no rows, and the M7 pitch is fitted to the columns instead (10.447 um).
+
+Supply grid and IR
+------------------
+
+The r12 drop map was read by layer first (the floor plan document has the table): making M6 nearly ideal cut r12's worst drop from 22.3 to 5.3 mV, against 14.5, 17.8 and 20.1 mV for M8, M7 and M9. Sign-off's analysis takes each partition pin's current from the middle of the pin, and the slices' 0.288 um M6 pin straps carried it 3.5 to 7.3 um to the nearest M7 strap. The new grid puts a VDD M7 strap over the middle of each slice column with its VSS strap beside it, and M8 and M9 straps (at the deck's 2 um width limit) at 6.4 and 8 um. With the solver run on the placed top (5_cts) at the r13 slice's power of 32.4 mW and r12's other powers, the worst drop is 5.0 mV (0.72%) on VDD and 8.6 mV (1.22%) on VSS, against the top's 2.0%. This is our own run of the solver, not sign-off's check, which needs the routed top.
+
+Routing
+-------
+
+Global routing first asked for more than before. ``ROUTE_MAX_OVERFLOW`` went from 8 to 100 gcells and ``ROUTE_MIN_SETUP_SLACK`` from -250 to -400 ps, each after reading what was over:
+
+- 26 gcells over by one or two tracks on the first global route, 84 after repair on global routes. 56 of them lie at the row channel's west mouth, where slice 0's write-data port registers stand in the channel beside their pins and the write data come in from the west column; 28 are gcells of no capacity at the packer channel's edges.
+- Setup on global routes -377.6 ps and hold -147.6 ps, against -75 ps at the tree stage: global routes put the top's mean clock arrival at 1,115 ps against 802 ps at the tree, and the input budgets count from it. The worst paths go from ``scan_in`` ports and the port registers to the north slices.
+
+Detailed routing then did not converge. Lines from the route stage::
+
+    [INFO GRT-9011] Tightest area (44.5, 143.6) (46.7, 145.9) um: 141% of what detailed routing can fill; 8.5% of the die is above 100%.
+    [INFO DRT-0199]   Number of violations = 182503.
+    [INFO DRT-0199]   Number of violations = 108857.
+    [INFO DRT-0199]   Number of violations = 80152.
+
+The run was stopped after 20 minutes at 80,152 violations. A detailed route of one iteration from the same tree stage, written out for its rule report, located its 97,942 violations: 52,176 in the strip (mostly shorts and end-of-line spacing on M2 and M4), 19,775 in the packer channel (M3, M5, M7), 18,517 in the west column and 7,428 in the row channel; 40 lay over the partitions. So the top's own areas are short of routing room, although the global router, which counts every track as usable, found them nearly within capacity. The placement picture shows why: the strip and the lower west column are full, while the west column beside the north slices is nearly empty.
+
+What follows
+------------
+
+- The global router must see the capacity that detailed routing has: layer adjustments on M2 to M6 before the next top route, judged at global route.
+- The top's logic must spread over the whole west column (a lower placement density than 0.50, or the row channel open to the placer beside it), and slice 0's port registers must not stand at the row channel's mouth.
+- Only then detailed routing, the ECO stage, the whole sign-off, and the flat checks on the new partitions.
+
+Not checked in this run: the top's timing after routing, its sign-off (IR, DRC, LVS, levels), flat timing and skew, idle power, spares, scan flush and reset on the new top. The B0 packer ECO on the rebuilt packer stopped at its first step: the A0 netlist no longer holds the AND4 gate that change 1 taps (``placed`` of buffer 3), since timing repair on the new column rebuilt it. Those gates need to stay as synthesized in A0, or the ECO must find the function another way.
