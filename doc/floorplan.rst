@@ -347,6 +347,4 @@ Inferred clock gates at the top drive 32 register bits at most, so each stands b
 
 The tree builder clusters sinks by place, and the spare groups are spread evenly, so it gives spare flops that stand apart from other registers leaf buffers of their own (29 of 37 spare flops in the slice in r13, 95 of 145 in the packer in r10). Those leaves are part of the A0 tree, so an ECO that uses one of these flops draws no clock wire. The spare check therefore asks that every spare flop hangs on its clock's tree and reports how many share a leaf with other registers.
 
-Open points:
-
-- The inferred gates of the packer's AW and W registers take ``axi_wready`` and ``axi_awready`` about 180 ps ahead of the mean arrival, since each drives a large register bank. They are the tightest paths outside the append loop.
+In the packer the inferred gates of the AW and W output registers take ``axi_wready`` and ``axi_awready`` raw, and the tree reaches them about 190 ps ahead of the mean arrival that the AXI budgets count from, since each drives a large register bank. On the 211.68 um column these paths missed setup by 12.1 ps after routing, so the tree stage puts two BUFx2 ahead of the clock pin of each gate whose enable comes from those ports (94 gates in r16). Setup after routing is then +10.6 ps, and the delayed registers take about 1,460 more hold buffers at their data inputs.

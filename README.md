@@ -4,47 +4,48 @@ Lleida-XFB is the transform-feedback capture unit of a mesh-shading GPU, one per
 
 ![Top level after placement](doc/images/xfb_top.png)
 
-The top level after detailed placement (run r12): slices 0 and 1 on the north row, 2 and 3 below, the packer as the east column and the top's own logic in the south strip.
+The top level after detailed placement on the revised floor plan (run r16): slices 0 and 1 on the north row, 2 and 3 below, the packer as the east column, and the top's own logic in the south strip and the west column.
 
-**Status: not signed off.** Both partitions pass the sign-off command whole (run r12, `SIGNOFF PASS` at both levels). The top's second pass (r12) meets setup and hold in functional mode at every corner, the fabric skew target across the hierarchy and the idle power target, and routes with no router or DRC violation. Its whole sign-off run fails on static IR drop (3.18% against the top's 1.5%), on one hold path of scan shift that the ECO stage has since padded, and on checks that a later RTL edit made stale. Every miss stands in `signoff/pending` with its figure. See "Open items".
+**Status: not signed off.** The partitions were re-planned for their die-area goals and rebuilt on the frozen RTL with the derived minimum input budgets and the spare stubs for B0: the slice passes the sign-off command whole (`SIGNOFF PASS`, r16) and the packer's whole run is recorded in r16. The top was floored again at 3:2 around them with a new supply grid (r16). It meets its area goal (90,952 um2) and, by our own solver run on the placed top, its IR share, but its detailed route did not converge (80,152 violations when stopped, in the strip, the packer channel, the west column and the row channel), so the top has no routed database on this floor plan. The routed top of record is r12's, on the old floor plan, and its figures below are marked as such. Every miss stands in `signoff/pending` with its figure. See "Open items".
 
-**RTL freeze.** The RTL is frozen at commit 5097e75 (the select pipeline's simulation-only block merged into its checks; the last change to the synthesized logic is c09d197). The changes since the first full pass (r11) each name their report in the commit. From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit. The outlines that the targets give are in "Outlines".
+**RTL freeze.** The RTL is frozen at commit 5097e75 (the select pipeline's simulation-only block merged into its checks; the last change to the synthesized logic is c09d197). From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit. The outlines are in "Outlines".
 
 ## Targets and results
 
-Figures come from the run and commit named beside them (records in `runs/`), with `CAPTURE_DWORDS` = 6. Layout figures rest on the SRAMs' typical-only timing view with a 10% derate and are estimates.
+Figures come from the run and commit named beside them (records in `runs/`), with `CAPTURE_DWORDS` = 6. Layout figures rest on the SRAMs' typical-only timing view with a 10% derate and are estimates. Top-level figures from r12 are on the old floor plan (412.99 x 275.40 um) and the old partitions.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Drain rate, workload run | at most 1,005 cycles per 1,000 triangles | 1,000 | r12 (bench `+test=workload`), 5097e75 |
-| End descriptor to first W beat | at most 16 cycles | 12 (worst of all bench runs) | r12 (bench), 5097e75 |
-| Setup at SS, slice / packer | met | +38.4 / +19.1 ps, sign-off | r12, 5097e75 |
-| Hold at SS and FF, slice / packer | met | +19.7 / +10.8 ps (FF), sign-off | r12, 5097e75 |
-| Setup and hold at the top, sign-off | met in both modes at SS, TT and FF | functional: setup +6.4 ps at SS, hold +29.5 / +12.2 ps at SS / FF; shift met, with `presetn` padded into its synchronizer (-8.5 ps at FF before, in the whole run on c8a7deb) | r12, 49b7b07 (`--only slack`) |
-| Flat timing across the hierarchy | met in both modes at SS and FF | functional: setup +8.0 ps at SS, hold +32.7 / +8.6 ps at SS / FF; shift: setup met, hold +32.7 / +11.2 ps at SS / FF | r12, 49b7b07 |
-| Append-loop setup slack | at least 250 ps after routing | 264.6 ps on the loop; two paths entering it from outside keep 101.9 and 23.0 ps | r08, r10 |
-| Fabric skew across the hierarchy | at most 100 ps | 93.0 ps at SS, 83.7 ps at FF | r12, c8a7deb |
-| Static IR drop | top 1.5%, each partition 1.0% | slice 0.27%, packer 0.10%, top 3.18% (VDD) and 2.48% (VSS) with the partitions at their own runs' power | r12, c8a7deb |
-| DRC and router violations | none | 0 at every level (the top's DRC on 236 of its 1,176 windows, as the sign-off command samples them) | r12, c8a7deb |
-| Cells as placed, all levels | about 105,000 | 157,786 after routing (4 x 14,713 + 50,244 + 48,690 in the top); 112,566 at first placement | r03, r12 |
-| SLVT share per level | at most 25% | slice 0.0%, packer 0.4%, top 0.0% | own check, r12 |
-| Idle standard-cell power | at most 15% of full load | 13.88% (3.29 of 23.68 mW at TT, all levels; the top idles at 2.71 mW) | own check, r12, 49b7b07 |
-| Utilization, slice | 52% | 33.3% after routing (macro-bound, in `signoff/pending`) | r10 |
-| Utilization, packer | 50% | 49.9% at placement, 55.5% after routing | r10 |
-| Channels between partitions | at most 12 um | 11.66 um (packer channel), 11.88 um (row channel) | r11 |
-| Top outline | 3:2, wider than tall | 412.99 x 275.40 um (1.4996) | r11 |
-| Spares | 2% of each level's instances | slice 2.12%, packer 2.31%, top 2.50% | own check, r12 |
+| Drain rate, workload run | at most 1,005 cycles per 1,000 triangles | 1,000 | r16 (slice sign-off bench), 7838a68 |
+| End descriptor to first W beat | at most 16 cycles | 12 (worst of all bench runs) | r16 (slice sign-off bench), 7838a68 |
+| Setup at SS, slice / packer | met | slice +42.1 ps (sign-off); packer +10.6 ps (flow) | r16, 7838a68 |
+| Hold at FF, slice / packer | met | slice +18.6 ps (sign-off); packer see r16 | r16, 7838a68 |
+| Setup and hold at the top, sign-off | met in both modes at SS, TT and FF | r16 not routed; r12 (old floor plan): setup +6.4 ps at SS, hold +29.5 / +12.2 ps at SS / FF | r12, 49b7b07 |
+| Flat timing across the hierarchy | met in both modes at SS and FF | not run on r16; r12: setup +8.0 ps, hold +32.7 / +8.6 ps | r12, 49b7b07 |
+| Append-loop setup slack | at least 250 ps after routing | 264.4 ps on the loop (r15); two paths entering it keep 101.9 and 21.1 ps | r10, r15 |
+| Fabric skew across the hierarchy | at most 100 ps | not run on r16; r12: 93.0 ps at SS, 83.7 ps at FF | r12, c8a7deb |
+| Static IR drop | top 2.0%, each partition 0.5% | slice 0.35% (sign-off, r13 D); top 0.72% (VDD) and 1.22% (VSS) by our own solver run on the placed r16 top, not sign-off's; r12's routed top 3.18% / 2.48% | r13, r16 |
+| Die area, slice | at most 12,300 um2 | 11,566 um2 (115.776 x 99.900 um) | r16, 7838a68 |
+| Die area, packer | 16,500 to 18,300 um2 | 16,552 um2 (78.192 x 211.680 um) | r16, 7838a68 |
+| Die area, top | at most 92,000 um2 | 90,952 um2 (369.360 x 246.240 um) at placement; not routed | r16 |
+| DRC and router violations | none | slice and packer 0 (sign-off); top r16 not routed | r16 |
+| Cells as placed, all levels | about 105,000 | r16 at placement: 4 x 11,359 + 41,034 + 30,272 = 116,742 (slice 13,858 and packer 50,405 after routing) | r16 |
+| SLVT share per level | at most 25% | slice 0.0% (r13 D); packer 0.4%, top 0.0% (r12) | own check |
+| Idle standard-cell power | at most 15% of full load | not run on r16; r12: 13.88% | own check, r12 |
+| Utilization, slice | 52% | 50.9% at placement, 57.6% after routing | r16 |
+| Utilization, packer | 50% | 47.3% at placement, 52.5% after routing | r16 |
+| Channels between partitions | at most 12 um | 11.66 um (packer channel), 11.84 um (row channel), 2.16 um (slice gap) | r16 |
+| Top outline | 3:2, wider than tall | 369.360 x 246.240 um (1.500) | r16 |
+| Spares | 2% of each level's instances | slice every region at 0.58 to 1.24 of its share (r13 D); slice 2.12%, packer 2.31%, top 2.50% (r12) | own check |
 | Coverage, lines and branches | at least 90% | 100% lines at every level; branches 100% (slice), 99.5% (packer), 99.6% (top) | CI, 49b7b07 |
 
 ## Outlines
 
-The outlines that the utilization targets give, from the r10 partitions, for the freeze of the outline:
-
-| Level | Rule | Outline the targets give | Outline used |
-|---|---|---|---|
-| Slice | standard cells at 52% of the core minus macros | core of 11,634 um2 (7,278 um2 of SRAMs and 2,265 um2 of cells at 52%), narrower than the four banks in a row | 156.384 x 93.42 um, set by the SRAMs (core 154.08 x 90.96 um) |
-| Packer | standard cells at 50% of the core | 87.48 x 198.72 um (core 16,766 um2 for 8,383 um2 of cells) | 79.056 x 198.72 um |
-| Top | 3:2, channels at most 12 um | 421.42 x 280.94 um with the packer at 87.48 um | 412.99 x 275.40 um |
+| Level | Rule | Outline used |
+|---|---|---|
+| Slice | two bank columns around the logic band, standard cells at 52% of the core minus the six SRAMs, a strip of five rows under the banks | 115.776 x 99.900 um |
+| Packer | two slice rows and the row channel tall, the least area of its die goal (wire-bound) | 78.192 x 211.680 um |
+| Top | 3:2, a 30 um strip, channels at most 12 um, the west column takes the rest (38.45 um) | 369.360 x 246.240 um |
 
 ## Using the repository
 
@@ -94,10 +95,10 @@ It runs the testbench, its mutants and coverage at every level as sign-off runs 
 
 Every miss below stands in `signoff/pending` with its figure.
 
-- Static IR drop at the top is 3.18% (VDD) and 2.48% (VSS) against the top's 1.5%, since the sign-off command now counts each partition at the power of its own run (32.4 mW a slice, most of it the SRAMs' stated power). The drop is worst at the centres of the slices, so the top's grid over the slices must carry more. That needs a new grid, a new route and a new whole sign-off run of the top (r12).
-- The top's whole sign-off run (r12) was made before two later fixes. One hold path of scan shift (`presetn` into its synchronizer, -8.5 ps at FF) is padded by the ECO stage since, and `signoff run signoff/xfb_top.toml --only slack` then passes 36 of 36 items. The select pipeline's simulation-only block was merged into its checks, and `--only design` then passes. The levels check failed because the partitions' runs predate the last RTL commit. Both partitions have been run whole again on it (`SIGNOFF PASS`, the same figures), and `--only levels` then passes 2 of 2 items; the top's whole run has not been repeated.
-- The slice's utilization is 33.3% against 52%, because its six SRAMs set the outline, and one region of its spare grid holds 0.45 of its share of spares.
-- Two paths that enter the packer's append loop from outside it keep less than the 250 ps reserve (101.9 ps and 23.0 ps). Change 1 leaves the first as it is and takes 4.8 ps from the `rst_n` path by load (r14, Timing constraints); neither has the reserve yet.
-- Stepping B0: both ECOs (`eco/b0/packer_eco.tcl`, `eco/b0/top_eco.tcl`) run on the A0 databases and their netlists are proved equal to the patched RTL, with no cell added, removed, moved or resized. The route stage gives every spare output a via onto M1 and an M2 stub as special wiring, and the ECOs route from M2 up onto stubs that hold every via onto M1 of A0 (r15). On the packer, rerouted with the stubs, and on a stubbed copy of the r12 top, sign-off's frozen check passes, and the packer's B0 result passes its routing check. The B0 append loop keeps 25.2 ps. The A0 top itself has no stubs until it is routed again, and the whole B0 sign-off runs have not been made.
-- `make signoff` has not yet been run end to end from a clean checkout. Its steps were run one by one for r12.
+- The top on the revised floor plan does not route (r16). Global routing, which counts every track as usable, left 84 gcells over by one to three tracks, but detailed routing stopped at 80,152 violations in the strip, the packer channel, the west column and the row channel. The placement fills the strip and the lower west column and leaves the west column beside the north slices nearly empty. Next: layer adjustments so that global routing sees the real capacity, the top's logic spread over the whole west column, and slice 0's port registers away from the row channel's mouth; then the routed top, its ECO stage, its whole sign-off and the flat checks.
+- Until then the top's sign-off figures are r12's, on the old floor plan: its die (113,738 um2) misses the area goal and its IR drop (3.18% / 2.48%) the 2.0% share. The new grid, judged by our own solver run on the placed r16 top, gives 0.72% / 1.22%.
+- The packer's AXI ready clock gates get their clock about 40 ps later through two buffers each (r16), which costs about 1,460 hold buffers at the delayed registers' inputs.
+- Two paths that enter the packer's append loop from outside it keep less than the 250 ps reserve (101.9 ps and 21.1 ps). Change 1 leaves the first as it is and takes 5 ps from the `rst_n` path by load (r15, Timing constraints); neither has the reserve yet.
+- Stepping B0: both ECOs run on the r12 A0 databases with sign-off's frozen check passing on the packer and on a stubbed copy of the r12 top (r15). On the rebuilt packer of r16 the change-1 script stops at its first step, because timing repair rebuilt the AND4 gate that it taps; those gates must stay as synthesized in A0, or the script must find the function another way. The whole B0 sign-off runs have not been made.
+- `make signoff` has not yet been run end to end from a clean checkout.
 - The sign-off command does not trace scan chains; `checks/` holds the project's own scan flush, four-state reset, SLVT, spare, power, flat timing and skew, floorplan and stage checks, each seen to fail on the damaged inputs in `tests/cases/`. See `doc/verification.rst` for the bench's known limits and the mutants that survive.
