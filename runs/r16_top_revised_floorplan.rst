@@ -38,10 +38,12 @@ Detailed routing then did not converge. Lines from the route stage::
 
 The run was stopped after 20 minutes at 80,152 violations. A detailed route of one iteration from the same tree stage, written out for its rule report, located its 97,942 violations: 52,176 in the strip (mostly shorts and end-of-line spacing on M2 and M4), 19,775 in the packer channel (M3, M5, M7), 18,517 in the west column and 7,428 in the row channel; 40 lay over the partitions. So the top's own areas are short of routing room, although the global router, which counts every track as usable, found them nearly within capacity. The placement picture shows why: the strip and the lower west column are full, while the west column beside the north slices is nearly empty.
 
+A trial global route from a placement at density 0.30 (against 0.50), with every layer from M2 to M6 adjusted by 0.3 so that the router counts roughly the tracks that detailed routing can use, found 12,302 gcells over capacity, mostly on M2, M4 and M6: 4,485 in the strip, 4,110 in the row channel, 1,758 (vertical) in the packer channel and 622 in the west column. The row channel is over along its whole length. Its cuts hold only 195 wires with pins on both sides (cut table), so most of its demand is wiring of the north slices' own pins, their port registers and the result buses that leave those pins, which the router runs along the channel rather than down over the south slices on M7. This trial was not committed; it ran from the flow's scripts with those two settings changed.
+
 What follows
 ------------
 
-- The global router must see the capacity that detailed routing has: layer adjustments on M2 to M6 before the next top route, judged at global route.
+- The global router must see the capacity that detailed routing has: layer adjustments on M2 to M6 before the next top route, judged at global route. With them the row channel is the worst place, so the north slices' result buses must leave it at once on M7, and their port registers need more room than an 11.84 um channel gives, for example in the west column or beside the slices' pins in the strip's place.
 - The top's logic must spread over the whole west column (a lower placement density than 0.50, or the row channel open to the placer beside it), and slice 0's port registers must not stand at the row channel's mouth.
 - Only then detailed routing, the ECO stage, the whole sign-off, and the flat checks on the new partitions.
 
