@@ -9,6 +9,77 @@ Partitions
 - Slice: trial E of r13 (strip of five rows under the banks), 115.776 x 99.900 um (11,566 um2), 50.9% at placement and 57.6% after routing, spare stubs on all 988 spare pins. The whole sign-off run passed with ``--record``: ``SIGNOFF PASS xfb_slice: 28 passed``, setup +42.1 ps at SS, hold +18.6 ps, 32.4 mW.
 - Packer: two slice rows and the row channel tall (211.68 um), at the least area of its die goal, 78.192 x 211.680 um (16,552 um2), 47.3% at placement and 52.5% after routing. On this column the AXI ready paths into the AW and W registers' clock gates missed setup by 30.6 ps on global routes and 12.1 ps after routing, because those gates stand about 190 ps ahead of the mean arrival that the AXI budgets count from. Two BUFx2 ahead of each of the 94 gates' clock pins, added in the tree stage, brought the final setup to +10.6 ps. The delayed registers cost hold buffers at their data inputs: 6,749 hold buffers against 5,289 without the delays and 6,488 in r12 (the new minimum input budgets saved 1,155 of r12's, the gate delays took more back).
 
+Cells by kind, from the stage reports (the slice counts once; the unit has four):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, stage
+     - Logic
+     - Scan flops
+     - Spares
+     - Placement buffers
+     - Scan-enable buffers
+     - Clock buffers
+     - Hold buffers
+     - All
+   * - Slice, detailed placement
+     - 6,565
+     - 2,513
+     - 342
+     - 1,939
+     - 0
+     - 0
+     - 0
+     - 11,359
+   * - Slice, after routing
+     - 6,569
+     - 2,513
+     - 342
+     - 1,782
+     - 165
+     - 475
+     - 2,012
+     - 13,858
+   * - Packer, detailed placement
+     - 24,160
+     - 11,012
+     - 1,296
+     - 4,566
+     - 0
+     - 0
+     - 0
+     - 41,034
+   * - Packer, after routing
+     - 24,398
+     - 11,012
+     - 1,296
+     - 4,522
+     - 481
+     - 1,947
+     - 6,749
+     - 50,405
+   * - Top, detailed placement
+     - 11,436
+     - 5,299
+     - 1,440
+     - 12,097
+     - 0
+     - 0
+     - 0
+     - 30,272
+   * - Top, clock tree stage
+     - 11,439
+     - 5,299
+     - 1,440
+     - 9,372
+     - 301
+     - 569
+     - 5,855
+     - 33,275
+
+As placed, the unit has 4 x 11,359 + 41,034 + 30,272 = 116,742 cells against about 105,000 planned; 12,097 of the top's are buffers that placement puts on its long buses.
+
 Floor plan
 ----------
 
