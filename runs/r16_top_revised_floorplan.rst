@@ -76,7 +76,7 @@ Cells by kind, from the stage reports (the slice counts once; the unit has four)
      - 301
      - 569
      - 5,855
-     - 33,275
+     - 34,275
 
 As placed, the unit has 4 x 11,359 + 41,034 + 30,272 = 116,742 cells against about 105,000 planned; 12,097 of the top's are buffers that placement puts on its long buses.
 
