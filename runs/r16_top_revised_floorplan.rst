@@ -118,4 +118,4 @@ What follows
 - The top's logic must spread over the whole west column (a lower placement density than 0.50, or the row channel open to the placer beside it), and slice 0's port registers must not stand at the row channel's mouth.
 - Only then detailed routing, the ECO stage, the whole sign-off, and the flat checks on the new partitions.
 
-Not checked in this run: the top's timing after routing, its sign-off (IR, DRC, LVS, levels), flat timing and skew, idle power, spares, scan flush and reset on the new top. The B0 packer ECO on the rebuilt packer stopped at its first step: the A0 netlist no longer holds the AND4 gate that change 1 taps (``placed`` of buffer 3), since timing repair on the new column rebuilt it. Those gates need to stay as synthesized in A0, or the ECO must find the function another way.
+Not checked in this run: the top's timing after routing, its sign-off (IR, DRC, LVS, levels), flat timing and skew, idle power, spares, scan flush and reset on the new top. The B0 packer ECO on the rebuilt packer stopped at its first step: the A0 netlist no longer holds the AND4 gate that change 1 taps (``placed`` of buffer 3). Timing repair on the new column merged it with its neighbour into one AO32x1 (``_40382_``, inputs ``!fits[0]``, ``!fits[3]``, ``may_place`` and two internal nets). The gates that B0 taps need to stay as synthesized in A0 (kept from repair in the packer's flow), or the ECO must find the function another way.
