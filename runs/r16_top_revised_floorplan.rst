@@ -80,6 +80,19 @@ Cells by kind, from the stage reports (the slice counts once; the unit has four)
 
 As placed, the unit has 4 x 11,359 + 41,034 + 30,272 = 116,742 cells against about 105,000 planned; 12,097 of the top's are buffers that placement puts on its long buses.
 
+The packer's whole sign-off run (``signoff run signoff/xfb_packer.toml -j 4 --record``, on commit 7838a68's build with two delay buffers a gate) passed 25 checks and failed two. Its lines::
+
+    PASS  slack        30 of 30 items passed, 1102 s
+    FAIL  clocks       8 of 10 items passed, 3586 s
+            fail port_skew/func/SS/clk: 0.064473 ns (at most 0.0444), u_egress.w_data[500]$_DFFE_PP_/CLK at 0.5233, mean 0.4588; 512 of 5201 port registers over
+            fail port_skew/func/TT/clk: 0.045537 ns (at most 0.0444), u_egress.w_data[26]$_DFFE_PP_/CLK at 0.3669, mean 0.3214; 6 of 5201 port registers over
+    PASS  ir           2 of 2 items passed, 3564 s
+    PASS  drc          3 of 3 items passed, 3803 s
+    PASS  gatesim      24 of 24 items passed, 4133 s
+    SIGNOFF FAIL xfb_packer (not signed off): 25 passed; failed: clocks, goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup was +15.0 ps at SS and hold +1.7 ps, the IR drop 0.094%, 5.29 mW. ``goals`` failed only on the pending row of the old die-area miss, which the new outline meets (16,552 um2). ``clocks`` failed because the delayed gates move the W data port registers behind them up to 64 ps after the mean arrival, against a port-register window of 44.4 ps: the tree does not balance those registers against the rest once the delay sits ahead of their gate.
+
 Floor plan
 ----------
 

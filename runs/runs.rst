@@ -318,10 +318,10 @@ One row for each layout run that decided something; records of bench and other r
      - 2,206
    * - r16
      - packer (211.68 um column, gate clock delays)
-     - routed, GDS, whole sign-off
-     - +10.6 (flow, extracted)
+     - routed, GDS, whole sign-off (fails port skew)
+     - +15.0 (sign-off)
      - 0
-     - see record
+     - +1.7
      - 0
      - 1 in the router's report, against a stub blockage
      - 50,405

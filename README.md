@@ -6,7 +6,7 @@ Lleida-XFB is the transform-feedback capture unit of a mesh-shading GPU, one per
 
 The top level after detailed placement on the revised floor plan (run r16): slices 0 and 1 on the north row, 2 and 3 below, the packer as the east column, and the top's own logic in the south strip and the west column.
 
-**Status: not signed off.** The partitions were re-planned for their die-area goals and rebuilt on the frozen RTL with the derived minimum input budgets and the spare stubs for B0: the slice passes the sign-off command whole (`SIGNOFF PASS`, r16) and the packer's whole run is recorded in r16. The top was floored again at 3:2 around them with a new supply grid (r16). It meets its area goal (90,952 um2) and, by our own solver run on the placed top, its IR share, but its detailed route did not converge (80,152 violations when stopped, in the strip, the packer channel, the west column and the row channel), so the top has no routed database on this floor plan. The routed top of record is r12's, on the old floor plan, and its figures below are marked as such. Every miss stands in `signoff/pending` with its figure. See "Open items".
+**Status: not signed off.** The partitions were re-planned for their die-area goals and rebuilt on the frozen RTL with the derived minimum input budgets and the spare stubs for B0: the slice passes the sign-off command whole (`SIGNOFF PASS`, r16). The packer's whole run fails only on port skew (64.5 ps against 44.4 ps), which the clock delays of its AXI ready clock gates cause (r16). The top was floored again at 3:2 around them with a new supply grid (r16). It meets its area goal (90,952 um2) and, by our own solver run on the placed top, its IR share, but its detailed route did not converge (80,152 violations when stopped, in the strip, the packer channel, the west column and the row channel), so the top has no routed database on this floor plan. The routed top of record is r12's, on the old floor plan, and its figures below are marked as such. Every miss stands in `signoff/pending` with its figure. See "Open items".
 
 **RTL freeze.** The RTL is frozen at commit 5097e75 (the select pipeline's simulation-only block merged into its checks; the last change to the synthesized logic is c09d197). From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit. The outlines are in "Outlines".
 
@@ -18,13 +18,13 @@ Figures come from the run and commit named beside them (records in `runs/`), wit
 |---|---|---|---|
 | Drain rate, workload run | at most 1,005 cycles per 1,000 triangles | 1,000 | r16 (slice sign-off bench), 7838a68 |
 | End descriptor to first W beat | at most 16 cycles | 12 (worst of all bench runs) | r16 (slice sign-off bench), 7838a68 |
-| Setup at SS, slice / packer | met | slice +42.1 ps (sign-off); packer +10.6 ps (flow) | r16, 7838a68 |
-| Hold at FF, slice / packer | met | slice +18.6 ps (sign-off); packer see r16 | r16, 7838a68 |
+| Setup at SS, slice / packer | met | +42.1 / +15.0 ps (sign-off) | r16, 7838a68 |
+| Hold, slice / packer | met | +18.6 / +1.7 ps (sign-off) | r16, 7838a68 |
 | Setup and hold at the top, sign-off | met in both modes at SS, TT and FF | r16 not routed; r12 (old floor plan): setup +6.4 ps at SS, hold +29.5 / +12.2 ps at SS / FF | r12, 49b7b07 |
 | Flat timing across the hierarchy | met in both modes at SS and FF | not run on r16; r12: setup +8.0 ps, hold +32.7 / +8.6 ps | r12, 49b7b07 |
 | Append-loop setup slack | at least 250 ps after routing | 264.4 ps on the loop (r15); two paths entering it keep 101.9 and 21.1 ps | r10, r15 |
 | Fabric skew across the hierarchy | at most 100 ps | not run on r16; r12: 93.0 ps at SS, 83.7 ps at FF | r12, c8a7deb |
-| Static IR drop | top 2.0%, each partition 0.5% | slice 0.35% (sign-off, r13 D); top 0.72% (VDD) and 1.22% (VSS) by our own solver run on the placed r16 top, not sign-off's; r12's routed top 3.18% / 2.48% | r13, r16 |
+| Static IR drop | top 2.0%, each partition 0.5% | slice 0.35% (sign-off, r13 D), packer 0.09% (sign-off, r16); top 0.72% (VDD) and 1.22% (VSS) by our own solver run on the placed r16 top, not sign-off's; r12's routed top 3.18% / 2.48% | r13, r16 |
 | Die area, slice | at most 12,300 um2 | 11,566 um2 (115.776 x 99.900 um) | r16, 7838a68 |
 | Die area, packer | 16,500 to 18,300 um2 | 16,552 um2 (78.192 x 211.680 um) | r16, 7838a68 |
 | Die area, top | at most 92,000 um2 | 90,952 um2 (369.360 x 246.240 um) at placement; not routed | r16 |
@@ -97,7 +97,7 @@ Every miss below stands in `signoff/pending` with its figure.
 
 - The top on the revised floor plan does not route (r16). Global routing, which counts every track as usable, left 84 gcells over by one to three tracks, but detailed routing stopped at 80,152 violations in the strip, the packer channel, the west column and the row channel. The placement fills the strip and the lower west column and leaves the west column beside the north slices nearly empty. Next: layer adjustments so that global routing sees the real capacity, the top's logic spread over the whole west column, and slice 0's port registers away from the row channel's mouth; then the routed top, its ECO stage, its whole sign-off and the flat checks.
 - Until then the top's sign-off figures are r12's, on the old floor plan: its die (113,738 um2) misses the area goal and its IR drop (3.18% / 2.48%) the 2.0% share. The new grid, judged by our own solver run on the placed r16 top, gives 0.72% / 1.22%.
-- The packer's AXI ready clock gates get their clock about 40 ps later through two buffers each (r16), which costs about 1,460 hold buffers at the delayed registers' inputs.
+- The packer's AXI ready clock gates get their clock about 40 ps later through two buffers each, so that their enables meet setup (-12.1 ps without). That moves the W data port registers behind them 64.5 ps off the mean arrival against a 44.4 ps window, and costs about 1,460 hold buffers at their inputs (r16). The delay must move into the tree's balance (or the gates be split so that they stand lower in the tree).
 - Two paths that enter the packer's append loop from outside it keep less than the 250 ps reserve (101.9 ps and 21.1 ps). Change 1 leaves the first as it is and takes 5 ps from the `rst_n` path by load (r15, Timing constraints); neither has the reserve yet.
 - Stepping B0: both ECOs run on the r12 A0 databases with sign-off's frozen check passing on the packer and on a stubbed copy of the r12 top (r15). On the rebuilt packer of r16 the change-1 script stops at its first step, because timing repair rebuilt the AND4 gate that it taps; those gates must stay as synthesized in A0, or the script must find the function another way. The whole B0 sign-off runs have not been made.
 - `make signoff` has not yet been run end to end from a clean checkout.
