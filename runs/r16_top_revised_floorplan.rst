@@ -93,6 +93,8 @@ The packer's whole sign-off run (``signoff run signoff/xfb_packer.toml -j 4 --re
 
 Setup was +15.0 ps at SS and hold +1.7 ps, the IR drop 0.094%, 5.29 mW. ``goals`` failed only on the pending row of the old die-area miss, which the new outline meets (16,552 um2). ``clocks`` failed because the delayed gates move the W data port registers behind them up to 64 ps after the mean arrival, against a port-register window of 44.4 ps: the tree does not balance those registers against the rest once the delay sits ahead of their gate.
 
+A trial with one delay buffer a gate (the same scripts with ``GATE_CLOCK_DELAY_COUNT`` at 1, not committed) routed to +1.2 ps of setup in the flow's report with 5,706 hold buffers, and ``signoff run --only slack,clocks`` passed slack 30 of 30 items; its clocks check had not finished when the session's runs ended, so whether one buffer keeps the port registers inside the window is still open.
+
 Floor plan
 ----------
 
