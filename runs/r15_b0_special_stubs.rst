@@ -47,7 +47,7 @@ Sign-off on the B0 results:
            note: the deck ran on 36 of the die's 160 windows; --seed draws others
    top     PASS  frozen       7 of 7 items passed, 440 s
 
-Both B0 netlists are equivalent to the patched RTL (``make b0-packer-eq``, eqcheck exit 0 in 51 s, and ``make b0-top-eq`` with ``B0_TOP_START`` on the stubbed copy, exit 0 in 17 s). The top's frozen check ran from a scratch copy of ``signoff/xfb_top_b0.toml`` whose ``[frozen]`` start is the stubbed copy's DEF, because the committed configuration names the A0 top, which has no stubs yet.
+Both B0 netlists are equivalent to the patched RTL (``make b0-packer-eq``, the equivalence checker exits 0 in 51 s, and ``make b0-top-eq`` with ``B0_TOP_START`` on the stubbed copy, exit 0 in 17 s). The top's frozen check ran from a scratch copy of ``signoff/xfb_top_b0.toml`` whose ``[frozen]`` start is the stubbed copy's DEF, because the committed configuration names the A0 top, which has no stubs yet.
 
 .. list-table::
    :header-rows: 1
