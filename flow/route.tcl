@@ -37,7 +37,9 @@ source $flow_dir/clock_report.tcl
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
-repair_timing -hold -hold_margin $HOLD_MARGIN
+if {$ROUTE_REPAIR_HOLD} {
+  repair_timing -hold -hold_margin $HOLD_MARGIN
+}
 detailed_placement
 file delete -force $report_dir/6_route.congestion.rpt
 global_route -end_incremental -congestion_report_file $report_dir/6_route.congestion.rpt {*}$congestion_options
