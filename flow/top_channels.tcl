@@ -43,7 +43,10 @@ proc input_register_chain {iterm} {
     if {[regexp {^(SDF|DFF)} $master_name]} {
       return $chain
     }
-    if {![regexp {^(BUF|INV)x} $master_name]} {
+    # Synthesis drives some partition pins through clock-class inverters
+    # (CKINVDC), which count as repeaters too.
+    set lib_cell [lindex [get_lib_cells -quiet */$master_name] 0]
+    if {$lib_cell eq "" || !([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])} {
       return {}
     }
     set net [[$driver findITerm A] getNet]
