@@ -17,6 +17,95 @@ link_design $level
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# GATES KEPT FOR B0
+# The B0 change rewires the gates that read KEEP_LOADS_OF and those that drive
+# the inputs of KEEP_DRIVERS_OF, and finds them by their inputs. Timing repair
+# once merged two of them into one AO32, so they keep their synthesized form.
+proc register_base {inst} {
+  return [string map {\\ {}} [regsub {\$.*$} [$inst getName] {}]]
+}
+
+proc is_repeater_inst {inst} {
+  return [regexp {^(INV|BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc is_register_inst {inst} {
+  return [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]
+}
+
+proc keep_gate {inst} {
+  global kept_gates
+  if {![is_register_inst $inst] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr kept_gates
+  }
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc input_drivers {inst} {
+  set drivers {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend drivers [$other getInst]
+      }
+    }
+  }
+  return $drivers
+}
+
+set kept_gates 0
+if {[info exists KEEP_LOADS_OF]} {
+  foreach inst [$block getInsts] {
+    set name [register_base $inst]
+    if {[is_register_inst $inst] && [matches_any $name $KEEP_LOADS_OF]} {
+      set frontier [list [[$inst findITerm QN] getNet]]
+      while {[llength $frontier] > 0} {
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        foreach iterm [$net getITerms] {
+          set load [$iterm getInst]
+          if {![$iterm isInputSignal] || [is_register_inst $load]} {
+            continue
+          }
+          if {[is_repeater_inst $load]} {
+            foreach output [$load getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend frontier [$output getNet]
+              }
+            }
+          } else {
+            keep_gate $load
+          }
+        }
+      }
+    }
+    if {[is_register_inst $inst] && [matches_any $name $KEEP_DRIVERS_OF]} {
+      foreach driver [input_drivers $inst] {
+        keep_gate $driver
+        foreach second [input_drivers $driver] {
+          keep_gate $second
+        }
+      }
+    }
+  }
+  puts "Kept for B0: $kept_gates gates"
+  if {$kept_gates == 0} {
+    error "no gate found to keep for B0"
+  }
+}
+
 # CELL AREA
 # Flops become scan flops after the floor plan, so their growth is counted here.
 set cell_area 0.0

@@ -59,15 +59,21 @@ set CTS_BUFFERS {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_
 set CTS_MAX_SKEW 25                 ;# ps, leaves room inside the 30 ps port-register window
 set CTS_MAX_SLEW 70                 ;# ps at the slow corner; the typical one stays under 60
 # The AW and W output registers' clock gates take the raw AXI readies, and
-# stood about 190 ps ahead of the mean arrival: two small buffers ahead of
-# each gate's clock pin move it about 40 ps later.
+# stood about 190 ps ahead of the mean arrival. One small buffer ahead of each
+# gate's clock pin moves it about 20 ps later. Two met setup by 15 ps more but
+# put the port registers 64.5 ps from the mean, past the port skew limit (r16).
 set GATE_CLOCK_DELAY_PORTS {axi_awready axi_wready}
 set GATE_CLOCK_DELAY_CELL BUFx2_ASAP7_75t_R
-set GATE_CLOCK_DELAY_COUNT 2
+set GATE_CLOCK_DELAY_COUNT 1
 
 # TIMING REPAIR
 set SETUP_MARGIN 10                 ;# ps
 set HOLD_MARGIN 10                  ;# ps: flat timing reads 4 to 6 ps less; at 20 every scan link is padded
+
+# STEPPING B0
+# Gates that change 1 taps, kept as synthesized
+set KEEP_LOADS_OF {u_append.may_place}
+set KEEP_DRIVERS_OF {u_append.ovf_pulse u_append.stopped_q*}
 
 # STEPPING-B0 RESERVE
 # Reported after routing; the bounds themselves are in the constraints.
