@@ -171,7 +171,7 @@ Overflow (A0)
 
 Each buffer is checked separately. A triangle fits in buffer *b* if 12 x stride bytes are at most its remaining space. If it fits, it is written, the buffer's offset advances by 3 x stride dwords and its remaining space falls by 12 x stride bytes. If it does not fit, the buffer is stopped: it takes no more data until capture starts or restarts, its ``STATUS.STOPPED`` bit is set, and the overflow event crosses to the APB side. The other buffers go on. A triangle counts as written if it is written to at least one buffer.
 
-Stepping B0 replaces this rule: a triangle is written only if it fits in every buffer that receives it. After one does not fit, nothing more is written or counted as written until capture restarts.
+Stepping B0 replaces this rule: a triangle is written only if it fits in every buffer that receives it. After one does not fit, nothing more is written or counted as written until capture starts or restarts. Each buffer that the triangle does not fit is stopped, and the overflow event sets ``STATUS.OVERFLOW``. The Specification, section Stepping B0, gives the whole rule.
 
 Beats and AXI writes
 ~~~~~~~~~~~~~~~~~~~~
@@ -219,7 +219,7 @@ The APB port has no wait states, except as stated for ``CMD`` and ``CTRL``. Regi
    * - 0x008
      - ``STATUS``
      - RO, W1C
-     - ``[0] CAPTURING``, ``[1] DRAINED``, ``[2] AXI_ERROR``, ``[3] FABRIC_RESET``, ``[4] ABORTED`` (W1C), ``[5] BUSY``, ``[11:8] STOPPED`` (one bit per buffer), ``[12]`` reserved for B0 (reads 0 in A0)
+     - ``[0] CAPTURING``, ``[1] DRAINED``, ``[2] AXI_ERROR``, ``[3] FABRIC_RESET``, ``[4] ABORTED`` (W1C), ``[5] BUSY``, ``[11:8] STOPPED`` (one bit per buffer), ``[12] OVERFLOW`` (W1C), set by each overflow event in B0 and 0 in A0 (Specification, section Stepping B0)
    * - 0x00C
      - ``PARAMS``
      - RO

@@ -201,7 +201,7 @@ Each domain has its own reset synchronizer in the top (two flops, asserted and r
      - The fabric copies the counters into a holding register, then toggles the acknowledge. The APB side copies the holding register after the synchronized acknowledge edge. The holding register changes only on the next request.
    * - Overflow, fabric to APB
      - Request held until acknowledged
-     - A stop sets a pending request, and later stops merge into it. The request is held until the synchronized acknowledge returns. The APB side makes one ``pclk`` pulse for each request. A0 has no load on that pulse; it is kept in the netlist for B0.
+     - A stop sets a pending request, and later stops merge into it. The request is held until the synchronized acknowledge returns. The APB side makes one ``pclk`` pulse for each request. A0 has no load on that pulse; it is kept in the netlist for B0, where it sets ``STATUS.OVERFLOW``.
    * - Status levels, fabric to APB
      - Two-flop synchronizer
      - ``CAPTURING``, ``DRAINED``, ``AXI_ERROR``, ``STOPPED`` and ``FABRIC_RESET``
@@ -220,3 +220,19 @@ Stepping B0
 -----------
 
 Change 1 adds about 20 gates and a flop to the append loop from spare cells. The A0 append loop must keep at least 250 ps of setup slack at the slow corner after routing. Change 2 adds one ``pclk`` flop and a few gates, set by the overflow pulse that A0 already carries to the APB side, at ``STATUS[12]``. Every level carries 2% of its instances as spare cells, spread evenly, with spare flops on existing clock leaves and scan chains, and spare inputs tied on M2 or above.
+
+Overflow rule
+~~~~~~~~~~~~~
+
+Change 1 places a triangle only if it fits in every buffer that receives it, with the fit test of each buffer as in A0 (Interface, section Overflow). The first triangle that does not fit is placed in no buffer, not even in the buffers that it fits. Each buffer that it does not fit stops on that triangle and sets its ``STATUS.STOPPED`` bit. The buffers that it fits keep their offsets, and their ``STOPPED`` bits stay 0.
+
+From that triangle on, nothing is placed and no triangle counts as written until capture starts (``CTRL.ENABLE`` written from 0 to 1) or restarts (``CMD.RESTART``). Triangles drained while capture is on still count as generated, the misfit included. Dwords placed before the misfit are written as in A0, at the end of their workgroup or at the next command. ``rst_n`` also ends the halt, but capture then stays off until the next start.
+
+No remaining space changes while placing is halted, so no further buffer stops. A start or restart therefore leads to one overflow event at most, and buffers that stop on the same triangle make one event. Buffers that receive nothing (inactive, with an invalid stride, or with no enabled component inside the stride) are not tested.
+
+Overflow status bit
+~~~~~~~~~~~~~~~~~~~
+
+Change 2 makes ``STATUS[12]`` (``OVERFLOW``) a sticky bit on ``pclk``. It is set by the overflow pulse of the APB side (see Resets and crossings), so every stop sets it, and stops merged into one request set it once. It is cleared only by a write to ``STATUS`` with bit 12 at 1. A write with bit 12 at 0, a read and a write to any other register leave it unchanged. A pulse in the same ``pclk`` cycle as a clearing write leaves the bit set, so that no stop is lost.
+
+The bit is an APB register. ``presetn`` clears it. ``rst_n`` alone neither clears nor sets it, although it clears ``STOPPED``. A stop whose request is still in the crossing when either reset is asserted may or may not set the bit, because each reset clears its own side of the handshake. In A0 the bit reads 0.
