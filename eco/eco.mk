@@ -27,6 +27,25 @@ $(B0_SRC)/.patched: $(call stamp,$(B0_PATCHES) $(B0_CONFIGS) $(shell find $(B0_S
 
 b0-source: $(B0_SRC)/.patched
 
+# The bench patch is the difference between the A0 bench and an edited copy
+# of the patched one, B0_TB_EDIT, which b0-tb-edit seeds from the copy.
+B0_TB_EDIT ?= $(B0_DIR)/tb_edit
+
+.PHONY: b0-tb-edit b0-tb-patch
+b0-tb-edit: b0-source
+	@test ! -e $(B0_TB_EDIT) || { echo "b0: $(B0_TB_EDIT) exists, remove it to start again"; exit 1; }
+	cp -rp $(B0_SRC)/tb $(B0_TB_EDIT)
+
+b0-tb-patch:
+	@test -d $(B0_TB_EDIT) || { echo "b0: no edited bench in $(B0_TB_EDIT)"; exit 1; }
+	echo "Made by make b0-tb-patch from the A0 bench and an edited copy of the B0 bench." > eco/b0/tb.patch.new
+	for file in $$(cd tb && find . -type f | sort | sed 's|^\./||'); do \
+	  test -f $(B0_TB_EDIT)/$$file || { echo "b0: $(B0_TB_EDIT)/$$file is missing"; exit 1; }; \
+	  diff -u --label a/tb/$$file --label b/tb/$$file tb/$$file $(B0_TB_EDIT)/$$file >> eco/b0/tb.patch.new; \
+	  test $$? -le 1 || exit 1; \
+	done
+	mv eco/b0/tb.patch.new eco/b0/tb.patch
+
 # FUNCTION
 b0-bench: b0-bench-xfb_top
 

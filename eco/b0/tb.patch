@@ -1,3 +1,4 @@
+Made by make b0-tb-patch from the A0 bench and an edited copy of the B0 bench.
 --- a/tb/xfb_model_pkg.sv
 +++ b/tb/xfb_model_pkg.sv
 @@ -14,6 +14,9 @@
@@ -147,7 +148,7 @@
      snap_generated = 0;
      snap_written = 0;
      if (!$value$plusargs("test=%s", test_name))
-@@ -358,6 +363,8 @@
+@@ -362,6 +367,8 @@
      env.fabric_reset(cycle);
      aborted = 1;
      u_axi.error_seen = 0;
@@ -156,7 +157,7 @@
    endtask
  
    task automatic release_fabric_reset();
-@@ -379,6 +386,8 @@
+@@ -383,6 +390,8 @@
      apb_cfg.set_default();
      apb_enable = 0;
      aborted = 0;
@@ -165,7 +166,7 @@
      snap_generated = 0;
      snap_written = 0;
    endtask
-@@ -409,6 +418,8 @@
+@@ -413,6 +422,8 @@
      join
      pclocks(6);
      do_clear_aborted();
@@ -174,7 +175,7 @@
    endtask
  
    // HELPERS: APB
-@@ -586,6 +597,19 @@
+@@ -590,6 +601,19 @@
      aborted = 0;
    endtask
  
@@ -194,7 +195,7 @@
    // HELPERS: QUIET POINTS
  
    task automatic do_wait_quiet(int limit = 100000);
-@@ -621,7 +645,7 @@
+@@ -625,7 +649,7 @@
      bit [3:0] stopped = env.expected_stopped(agreed_stopped);
      bit capturing = env.expected_capturing(agreed_capturing);
      reg_read(REG_STATUS, status);
@@ -203,7 +204,7 @@
        env.fail($sformatf("STATUS 0x%08h has reserved bits set", status));
      if (agreed_capturing && status[0] != capturing)
        env.fail($sformatf("STATUS.CAPTURING %0d, expected %0d", status[0], capturing));
-@@ -637,6 +661,18 @@
+@@ -641,6 +665,18 @@
        env.fail("STATUS.BUSY 1 with no snapshot in flight");
      if (agreed_stopped && status[11:8] != stopped)
        env.fail($sformatf("STATUS.STOPPED %04b, expected %04b", status[11:8], stopped));
@@ -222,7 +223,7 @@
    endtask
  
    // HELPERS: WORKGROUPS
-@@ -753,6 +789,7 @@
+@@ -757,6 +793,7 @@
    localparam int OP_PROGRAM_CONFIG = 11;
    localparam int OP_START_CAPTURE = 12;
    localparam int OP_RECAPTURE = 13;
@@ -230,7 +231,7 @@
  
    int op_code;
    int op_arg;
-@@ -792,6 +829,7 @@
+@@ -796,6 +833,7 @@
          OP_CHECK_STATUS: do_check_status();
          OP_PROGRAM_CONFIG: do_program_config(op_config);
          OP_START_CAPTURE: do_start_capture(op_config);
@@ -238,7 +239,7 @@
          default: do_recapture();
        endcase
        op_completed++;
-@@ -844,6 +882,10 @@
+@@ -848,6 +886,10 @@
      call(OP_CLEAR_ABORTED);
    endtask
  
@@ -249,7 +250,7 @@
    task automatic wait_quiet(int limit = 100000);
      call(OP_WAIT_QUIET, limit);
    endtask
-@@ -1371,6 +1413,51 @@
+@@ -1375,6 +1417,51 @@
        checkpoint();
      end
      set_ready(u_axi.READY_ALWAYS);
@@ -301,7 +302,7 @@
    endtask
  
    // RESETS: each reset alone in mid-traffic, at minimum length, first access after each
-@@ -1729,6 +1816,8 @@
+@@ -1733,6 +1820,8 @@
        env.fail($sformatf("APB write of 0x%03h gave PSLVERR", addr));
      if (a == REG_STATUS && data[4])
        aborted = 0;
@@ -310,7 +311,7 @@
    endtask
  
    // Every address up to 0x0FC and a sample of the unlisted space above it
-@@ -1738,7 +1827,7 @@
+@@ -1742,7 +1831,7 @@
        int a = i < 64 ? 4 * i : 4 * env.rng.range(64, 1023);
        if (a == int'(REG_STATUS)) begin
          reg_read(REG_STATUS, value);
@@ -319,7 +320,7 @@
            env.fail($sformatf("STATUS 0x%08h has reserved bits set", value));
        end else
          reg_check(12'(a) | 12'(env.rng.range(0, 3)));
-@@ -1786,6 +1875,7 @@
+@@ -1790,6 +1879,7 @@
      if (!status[4])
        env.fail("STATUS.ABORTED not set by rst_n");
      u_apb.transfer(1, REG_STATUS, 32'hffff_ffef, rdata, error, waits);
@@ -327,7 +328,7 @@
      reg_read(REG_STATUS, status);
      if (!status[4])
        env.fail("STATUS.ABORTED cleared by a write of 0");
-@@ -1953,6 +2043,8 @@
+@@ -1957,6 +2047,8 @@
        wait_front_end();
        set_ready(u_axi.READY_ALWAYS);
        checkpoint();
