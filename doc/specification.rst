@@ -201,7 +201,7 @@ Each domain has its own reset synchronizer in the top (two flops, asserted and r
      - The fabric copies the counters into a holding register, then toggles the acknowledge. The APB side copies the holding register after the synchronized acknowledge edge. The holding register changes only on the next request.
    * - Overflow, fabric to APB
      - Request held until acknowledged
-     - A stop sets a pending request, and later stops merge into it. The request is held until the synchronized acknowledge returns. The APB side makes one ``pclk`` pulse for each request. A0 has no load on that pulse; it is kept in the netlist for B0, where it sets ``STATUS.OVERFLOW``.
+     - A stop raises a request, and later stops merge into it until the synchronized acknowledge returns. A stop while the acknowledge is up waits for it to fall and raises a new request. The APB side makes one ``pclk`` pulse for each request, so two pulses are at least six ``pclk`` cycles apart. A0 has no load on that pulse; it is kept in the netlist for B0, where it sets ``STATUS.OVERFLOW``.
    * - Status levels, fabric to APB
      - Two-flop synchronizer
      - ``CAPTURING``, ``DRAINED``, ``AXI_ERROR``, ``STOPPED`` and ``FABRIC_RESET``
