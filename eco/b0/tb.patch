@@ -250,7 +250,7 @@ Made by make b0-tb-patch from the A0 bench and an edited copy of the B0 bench.
    task automatic wait_quiet(int limit = 100000);
      call(OP_WAIT_QUIET, limit);
    endtask
-@@ -1375,6 +1417,51 @@
+@@ -1375,6 +1417,267 @@
        checkpoint();
      end
      set_ready(u_axi.READY_ALWAYS);
@@ -298,11 +298,227 @@ Made by make b0-tb-patch from the A0 bench and an edited copy of the B0 bench.
 +        env.fail("STATUS.OVERFLOW not cleared by presetn");
 +      overflow_known = 1;
 +      checkpoint(0);
++
++      overflow_b0_rule();
++      overflow_b0_flag();
 +    end
++  endtask
++
++  // OVERFLOW IN B0
++  // These checks read STATUS and the counters directly, so they hold even where the
++  // model's candidates disagree.
++
++  task automatic expect_stops(bit [NB-1:0] stopped, bit overflow, string when);
++    bit [31:0] status;
++    reg_read(REG_STATUS, status);
++    if (status[8 +: NB] != stopped)
++      env.fail($sformatf("%s: STATUS.STOPPED %04b, expected %04b", when, status[8 +: NB], stopped));
++    if (status[12] != overflow)
++      env.fail($sformatf("%s: STATUS.OVERFLOW %0d, expected %0d", when, status[12], overflow));
++  endtask
++
++  task automatic expect_counters(longint unsigned generated, longint unsigned written, string when);
++    bit done;
++    snapshot(done);
++    if (!done)
++      env.fail($sformatf("%s: snapshot cut short", when));
++    if (snap_generated != generated || snap_written != written)
++      env.fail($sformatf("%s: generated %0d written %0d, expected %0d and %0d", when, snap_generated, snap_written,
++                         generated, written));
++  endtask
++
++  // Each buffer in misfit holds first triangles and part of one more, the other active
++  // buffers exactly one more. An inactive buffer with no room takes the last component.
++  function automatic xfb_config misfit_config(bit [NB-1:0] active, bit [NB-1:0] misfit, int first);
++    xfb_config cfg = new();
++    int strides [NB] = '{3, 5, 8, 2};
++    int used [$];
++    int idle = -1;
++    for (int b = 0; b < NB; b++) begin
++      int bytes = 12 * strides[b];
++      cfg.base[b] = buffer_base(b);
++      cfg.stride[b] = 6'(strides[b]);
++      cfg.active[b] = active[b];
++      if (active[b])
++        used.push_back(b);
++      else if (idle < 0)
++        idle = b;
++      if (!active[b])
++        cfg.size[b] = 0;
++      else if (misfit[b])
++        cfg.size[b] = 32'(first * bytes + 4 * env.rng.range(0, 3 * strides[b] - 1));
++      else
++        cfg.size[b] = 32'((first + 1) * bytes);
++    end
++    for (int c = 0; c < NC; c++) begin
++      int b = (c == NC - 1 && idle >= 0) ? idle : used[c % used.size()];
++      cfg.comp_en[c] = 1;
++      cfg.comp_buf[c] = 2'(b);
++      cfg.comp_off[c] = 5'(env.rng.range(0, strides[b] - 1));
++    end
++    return cfg;
++  endfunction
++
++  // A misfit after first triangles, a workgroup while halted, then a restart or a new start.
++  // Where the misfit ends its workgroup, a buffer that stopped late would stop in the next one.
++  task automatic b0_misfit(bit [NB-1:0] active, bit [NB-1:0] misfit, int first, int after, bit by_restart);
++    xfb_config cfg = misfit_config(active, misfit, first);
++    int count = first + 1 + after;
++    int more = 1 + env.rng.range(0, 5);
++    string name = $sformatf("active %04b misfit %04b after %0d", active, misfit, first);
++    note(name);
++
++    // a start clears STOPPED and keeps OVERFLOW
++    start_capture(cfg);
++    wait_quiet();
++    expect_stops('0, overflow_flag, {name, ", after the start"});
++    clear_overflow();
++
++    void'(send_workgroup(count));
++    checkpoint();
++    expect_stops(misfit, 1, {name, ", after the misfit"});
++    expect_counters(count, first, {name, ", after the misfit"});
++
++    clear_overflow();
++    void'(send_workgroup(more));
++    checkpoint();
++    expect_stops(misfit, 0, {name, ", while halted"});
++    expect_counters(count + more, first, {name, ", while halted"});
++
++    if (by_restart)
++      restart();
++    else begin
++      set_enable(0);
++      set_enable(1);
++    end
++    wait_quiet();
++    void'(send_workgroup(count));
++    checkpoint();
++    expect_stops(misfit, 1, {name, by_restart ? ", after the restart" : ", after the new start"});
++    if (by_restart)
++      expect_counters(2 * count + more, 2 * first, {name, ", after the restart"});
++    else
++      expect_counters(count, first, {name, ", after the new start"});
++  endtask
++
++  task automatic overflow_b0_rule();
++    bit [NB-1:0] active [13] = '{4'b0010, 4'b0101, 4'b0101, 4'b1110, 4'b1110, 4'b1110, 4'b1111, 4'b1111, 4'b1111,
++                                 4'b1111, 4'b0101, 4'b1110, 4'b1111};
++    bit [NB-1:0] misfit [13] = '{4'b0010, 4'b0001, 4'b0100, 4'b0010, 4'b0100, 4'b1000, 4'b0001, 4'b0010, 4'b0100,
++                                 4'b1000, 4'b0101, 4'b1010, 4'b1111};
++    int first [13] = '{4, 3, 6, 2, 5, 0, 7, 1, 4, 3, 2, 3, 2};
++    int after [13] = '{0, 3, 2, 0, 4, 2, 0, 5, 3, 0, 0, 0, 0};
++    xfb_config cfg;
++    bit [31:0] status;
++    bit [31:0] rdata;
++    bit error;
++    int waits;
++    int polls;
++    int fe;
++
++    // one to four active buffers, the first misfit in each, then several buffers on one triangle
++    foreach (active[i])
++      b0_misfit(active[i], misfit[i], first[i], after[i], i % 2 == 0);
++
++    // A start and a restart in mid-drain, with a buffer that holds no triangle, stop it
++    // twice about four APB periods apart, so that the second stop comes while the first
++    // one's acknowledge is up and waits for it. Its pulse follows the first by six pclk
++    // cycles. The flag is cleared once the first pulse shows, which back-to-back reads and
++    // a plain write do five or six cycles after that pulse: before the second one, or in its
++    // cycle, where the pulse must win. Either way the flag must end set.
++    cfg = misfit_config(4'b0011, 4'b0010, 0);
++    set_enable(0);
++    program_config(cfg);
++    clear_overflow();
++    fe = send_workgroup(100);
++    wait_end_of(fe);
++    set_enable(1, 0);
++    pclocks(1);
++    #2;
++    restart();
++    polls = 0;
++    do begin
++      read_at_once(REG_STATUS, status);
++      polls++;
++    end while (!status[12] && polls < 40);
++    if (!status[12])
++      env.fail("start and restart in mid-drain: no overflow pulse");
++    u_apb.transfer(1, REG_STATUS, 32'h1000, rdata, error, waits);
++    checkpoint();
++    expect_stops(4'b0010, 1, "second stop during the first one's acknowledge");
++    clear_overflow();
++    void'(send_workgroup(3));
++    checkpoint();
++    expect_stops(4'b0010, 0, "second stop during the first one's acknowledge, while halted");
++  endtask
++
++  // Reads that follow each other without the driver's idle cycle
++  task automatic read_at_once(bit [11:0] addr, output bit [31:0] value);
++    bit error;
++    int waits;
++    #1;
++    u_apb.transfer(0, addr, 0, value, error, waits, 1);
++    if (error || waits != 0)
++      env.fail($sformatf("APB read of 0x%03h: PSLVERR %0d, %0d wait states", addr, error, waits));
++  endtask
++
++  // STATUS.OVERFLOW against each reset alone and against writes elsewhere
++  task automatic overflow_b0_flag();
++    xfb_config cfg = misfit_config(4'b0101, 4'b0100, 2);
++    start_capture(cfg);
++    clear_overflow();
++    void'(send_workgroup(5));
++    checkpoint();
++    expect_stops(4'b0100, 1, "before the writes elsewhere");
++
++    // bit 12 written to other registers
++    any_write(REG_CTRL, 32'h0000_1000 | 32'(apb_enable));
++    any_write(REG_CMD, 32'h0000_1000);
++    any_write(REG_PARAMS, 32'hffff_ffff);
++    any_write(REG_GEN_LO, 32'hffff_ffff);
++    expect_stops(4'b0100, 1, "after bit 12 was written to other registers");
++
++    // rst_n keeps the flag and clears STOPPED
++    pulse_fabric_reset(min_rst_ns);
++    pclocks(5);
++    expect_stops('0, 1, "after rst_n");
++    clear_aborted();
++
++    // rst_n does not set a clear flag
++    clear_overflow();
++    pulse_fabric_reset(min_rst_ns);
++    pclocks(5);
++    expect_stops('0, 0, "after rst_n with the flag clear");
++    clear_aborted();
++    recapture();
++    void'(send_workgroup(5));
++    checkpoint();
++    expect_stops(4'b0100, 1, "after rst_n and a new start");
++    expect_counters(5, 2, "after rst_n and a new start");
++
++    // presetn clears the flag and leaves the fabric halted
++    pulse_apb_reset(min_preset_ns);
++    pclocks(4);
++    overflow_known = 1;
++    expect_stops(4'b0100, 0, "after presetn");
++    void'(send_workgroup(4));
++    checkpoint();
++    expect_stops(4'b0100, 0, "after presetn, while halted");
++
++    // only a new start ends the halt
++    program_config(cfg);
++    set_enable(1);
++    wait_quiet();
++    expect_stops('0, 0, "after presetn and a new start");
++    void'(send_workgroup(5));
++    checkpoint();
++    expect_stops(4'b0100, 1, "after presetn and a new start");
++    expect_counters(5, 2, "after presetn and a new start");
++    checkpoint();
    endtask
  
    // RESETS: each reset alone in mid-traffic, at minimum length, first access after each
-@@ -1733,6 +1820,8 @@
+@@ -1733,6 +2036,8 @@
        env.fail($sformatf("APB write of 0x%03h gave PSLVERR", addr));
      if (a == REG_STATUS && data[4])
        aborted = 0;
@@ -311,7 +527,7 @@ Made by make b0-tb-patch from the A0 bench and an edited copy of the B0 bench.
    endtask
  
    // Every address up to 0x0FC and a sample of the unlisted space above it
-@@ -1742,7 +1831,7 @@
+@@ -1742,7 +2047,7 @@
        int a = i < 64 ? 4 * i : 4 * env.rng.range(64, 1023);
        if (a == int'(REG_STATUS)) begin
          reg_read(REG_STATUS, value);
@@ -320,7 +536,7 @@ Made by make b0-tb-patch from the A0 bench and an edited copy of the B0 bench.
            env.fail($sformatf("STATUS 0x%08h has reserved bits set", value));
        end else
          reg_check(12'(a) | 12'(env.rng.range(0, 3)));
-@@ -1790,6 +1879,7 @@
+@@ -1790,6 +2095,7 @@
      if (!status[4])
        env.fail("STATUS.ABORTED not set by rst_n");
      u_apb.transfer(1, REG_STATUS, 32'hffff_ffef, rdata, error, waits);
@@ -328,7 +544,7 @@ Made by make b0-tb-patch from the A0 bench and an edited copy of the B0 bench.
      reg_read(REG_STATUS, status);
      if (!status[4])
        env.fail("STATUS.ABORTED cleared by a write of 0");
-@@ -1957,6 +2047,8 @@
+@@ -1957,6 +2263,8 @@
        wait_front_end();
        set_ready(u_axi.READY_ALWAYS);
        checkpoint();
