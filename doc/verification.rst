@@ -90,6 +90,99 @@ We also proved both assertions on the packer with free inputs at every port, usi
 
 The proof passes in about 20 seconds. With the W register allowed to load ahead of AW, the same script fails on ``aw_held <= w_held`` at its 19th step. The other assertions of the packer rely on the slices' result protocol or on AXI responses that follow a write, and are not part of the proof. The arm is left in the count rather than excluded.
 
+Stepping B0
+-----------
+
+The B0 bench is the A0 bench with the bench patch of the ECO applied in the B0 copy of the sources (``make b0-source``). Its model places a triangle only where it fits every buffer that receives it, stops every buffer that the misfit does not fit, and remembers whether a stop happened since ``STATUS`` was last read, so that every run compares ``STATUS.OVERFLOW`` at each quiet point as it compares ``STOPPED``. ``make THREADS=4 b0-bench`` runs the sign-off command's bench group on the copy, with the twelve runs above. To change the bench, ``make b0-tb-edit`` copies the patched bench to ``build/b0/tb_edit``, and ``make b0-tb-patch`` writes the patch back from that copy.
+
+The overflow run carries the B0 cases. Besides the model, they read ``STATUS`` and both counters directly, so they hold where the model's candidates disagree. Each capture is started with the flag cleared, so that every stop is seen on its own. The rules are those of the Specification, section Stepping B0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - How the overflow run checks it
+   * - One active buffer, misfit in it
+     - Buffer 1 after 4 triangles, and buffer 0 alone in the first B0 block
+   * - Two active buffers (0 and 2), misfit in each
+     - Buffer 0 after 3 triangles, buffer 2 after 6
+   * - Three active buffers (1 to 3), misfit in each
+     - Buffer 1 after 2, buffer 2 after 5, buffer 3 at the first triangle
+   * - Four active buffers, misfit in each
+     - Buffers 0 to 3 after 7, 1, 4 and 3 triangles, and the A0 cases of the run (buffer 3 at the first triangle, buffers 0 to 2 on one triangle, buffer 2 with restarts in mid-workgroup)
+   * - Several buffers on one triangle (two stops within one APB period)
+     - Buffers 0 and 2 of two, 1 and 3 of three, all four. Each ends its workgroup with the misfit, so a buffer that stopped one triangle late would stop in the next workgroup and set the cleared flag there.
+   * - The misfit triangle and later ones are written nowhere and not counted as written, until a start or restart
+     - The model matches every AXI write. Each case reads ``STOPPED``, ``OVERFLOW``, ``GEN`` and ``WRITTEN`` after the misfit, after a further workgroup while halted, and after a restart (counters kept) or a new start (counters cleared), which must misfit again at the same triangle. The other active buffers have room for exactly the misfit triangle.
+   * - ``OVERFLOW`` set by every stop
+     - Set after each misfit, and still 0 after a workgroup while halted. A start keeps it.
+   * - A second stop while the first one's acknowledge is up
+     - A start and a restart in mid-drain stop a buffer that holds no triangle twice, about four APB periods apart. The flag is cleared as soon as the first pulse shows and must end set by the second, six ``pclk`` cycles later. In every run that we probed (seeds 7 and 21 to 27), the clear lands in the second pulse's cycle, so the pulse must also win over the clear.
+   * - Cleared only by writing 1
+     - A write of ``0xFFFFEFEF`` to ``STATUS`` leaves it and a write of ``0x1000`` clears it (first B0 block). Bit 12 written to ``CTRL``, ``CMD``, ``PARAMS`` and ``GEN_LO`` leaves it.
+   * - ``rst_n`` alone
+     - A set flag stays set while ``STOPPED`` clears, and a clear flag is not set. After a new start the capture misfits again at the same triangle.
+   * - ``presetn`` alone
+     - The flag clears (first B0 block). While halted, the flag clears, ``STOPPED`` stays, a further workgroup writes nothing and the flag stays 0. A new start ends the halt.
+
+The A0 pulse on the APB side has no other load, so these checks also cover it.
+
+The bench run on commit b765ff0 (``make THREADS=4 b0-bench``) passes 16 of 16 items, with ``bench_cycles_per_ktri`` at 1,000 and ``bench_end_to_beat_cycles`` at 12. The twelve runs take 14.3 s of simulation together (10.8 s before the B0 cases). The overflow run also passed with seeds 30 to 59, and the random run with seeds 20 to 49.
+
+Each new check was seen to fail on a one-line change to the patched RTL in a scratch copy, none of them committed. We ran the overflow run (seed 7) on each, with the bench's error limit raised so that every failing check reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change to the patched RTL
+     - Checks that failed, among others
+   * - The misfit placed in the buffers it fits
+     - Model writes, ``STOPPED`` and ``WRITTEN`` after the misfit
+   * - Placing never halted
+     - Model writes, ``STOPPED`` while halted
+   * - Placing not resumed by a start or restart
+     - ``OVERFLOW`` and counters after the restart and after the new start
+   * - The misfit counted as written
+     - ``WRITTEN`` after the misfit and after the new start
+   * - Triangles while halted not counted as generated
+     - ``GEN`` while halted, and after the new starts that follow ``rst_n`` and ``presetn``
+   * - Only the lowest misfit buffer stops on the triangle
+     - ``STOPPED`` after the misfit, ``OVERFLOW`` while halted (set by the late stop)
+   * - ``STOPPED`` not cleared by a start or restart
+     - ``STOPPED`` after the start
+   * - ``STOPPED`` not cleared by ``rst_n``
+     - ``STOPPED`` after ``rst_n``
+   * - The flag never set
+     - ``OVERFLOW`` after every misfit, the second-stop case
+   * - Cleared by any write to ``STATUS``
+     - Write of 0 (first B0 block)
+   * - Cleared by bit 12 written to any register
+     - ``OVERFLOW`` after bit 12 was written to other registers, and after a start
+   * - Cleared by a start
+     - ``OVERFLOW`` after the start
+   * - Cleared by ``rst_n``
+     - ``OVERFLOW`` after ``rst_n``
+   * - Set by ``rst_n``
+     - ``OVERFLOW`` after ``rst_n`` with the flag clear
+   * - Not cleared by ``presetn``
+     - ``OVERFLOW`` after ``presetn``, while halted after it, and after the new start
+   * - A clear wins over a pulse in the same cycle
+     - ``OVERFLOW`` after the second stop
+   * - A stop during the acknowledge lost
+     - ``OVERFLOW`` after the second stop
+   * - A stop during the acknowledge kept pending for ever
+     - ``OVERFLOW`` while halted after the second stop
+
+Open points of the B0 bench:
+
+- Only the bench group runs on the B0 copy. Mutants, coverage and the netlist runs of the sign-off command have not been run for B0.
+- The guard that fails a B0 counter check when a reset cuts its snapshot short was not seen to fail, because no reset falls into those snapshots.
+- The lag from a stop to ``OVERFLOW`` is not measured, as for the other status bits.
+- A stop whose request is in the crossing when a reset is asserted may or may not set the flag, and the bench accepts either.
+- Two stops at different triangles closer than about four APB periods are not produced, since each needs its own start or restart to land in the packer.
+
 Known limits
 ------------
 
@@ -97,6 +190,6 @@ Known limits
 - Scan shift is not exercised by the bench, since the RTL ties the scan outputs low. A separate scan shift simulation covers the stitched netlists.
 - On the top's final netlist, where the scan chains are real, the top's chains shift random values into the partitions' reset and control inputs during the bench's 64 scan shifts, while the partitions, simulated there as RTL, do not shift. In r11 the slice's ``write_before_arm`` assertion fired there in ``+test=apb`` from every start. The partitions' protocol and state checks are now off while ``scan_en`` is high and until the next reset has acted, because a shift leaves their state arbitrary. The synthesized netlist, which has no chains, passed the same run.
 - The lag of the status bits behind fabric state is not measured.
-- The A0 overflow pulse on the APB side drives nothing, so no A0 test observes it.
+- The A0 overflow pulse on the APB side drives nothing, so no A0 test observes it. The B0 bench observes it through ``STATUS.OVERFLOW`` (see Stepping B0).
 - Random runs beyond the fixed seeds are not part of the sign-off runs. A sweep of seeds 20 to 79 of ``+test=random`` found four failures, all in the bench's drain estimate, which the bench now follows (run record r05); the same sweep then passed 60 of 60.
 - Under L2 back-pressure, queue entries without strobes still take a turn in the AW and W registers, so some open cycles carry no write. The Interface document gives no write rate under back-pressure, so the bench does not bound it.
