@@ -224,7 +224,7 @@ Change 1 adds about 20 gates and a flop to the append loop from spare cells. The
 Overflow rule
 ~~~~~~~~~~~~~
 
-Change 1 places a triangle only if it fits in every buffer that receives it, with the fit test of each buffer as in A0 (Interface, section Overflow). The first triangle that does not fit is placed in no buffer, not even in the buffers that it fits. Each buffer that it does not fit stops on that triangle and sets its ``STATUS.STOPPED`` bit. The buffers that it fits keep their offsets, and their ``STOPPED`` bits stay 0.
+Change 1 places a triangle only if it fits in every buffer that receives it, with the fit test of each buffer as in A0 (Interface, section Overflow (A0)). The first triangle that does not fit is placed in no buffer, not even in the buffers that it fits. Each buffer that it does not fit stops on that triangle and sets its ``STATUS.STOPPED`` bit. The buffers that it fits keep their offsets, and their ``STOPPED`` bits stay 0.
 
 From that triangle on, nothing is placed and no triangle counts as written until capture starts (``CTRL.ENABLE`` written from 0 to 1) or restarts (``CMD.RESTART``). Triangles drained while capture is on still count as generated, the misfit included. Dwords placed before the misfit are written as in A0, at the end of their workgroup or at the next command. ``rst_n`` also ends the halt, but capture then stays off until the next start.
 

@@ -115,6 +115,8 @@ The overflow run carries the B0 cases. Besides the model, they read ``STATUS`` a
      - Buffers 0 and 2 of two, 1 and 3 of three, all four. Each ends its workgroup with the misfit, so a buffer that stopped one triangle late would stop in the next workgroup and set the cleared flag there.
    * - The misfit triangle and later ones are written nowhere and not counted as written, until a start or restart
      - The model matches every AXI write. Each case reads ``STOPPED``, ``OVERFLOW``, ``GEN`` and ``WRITTEN`` after the misfit, after a further workgroup while halted, and after a restart (counters kept) or a new start (counters cleared), which must misfit again at the same triangle. The other active buffers have room for exactly the misfit triangle.
+   * - Buffers that receive nothing are not tested
+     - In every case with fewer than four active buffers, an inactive buffer with no room has a component mapped to it, and its ``STOPPED`` bit must stay 0.
    * - ``OVERFLOW`` set by every stop
      - Set after each misfit, and still 0 after a workgroup while halted. A start keeps it.
    * - A second stop while the first one's acknowledge is up
