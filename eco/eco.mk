@@ -38,12 +38,12 @@ b0-tb-edit: b0-source
 
 b0-tb-patch:
 	@test -d $(B0_TB_EDIT) || { echo "b0: no edited bench in $(B0_TB_EDIT)"; exit 1; }
-	echo "Made by make b0-tb-patch from the A0 bench and an edited copy of the B0 bench." > eco/b0/tb.patch.new
-	for file in $$(cd tb && find . -type f | sort | sed 's|^\./||'); do \
-	  test -f $(B0_TB_EDIT)/$$file || { echo "b0: $(B0_TB_EDIT)/$$file is missing"; exit 1; }; \
-	  diff -u --label a/tb/$$file --label b/tb/$$file tb/$$file $(B0_TB_EDIT)/$$file >> eco/b0/tb.patch.new; \
-	  test $$? -le 1 || exit 1; \
-	done
+	( echo "Made by make b0-tb-patch from the A0 bench and an edited copy of the B0 bench."; \
+	  for file in $$(cd tb && find . -type f | sort | sed 's|^\./||'); do \
+	    test -f $(B0_TB_EDIT)/$$file || { echo "b0: $(B0_TB_EDIT)/$$file is missing" >&2; exit 1; }; \
+	    diff -u --label a/tb/$$file --label b/tb/$$file tb/$$file $(B0_TB_EDIT)/$$file; \
+	    test $$? -le 1 || exit 1; \
+	  done ) > eco/b0/tb.patch.new || { rm -f eco/b0/tb.patch.new; exit 1; }
 	mv eco/b0/tb.patch.new eco/b0/tb.patch
 
 # FUNCTION
