@@ -35,8 +35,10 @@ source $flow_dir/clock_report.tcl
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $SETUP_MARGIN
+if {$ROUTE_REPAIR_SETUP} {
+  repair_design
+  repair_timing -setup -setup_margin $SETUP_MARGIN
+}
 if {$ROUTE_REPAIR_HOLD} {
   repair_timing -hold -hold_margin $HOLD_MARGIN
 }

@@ -25,6 +25,7 @@ set ROUTE_MAX_OVERFLOW 0
 # 211.68 um column (r15) and 10.8 ps over after routed repair on a taller one.
 set ROUTE_MIN_SETUP_SLACK -40       ;# ps on global routes, or detailed routing is not started
 set ROUTE_MIN_HOLD_SLACK -5
+set ROUTE_REPAIR_SETUP 1
 set ROUTE_REPAIR_HOLD 1
 
 # PINS

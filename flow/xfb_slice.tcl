@@ -20,6 +20,7 @@ set ROUTE_LAYER_ADJUSTMENTS {}
 set ROUTE_MAX_OVERFLOW 0
 set ROUTE_MIN_SETUP_SLACK -20       ;# ps on global routes, or detailed routing is not started
 set ROUTE_MIN_HOLD_SLACK -5
+set ROUTE_REPAIR_SETUP 1
 set ROUTE_REPAIR_HOLD 1
 
 # PINS

@@ -79,10 +79,13 @@ set HOLD_MARGIN 20                  ;# ps
 
 # GLOBAL ROUTE
 set ROUTE_LAYER_ADJUSTMENTS {}
-# Global routes put the top's clock trunks 150 to 170 ps later than the tree's
-# own estimate, and hold repair on them added 9,632 buffers, most of them on
-# paths that miss setup. Hold is repaired behind the tree and on extracted
-# wires after detailed routing instead.
+# Global routes put the top's register clock arrivals 130 to 400 ps later than
+# the tree's own estimate (mean 662 against 870 ps, r17): over the partitions
+# the clock wires have M7 alone, and the tree was built as if they ran
+# straight. Repair on those estimates added 19,283 buffers and 6,629 hold
+# buffers and took the overflow from 61 to 865 gcells. The top repairs
+# behind the tree and on extracted wires after detailed routing instead.
+set ROUTE_REPAIR_SETUP 0
 set ROUTE_REPAIR_HOLD 0
 # On the revised floor plan 26 gcells stay over by one or two tracks, at the
 # row channel's west mouth, where the north slices' write data come in, and
