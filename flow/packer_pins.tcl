@@ -47,4 +47,12 @@ foreach name [signal_ports *] {
   }
   lappend foot $name
 }
-set_io_pin_constraint -region bottom:* -pin_names $foot
+
+# The results come from the top's select pipeline to the west, the
+# configuration from its APB logic under the column's east end, so each takes
+# its share of the foot on that side and the two buses do not cross.
+set results [lsearch -all -inline -glob $foot res_data*]
+set rest [lsearch -all -inline -not -glob $foot res_data*]
+set split [expr {$core_lx + ($core_ux - $core_lx) * [llength $results] / double([llength $foot])}]
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $core_lx $split] -pin_names $results
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $split $core_ux] -pin_names $rest

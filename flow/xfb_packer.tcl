@@ -29,12 +29,16 @@ set ROUTE_REPAIR_SETUP 1
 set ROUTE_REPAIR_HOLD 1
 
 # PINS
-# AXI on the east edge in bit-slice order, the upper half of the result bus
-# on the west edge beside the same slices, the rest on the foot.
+# AXI on the east edge in bit-slice order, the result bus and the rest on the
+# foot. Result bits from PIN_WEST_FROM_BIT up would enter on the west edge
+# beside their bit slices; with the upper half there, the top's packer
+# channel carried 661 wires on 713 tracks and did not route (r17), while the
+# foot had 3,800 tracks for 690 wires. The column is 78 um wide, so its own
+# M3 and M5 take the upper bits up from the foot.
 set PIN_LAYERS_VER {M3 M5}
 set PIN_LAYERS_HOR {M4 M6}
 set PIN_CONTROL_HEIGHT 16.0         ;# top of the east edge: AW and B channels
-set PIN_WEST_FROM_BIT 16
+set PIN_WEST_FROM_BIT 32            ;# none on the west edge
 
 # POWER
 set PDN_PIN_LAYER M6
