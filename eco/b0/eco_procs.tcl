@@ -256,13 +256,19 @@ proc remember {net} {
   lappend touched $net
 }
 
+# The gates that A0 keeps for this change are dont_touch, which bars a change
+# of their pins as well, so the flag is lifted for the edit and put back.
 proc connect {iterm net} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   if {[$iterm getNet] ne "NULL"} {
     remember [$iterm getNet]
     $iterm disconnect
   }
   remember $net
   $iterm connect $net
+  $inst setDoNotTouch $kept
 }
 
 proc new_net {name} {
