@@ -10,8 +10,8 @@ proc pin_of {inst signal} {
   error "B0 ECO: [$inst getName] has no input $signal"
 }
 
-# The one gate among a signal's loads that takes exactly these inputs
-proc gate_with {nets master_pattern signals} {
+# The gates among a signal's loads that take exactly these inputs
+proc gates_with {nets master_pattern signals} {
   set found {}
   foreach {net inverted} $nets {
     foreach iterm [$net getITerms] {
@@ -22,6 +22,11 @@ proc gate_with {nets master_pattern signals} {
       }
     }
   }
+  return $found
+}
+
+proc gate_with {nets master_pattern signals} {
+  set found [gates_with $nets $master_pattern $signals]
   if {[llength $found] != 1} {
     error "B0 ECO: [llength $found] gates $master_pattern with inputs $signals"
   }
@@ -91,8 +96,19 @@ foreach b {1 2 3} {
   set not_stopped($b) [[pin_of $takes($b) !$stopped($b)] getNet]
 }
 
-# Buffer 3: T and placed
-set placed_3 [gate_with $t_nets AND4* [list $T $receive(3) !$stopped(3) $fits(3)]]
+# Buffer 3: T and placed. Synthesis makes it either as an AND4 of T, which
+# takes the placing T with the other loads of T, or as an AND2 of the takes
+# gate and the fit. The AND2's fit input then takes the placing T, because
+# where the placing T is set and buffer 3 takes, buffer 3 fits.
+set placed_3 [gates_with $t_nets AND4* [list $T $receive(3) !$stopped(3) $fits(3)]]
+set placed_3_fit "NULL"
+if {[llength $placed_3] == 0} {
+  set placed_3 [gate_with [list [output_net $takes(3)] 0] AND2* [list [$takes(3) getName] $fits(3)]]
+  set placed_3_fit [pin_of $placed_3 $fits(3)]
+} elseif {[llength $placed_3] > 1} {
+  error "B0 ECO: [llength $placed_3] gates AND4* with inputs $T $receive(3) !$stopped(3) $fits(3)"
+}
+note "placed of buffer 3: [$placed_3 getName] ([[$placed_3 getMaster] getName])"
 
 # The overflow pulse's next state ORs rst_n with each buffer's overflow: a term
 # for buffer 1, one for buffer 2, and a gate for buffers 0 and 3.
@@ -134,8 +150,8 @@ if {$keep eq "NULL"} {
 # A load that reaches only the stopped bits, the overflow pulse and the
 # generated count keeps T; one that reaches none of them takes the placing T.
 # The takes gates of buffers 1 and 2 reach both and move once the overflow
-# pulse reads the stop terms; that of buffer 3 keeps T, and its one load on
-# the placing side reads the placed gate of buffer 3 instead.
+# pulse reads the stop terms; that of buffer 3 keeps T, and its other loads
+# on the placing side read the placed gate of buffer 3 instead.
 set place_loads {}
 set place_n_loads {}
 foreach {net inverted} $t_nets {
@@ -159,7 +175,7 @@ foreach {net inverted} $t_nets {
 }
 set takes_3_loads {}
 foreach iterm [[output_net $takes(3)] getITerms] {
-  if {[$iterm isInputSignal]} {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $placed_3} {
     set inst [$iterm getInst]
     set reached [endpoints [output_net $inst]]
     if {[llength [lmap register $reached {expr {[keeps_triangle $register] ? $register : [continue]}}]] == 0} {
@@ -216,6 +232,9 @@ foreach iterm $place_loads {
 }
 foreach iterm $place_n_loads {
   connect $iterm $place_n
+}
+if {$placed_3_fit ne "NULL"} {
+  connect $placed_3_fit $place
 }
 foreach iterm $takes_3_loads {
   connect $iterm [output_net $placed_3]
