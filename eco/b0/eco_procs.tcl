@@ -176,8 +176,7 @@ set used_spares {}
 proc take_spare {master near {clock_of {}} {clock {}}} {
   global used_spares block
   lassign $near x y
-  set best "NULL"
-  set best_distance 1e12
+  set candidates {}
   foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $master || $inst in $used_spares} {
       continue
@@ -193,19 +192,63 @@ proc take_spare {master near {clock_of {}} {clock {}}} {
       continue
     }
     lassign [$inst getLocation] ix iy
-    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-    if {$distance < $best_distance} {
+    lappend candidates [list $inst [expr {abs($ix - $x) + abs($iy - $y)}]]
+  }
+  set best "NULL"
+  set passed {}
+  foreach candidate [lsort -integer -index 1 $candidates] {
+    lassign $candidate inst distance
+    if {[cramped_inputs $inst] eq {}} {
       set best $inst
-      set best_distance $distance
+      break
     }
+    lappend passed [$inst getName]
   }
   if {$best eq "NULL"} {
     error "B0 ECO: no free spare $master"
   }
   lappend used_spares $best
   note [format "spare %s (%s) at %.2f %.2f um, %.1f um from the point it was sought at" [$best getName] $master \
-    [microns [lindex [$best getLocation] 0]] [microns [lindex [$best getLocation] 1]] [microns $best_distance]]
+    [microns [lindex [$best getLocation] 0]] [microns [lindex [$best getLocation] 1]] [microns $distance]]
+  if {$passed ne {}} {
+    note "  nearer spares passed over for cramped inputs: $passed"
+  }
   return $best
+}
+
+# A0's tie wire can join the vias onto M1 of two neighbouring inputs on one M2
+# track. Once the inputs take different nets that wire is cut between the
+# vias, and vias 54 nm apart leave the two ends 26 nm apart, under the
+# end-of-line spacing of M2, where the scratch route also shorted a new via.
+# The inputs of a spare whose vias stand that close to another pin's are
+# returned, and such a spare is passed over.
+set tie_vias [dict create]
+proc cramped_inputs {inst} {
+  global tie_vias STUB_END_GAP
+  set cramped {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {![dict exists $tie_vias $net]} {
+      dict set tie_vias $net [lindex [wire_shapes $net] 0]
+    }
+    set vias [dict get $tie_vias $net]
+    foreach via $vias {
+      lassign $via name x y
+      if {![pin_at $iterm $x $y]} {
+        continue
+      }
+      foreach other $vias {
+        lassign $other other_name other_x other_y
+        if {$other_y == $y && abs($other_x - $x) - 28 < $STUB_END_GAP && ![pin_at $iterm $other_x $other_y]} {
+          lappend cramped [[$iterm getMTerm] getName]
+        }
+      }
+    }
+  }
+  return [lsort -unique $cramped]
 }
 
 # The mean place of nets (by their drivers), pins and cells
