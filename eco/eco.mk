@@ -56,7 +56,7 @@ $(B0_PACKER)/eco.odb: $(B0_START)/final.odb $(B0_START)/final.spef \
 	LEVEL=xfb_packer FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(B0_PACKER) THREADS=$(THREADS) \
 	CORNERS="$(REPAIR_CORNERS)" SDC=$(B0_SRC)/constraints/xfb_packer.sdc ECO_DIR=$(B0_PACKER) \
 	A0_DB=$(B0_START)/final.odb A0_SPEF=$(B0_START)/final.spef PNR="$(PNR)" \
-	$(PNR) eco/b0/packer_eco.tcl > $(B0_PACKER)/logs/eco.log 2>&1 || { tail -n 30 $(B0_PACKER)/logs/eco.log; exit 1; }
+	$(PNR) eco/b0/packer_eco.tcl > $(B0_PACKER)/logs/eco.log 2>&1 || { tail -n 30 $(B0_PACKER)/logs/eco.log; rm -f $@; exit 1; }
 	@if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(B0_PACKER)/logs/eco.log; then \
 	  echo "xfb_packer: B0 ECO: a constraint matches nothing"; rm -f $@; exit 1; \
 	fi
@@ -168,7 +168,7 @@ $(B0_TOP)/eco.odb: $(B0_TOP_START)/final.odb $(B0_TOP_START)/final.spef $(B0_TOP
 	LEVEL=xfb_top FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(B0_TOP) THREADS=$(THREADS) \
 	CORNERS="$(REPAIR_CORNERS)" SDC=$(B0_SRC)/constraints/xfb_top.sdc BLOCK_LEFS="$(B0_TOP_BLOCKS)" ECO_DIR=$(B0_TOP) \
 	A0_DB=$(B0_TOP_START)/final.odb A0_SPEF=$(B0_TOP_START)/final.spef PNR="$(PNR)" \
-	$(PNR) eco/b0/top_eco.tcl > $(B0_TOP)/logs/eco.log 2>&1 || { tail -n 30 $(B0_TOP)/logs/eco.log; exit 1; }; \
+	$(PNR) eco/b0/top_eco.tcl > $(B0_TOP)/logs/eco.log 2>&1 || { tail -n 30 $(B0_TOP)/logs/eco.log; rm -f $@; exit 1; }; \
 	echo "eco $$(( $$(date +%s) - start )) s" > $(B0_TOP)/logs/runtime.txt
 	@if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(B0_TOP)/logs/eco.log; then \
 	  echo "xfb_top: B0 ECO: a constraint matches nothing"; rm -f $@; exit 1; \
