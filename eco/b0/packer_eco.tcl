@@ -55,18 +55,44 @@ proc clock_gate_of {inst} {
 
 # TIMING
 # The append loop as the stage reports of A0 name it, here against the whole
-# period, since B0 keeps no reserve.
-proc report_timing_lines {label} {
-  global RESERVE_LOOP RESERVE_LOOP_FROM RESERVE_DECISION
-  set loop [get_cells $RESERVE_LOOP]
+# period, since B0 keeps no reserve. In B0 the placing flop belongs to the
+# loop. The worst paths that enter the loop from other registers and from
+# inputs in A0 are timed again in B0 by their ends.
+set entering_a0 {}
+proc report_timing_lines {label {loop_extra {}}} {
+  global RESERVE_LOOP RESERVE_LOOP_FROM RESERVE_DECISION entering_a0
+  set loop [concat [get_cells $RESERVE_LOOP] [get_cells $loop_extra]]
+  set bounded [concat [get_cells [concat $RESERVE_LOOP $RESERVE_LOOP_FROM]] [get_cells $loop_extra]]
+  set bounded_names [lmap cell $bounded {get_full_name $cell}]
+  set others {}
+  foreach cell [all_registers -cells] {
+    if {[get_full_name $cell] ni $bounded_names} {
+      lappend others $cell
+    }
+  }
+  set from_others [find_timing_paths -path_delay max -corner slow -from $others -to $loop]
+  set from_inputs [find_timing_paths -path_delay max -corner slow -from [all_inputs] -to $loop]
   note_worst_paths $label [list \
     "append loop, setup at the slow corner" \
-    [find_timing_paths -path_delay max -corner slow -from [get_cells [concat $RESERVE_LOOP $RESERVE_LOOP_FROM]] -to $loop] \
+    [find_timing_paths -path_delay max -corner slow -from $bounded -to $loop] \
+    "into the loop from other registers, setup at the slow corner" $from_others \
+    "into the loop from inputs, setup at the slow corner" $from_inputs \
     "fit decision to every register, setup at the slow corner" \
     [find_timing_paths -path_delay max -corner slow -from [get_cells $RESERVE_DECISION] -to [all_registers]] \
     "every path, setup at the slow corner" [find_timing_paths -path_delay max -corner slow] \
     "every path, hold at the fast corner" [find_timing_paths -path_delay min -corner fast] \
     "every path, hold at the slow corner" [find_timing_paths -path_delay min -corner slow]]
+  if {$entering_a0 eq {}} {
+    foreach path [list [lindex $from_others 0] [lindex $from_inputs 0]] {
+      lappend entering_a0 [get_property $path startpoint] [get_property $path endpoint]
+    }
+  } else {
+    foreach {start end} $entering_a0 {
+      set path [lindex [find_timing_paths -path_delay max -corner slow -from $start -to $end] 0]
+      note [format "%s, entering path of A0, setup at the slow corner: %.1f ps, from %s to %s" $label \
+        [get_property $path slack] [get_full_name $start] [get_full_name $end]]
+    }
+  }
 }
 
 read_parasitics $::env(A0_SPEF)
@@ -252,8 +278,8 @@ check_eco
 write_eco [list $placing u_append.placing]
 
 # TIMING AFTER
-report_timing_lines B0
 set placing_name [$placing getName]
+report_timing_lines B0 [list $placing_name]
 tee -file $report_dir/eco_paths.rpt -quiet [list report_checks -path_delay max -corner slow -through [get_pins [$place_gate getName]/Y] \
   -fields {slew cap fanout} -digits 1]
 tee -file $report_dir/eco_paths.rpt -quiet -append [list report_checks -path_delay max -corner slow -to [get_pins $placing_name/D] \
