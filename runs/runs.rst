@@ -336,3 +336,13 @@ One row for each layout run that decided something; records of bench and other r
      - 80,152 when stopped
      - 30,272 (placement)
      - 4,370 (placement)
+   * - r18
+     - packer, B0 (A0 rebuilt with the tapped gates kept)
+     - A0 routed, GDS; B0 ECO, equivalence, GDS equal through M1, sign-off frozen, slack, electrical, routing and drc
+     - -11.2 (B0 packer ECO, extracted); -3.8 (sign-off)
+     - -3.9 (sign-off, 2 endpoints)
+     - +10.1 (+10.3 sign-off)
+     - not measured
+     - 0 in the A0 route; sign-off routing and drc pass on the B0 packer (36 of 176 windows)
+     - 49,957
+     - 8,337
