@@ -25,16 +25,19 @@ Fixes to the ECO
 ----------------
 
 - Placed gate of buffer 3. The script looked for an AND4 of T, ``receive[3]``, ``!stopped_q[3]`` and ``fits[3]`` and stopped, because this netlist has none: synthesis builds ``placed[3]`` as an AND2 of the takes gate of buffer 3 and ``fits[3]`` (``_36119_``), and the AO32 ``_40382_`` is the synthesized overflow term of buffers 0 and 3. The synthesized netlist of this run holds both gates as they stand in the routed one, so the r16 reading that repair merged the AND4 into the AO32 does not hold here. Where there is no AND4, the ECO now takes that AND2 and connects its fit input to the placing T. Where the placing T is set and buffer 3 takes, buffer 3 fits, so the AND2 then gives B0's ``placed[3]``, and the other placing load of the takes gate reads it as it read the AND4.
-- Kept gates. The 24 kept gates are dont_touch in the routed database, and the database refuses to disconnect their pins (``ODB-0370`` at ``_40383_/B2``, the overflow pulse's AO332). The ECO lifts the flag while it rewires a pin and puts it back.
+- Kept gates. The 24 kept gates are dont_touch in the routed database, and the database refuses to disconnect their pins, which stopped the ECO at its first edit (pin B2 of ``_40383_``, the overflow pulse's AO332). The ECO lifts the flag while it rewires a pin and puts it back.
 - Cramped spare inputs. The nearest AOI21 spares, ``spare_17_4`` and ``spare_10_4``, have their B and A1 vias onto M1 on one M2 track 54 nm apart, joined by the A0 tie wire. Once B and A1 take different nets, the stub ends stand 26 nm apart, under the 31 nm end-to-end rule of M2. The scratch route left a short at ``spare_17_4``, extraction refused the layout, and the rule check found six end-of-line faults, two at ``spare_10_4`` and four at the NOR2 ``spare_17_2``, whose A via stood 54 nm from a tied input of its neighbour. A spare is now passed over where a rewired input's via stands nearer than the stub end gap (36 nm) to another pin's via on the same track, and the ECO report names each spare passed over. Of the packer's spares, 88 of 144 AOI21, 97 of 144 OAI21, 66 of 288 NAND2, 28 of 144 NOR2, 13 of 144 INV and none of the 144 SDFH are cramped in this way.
+
+The ECO report of that run, before extraction stopped it:
 
 ::
 
    32 nets routed again, 109 vias onto M1 held with stubs, 5 stubs under the minimum length of M2, 8 pins reached on their own M2
-   Violations left: 122 DeadEnd, 110 Overlap, 6 Lef58EolKeepOut on M2, 1 Short on M2.
-   [WARNING RCX-0572] Net _17752_ touches metal of another net.
-   [WARNING RCX-0572] Net eco_b0_place_but_2_n touches metal of another net.
-   [ERROR RCX-0577] 2 faults of the layout; no parasitics are kept.
+   vias onto M1 of the touched nets: 109 in A0, 0 gone, 0 new
+   wiring faults: 232
+   router rule violations: 239
+
+The seven rule violations beyond the 232 wiring faults were the six end-of-line faults and one short on M2, between ``_17752_`` (the stop term of buffer 2) and ``eco_b0_place_but_2_n`` at the B and A1 stubs of ``spare_17_4``. Extraction found the same two nets touching and kept no parasitics.
 
 The ECO had written its database before extraction, so make would have taken the failed result as up to date. ``eco/eco.mk`` now removes it when the script fails. The ECO report also gives the worst paths into the loop from other registers and from inputs, as the final stage does, and times A0's two again in B0, with the placing flop counted as a loop register.
 
@@ -67,7 +70,6 @@ Change 1 uses seven spares (two AOI21, one each of INV, NAND2, NOR2, OAI21 and S
 
 ::
 
-   eqcheck exit 0, 16 s
    layers through M1: 19 compared, 0 differ
    PASS  frozen       7 of 7 items passed, 99 s
    PASS  electrical   13 of 13 items passed, 336 s
@@ -77,7 +79,7 @@ Change 1 uses seven spares (two AOI21, one each of INV, NAND2, NOR2, OAI21 and S
    PASS  drc          3 of 3 items passed, 548 s
            note: the deck ran on 36 of the die's 176 windows; --seed draws others
 
-To see the equivalence check fail, we gave it a copy of the ECO netlist with the fit input of ``_36119_`` left on ``fits[3]`` as in A0. It exited 1 (``NOT-EQUIVALENT``) after 214 s. The GDS comparison found 316,709 cells in both layouts with none added, removed, changed or moved.
+The equivalence check of the ECO netlist with the patched RTL exited 0 in 16 s. To see it fail, we gave it a copy of the ECO netlist with the fit input of ``_36119_`` left on ``fits[3]`` as in A0, and it exited 1 after 214 s. The GDS comparison found 316,709 cells in both layouts with none added, removed, changed or moved.
 
 Append loop
 -----------
