@@ -10,8 +10,8 @@ proc pin_of {inst signal} {
   error "B0 ECO: [$inst getName] has no input $signal"
 }
 
-# The one gate among a signal's loads that takes exactly these inputs
-proc gate_with {nets master_pattern signals} {
+# The gates among a signal's loads that take exactly these inputs
+proc gates_with {nets master_pattern signals} {
   set found {}
   foreach {net inverted} $nets {
     foreach iterm [$net getITerms] {
@@ -22,6 +22,11 @@ proc gate_with {nets master_pattern signals} {
       }
     }
   }
+  return $found
+}
+
+proc gate_with {nets master_pattern signals} {
+  set found [gates_with $nets $master_pattern $signals]
   if {[llength $found] != 1} {
     error "B0 ECO: [llength $found] gates $master_pattern with inputs $signals"
   }
@@ -50,18 +55,44 @@ proc clock_gate_of {inst} {
 
 # TIMING
 # The append loop as the stage reports of A0 name it, here against the whole
-# period, since B0 keeps no reserve.
-proc report_timing_lines {label} {
-  global RESERVE_LOOP RESERVE_LOOP_FROM RESERVE_DECISION
-  set loop [get_cells $RESERVE_LOOP]
+# period, since B0 keeps no reserve. In B0 the placing flop belongs to the
+# loop. The worst paths that enter the loop from other registers and from
+# inputs in A0 are timed again in B0 by their ends.
+set entering_a0 {}
+proc report_timing_lines {label {loop_extra {}}} {
+  global RESERVE_LOOP RESERVE_LOOP_FROM RESERVE_DECISION entering_a0
+  set loop [concat [get_cells $RESERVE_LOOP] [get_cells $loop_extra]]
+  set bounded [concat [get_cells [concat $RESERVE_LOOP $RESERVE_LOOP_FROM]] [get_cells $loop_extra]]
+  set bounded_names [lmap cell $bounded {get_full_name $cell}]
+  set others {}
+  foreach cell [all_registers -cells] {
+    if {[get_full_name $cell] ni $bounded_names} {
+      lappend others $cell
+    }
+  }
+  set from_others [find_timing_paths -path_delay max -corner slow -from $others -to $loop]
+  set from_inputs [find_timing_paths -path_delay max -corner slow -from [all_inputs] -to $loop]
   note_worst_paths $label [list \
     "append loop, setup at the slow corner" \
-    [find_timing_paths -path_delay max -corner slow -from [get_cells [concat $RESERVE_LOOP $RESERVE_LOOP_FROM]] -to $loop] \
+    [find_timing_paths -path_delay max -corner slow -from $bounded -to $loop] \
+    "into the loop from other registers, setup at the slow corner" $from_others \
+    "into the loop from inputs, setup at the slow corner" $from_inputs \
     "fit decision to every register, setup at the slow corner" \
     [find_timing_paths -path_delay max -corner slow -from [get_cells $RESERVE_DECISION] -to [all_registers]] \
     "every path, setup at the slow corner" [find_timing_paths -path_delay max -corner slow] \
     "every path, hold at the fast corner" [find_timing_paths -path_delay min -corner fast] \
     "every path, hold at the slow corner" [find_timing_paths -path_delay min -corner slow]]
+  if {$entering_a0 eq {}} {
+    foreach path [list [lindex $from_others 0] [lindex $from_inputs 0]] {
+      lappend entering_a0 [get_property $path startpoint] [get_property $path endpoint]
+    }
+  } else {
+    foreach {start end} $entering_a0 {
+      set path [lindex [find_timing_paths -path_delay max -corner slow -from $start -to $end] 0]
+      note [format "%s, entering path of A0, setup at the slow corner: %.1f ps, from %s to %s" $label \
+        [get_property $path slack] [get_full_name $start] [get_full_name $end]]
+    }
+  }
 }
 
 read_parasitics $::env(A0_SPEF)
@@ -91,8 +122,19 @@ foreach b {1 2 3} {
   set not_stopped($b) [[pin_of $takes($b) !$stopped($b)] getNet]
 }
 
-# Buffer 3: T and placed
-set placed_3 [gate_with $t_nets AND4* [list $T $receive(3) !$stopped(3) $fits(3)]]
+# Buffer 3: T and placed. Synthesis makes it either as an AND4 of T, which
+# takes the placing T with the other loads of T, or as an AND2 of the takes
+# gate and the fit. The AND2's fit input then takes the placing T, because
+# where the placing T is set and buffer 3 takes, buffer 3 fits.
+set placed_3 [gates_with $t_nets AND4* [list $T $receive(3) !$stopped(3) $fits(3)]]
+set placed_3_fit "NULL"
+if {[llength $placed_3] == 0} {
+  set placed_3 [gate_with [list [output_net $takes(3)] 0] AND2* [list [$takes(3) getName] $fits(3)]]
+  set placed_3_fit [pin_of $placed_3 $fits(3)]
+} elseif {[llength $placed_3] > 1} {
+  error "B0 ECO: [llength $placed_3] gates AND4* with inputs $T $receive(3) !$stopped(3) $fits(3)"
+}
+note "placed of buffer 3: [$placed_3 getName] ([[$placed_3 getMaster] getName])"
 
 # The overflow pulse's next state ORs rst_n with each buffer's overflow: a term
 # for buffer 1, one for buffer 2, and a gate for buffers 0 and 3.
@@ -134,8 +176,8 @@ if {$keep eq "NULL"} {
 # A load that reaches only the stopped bits, the overflow pulse and the
 # generated count keeps T; one that reaches none of them takes the placing T.
 # The takes gates of buffers 1 and 2 reach both and move once the overflow
-# pulse reads the stop terms; that of buffer 3 keeps T, and its one load on
-# the placing side reads the placed gate of buffer 3 instead.
+# pulse reads the stop terms; that of buffer 3 keeps T, and its other loads
+# on the placing side read the placed gate of buffer 3 instead.
 set place_loads {}
 set place_n_loads {}
 foreach {net inverted} $t_nets {
@@ -159,7 +201,7 @@ foreach {net inverted} $t_nets {
 }
 set takes_3_loads {}
 foreach iterm [[output_net $takes(3)] getITerms] {
-  if {[$iterm isInputSignal]} {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $placed_3} {
     set inst [$iterm getInst]
     set reached [endpoints [output_net $inst]]
     if {[llength [lmap register $reached {expr {[keeps_triangle $register] ? $register : [continue]}}]] == 0} {
@@ -217,6 +259,9 @@ foreach iterm $place_loads {
 foreach iterm $place_n_loads {
   connect $iterm $place_n
 }
+if {$placed_3_fit ne "NULL"} {
+  connect $placed_3_fit $place
+}
 foreach iterm $takes_3_loads {
   connect $iterm [output_net $placed_3]
 }
@@ -233,8 +278,8 @@ check_eco
 write_eco [list $placing u_append.placing]
 
 # TIMING AFTER
-report_timing_lines B0
 set placing_name [$placing getName]
+report_timing_lines B0 [list $placing_name]
 tee -file $report_dir/eco_paths.rpt -quiet [list report_checks -path_delay max -corner slow -through [get_pins [$place_gate getName]/Y] \
   -fields {slew cap fanout} -digits 1]
 tee -file $report_dir/eco_paths.rpt -quiet -append [list report_checks -path_delay max -corner slow -to [get_pins $placing_name/D] \
