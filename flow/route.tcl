@@ -67,8 +67,11 @@ detailed_route -output_drc $report_dir/6_route.drc.rpt -bottom_routing_layer $MI
 
 # REPAIR ON ROUTED WIRES
 # Extraction takes off what the global routes foretold, mostly hold at the
-# fast corner; the layout tool's own step repairs and routes again.
+# fast corner; the layout tool's own step repairs and routes again. The tied
+# pins of the spares join their nets only after it: joined before, the
+# repair's routing left two of their vias 54 nm apart on one track.
 run_hook routed_repair
+join_tied_pins
 finish_spare_stubs
 
 # ANTENNAS

@@ -6,7 +6,8 @@ read_sdc $::env(SDC)
 
 # STUBS
 # The route stage's stubs laid on a routed copy of A0. The router then moves
-# the wires that the stubs block, and leaves every other wire as it is.
+# the wires that the stubs block and routes the tie nets again to the stubs
+# of their pins, and leaves every other wire as it is.
 source $flow_dir/spare_stubs.tcl
 set iteration_options {}
 if {[info exists ROUTE_END_ITER]} {
@@ -14,6 +15,7 @@ if {[info exists ROUTE_END_ITER]} {
 }
 detailed_route -output_drc $report_dir/stubs.drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
   -top_routing_layer $MAX_ROUTING_LAYER -verbose 1 {*}$iteration_options
+join_tied_pins
 finish_spare_stubs
 puts "Antenna violations: [check_antennas -report_file $report_dir/stubs.antenna.rpt]"
 
