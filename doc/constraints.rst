@@ -309,22 +309,45 @@ The packer's append loop carries a maximum delay of 638 ps in ``func``. Change 1
      - every register
      - the decision also reaches the pass register (``pass_q``, ``slot_q``, ``hit_q``), ``seq_busy`` and the input queue (``hold``, ``used``) in the same cycle, and the B0 change lengthens those paths too
 
-Paths that enter the loop registers from outside the loop are not bounded. Change 1 puts no gate on them, because its gates sit between the fit decision and the loop registers (the place enable, the test of every buffer and the stop register), and the reset multiplexer stays the last gate in front of each register. It does load one of their nets: the next state of the new placing register reads the term of ``rst_n`` and no reposition that also holds the stopped bits. After routing (r08) two such paths keep less than 250 ps. We timed both at the slow corner on the A0 packer and on the B0 ECO of r14, which joins the spares from M2 up:
+Paths that enter the loop registers from outside the loop are not bounded, and none of them has the 250 ps reserve after routing. Change 1 puts no gate on them, because its gates sit between the fit decision and the loop registers (the place enable, the test of every buffer and the stop register), and the reset multiplexer stays the last gate in front of each register. It does load one of their nets: the next state of the new placing register reads the term of ``rst_n`` and no reposition that also holds the stopped bits. We timed the worst of these paths at the slow corner on each A0 packer and on its B0 ECO, each with its own extracted parasitics:
 
 .. list-table::
    :header-rows: 1
 
    * - Path
-     - A0 (r08)
-     - B0 (r14)
+     - A0
+     - B0
+     - Runs
    * - ``u_egress.aw_loaded`` to ``may_issue``
      - 101.9 ps
      - 101.9 ps
+     - r08, r14
    * - ``rst_n`` to ``room[30]``
      - 23.0 ps
      - 18.2 ps
+     - r08, r14
+   * - ``seq_data_mask[0]`` to ``may_place``
+     - 105.8 ps
+     - 106.1 ps
+     - r18
+   * - ``rst_n`` to ``room[91]``
+     - 46.7 ps
+     - 39.8 ps
+     - r18
+   * - ``seq_data_mask[0]`` to ``may_place``
+     - 104.0 ps
+     - 103.4 ps
+     - r19
+   * - ``rst_n`` to ``room[103]``
+     - 92.7 ps
+     - 79.1 ps
+     - r19
+   * - ``rst_n`` to ``beat[9]``, the worst path from ``rst_n`` into the loop
+     - 73.4 ps
+     - 65.9 ps
+     - r19
 
-The first path is not lengthened. The second loses 4.8 ps, because the AND gate of that term drives one more input and a rerouted wire (14.5 to 17.4 fF), which slows the gate behind it by 4 ps (the r09 trial, with other wires, lost 1.4 ps). Change 1 therefore lengthens the ``rst_n`` path by load, not by logic, and neither path has the 250 ps reserve. Giving them the reserve needs a bound on them and a new layout, which is still open.
+The path from ``seq_data_mask`` keeps its slack within 0.6 ps, since change 1 neither gates nor loads it. Every ``rst_n`` path loses slack in B0, by load and not by logic: 4.8 ps in r14, 6.9 ps in r18 and 13.6 ps to ``room[103]`` in r19. In r19 the AND gate of ``rst_n`` and no reposition drives one more input (19.5 to 23.5 fF), its output slew rises from 83 to 100 ps, and that gate and the AND2x6 behind it take 13.4 ps more. The worst ``rst_n`` path into the loop loses 7.5 ps. On the r19 packer the worst entering paths are now ``u_egress.w_loaded`` to ``may_issue`` (87.7 ps in A0, 87.9 ps in B0) and the input ``res_valid`` to ``may_place`` (68.4 and 68.6 ps). Every entering path keeps positive slack in B0, the least being 65.9 ps, but giving them the reserve needs a bound on them and a new layout, which is still open.
 
 We measured both groups against the clock alone after placement, with ideal clocks and placement parasitics, once before the bounds (the placement of this file without them) and once with them (``make place-xfb_packer``, 42,651 cells, 50.1% of the core).
 
@@ -341,7 +364,7 @@ We measured both groups against the clock alone after placement, with ideal cloc
      - 111.9 ps (to ``slot_q``)
      - 285.0 ps
 
-The loop met the bound without a change to the RTL. The cost is 626 cells (42,025 before) and the clock gates of 574 register bits, mostly in the loop and the pass sequence, which synthesis now holds by a multiplexer (10,373 of 11,012 bits are gated, against 10,935). The reserve after routing and the trial B0 change on the routed database are not measured yet, because the flow stops at placement.
+The loop met the bound without a change to the RTL. The cost is 626 cells (42,025 before) and the clock gates of 574 register bits, mostly in the loop and the pass sequence, which synthesis now holds by a multiplexer (10,373 of 11,012 bits are gated, against 10,935). After routing the A0 loop keeps 261.7 ps in r18 and r19. Change 1 takes 272.9 ps of it in r18, where the nearest spares could not be used, and 210.2 ps in r19, where its spares stand 1.1 to 6.5 um from the points where they were sought, so B0 keeps 51.5 ps.
 
 Besides these, the only exceptions are the case analysis on ``scan_en`` and ``test_mode``. No path inside one clock has a multicycle or false path.
 
