@@ -346,3 +346,23 @@ One row for each layout run that decided something; records of bench and other r
      - 0 in the A0 route; sign-off routing and drc pass on the B0 packer (36 of 176 windows)
      - 49,957
      - 8,337
+   * - r19
+     - packer, B0 (A0 with stubs on the spares' tied pins)
+     - A0 routed, GDS; B0 ECO, equivalence, GDS equal through M1, sign-off frozen, slack, routing and drc
+     - +51.5 on the loop (B0 packer ECO, extracted); +12.9 (sign-off); A0 +11.7
+     - 0
+     - A0 +5.8; B0 +4.1 (sign-off)
+     - 0
+     - 0 in the A0 route; sign-off routing and drc pass on the B0 packer (36 of 176 windows, two draws)
+     - 49,263
+     - 8,281
+   * - r19
+     - slice (stubs on the spares' tied pins)
+     - routed, GDS
+     - +42.0
+     - 0
+     - +20.1
+     - 0
+     - 0 in the route
+     - 13,859
+     - 2,206
