@@ -22,7 +22,7 @@ Figures come from the run and commit named beside them (records in `runs/`), wit
 | Hold, slice / packer | met | +18.6 / +1.7 ps (sign-off) | r16, 7838a68 |
 | Setup and hold at the top, sign-off | met in both modes at SS, TT and FF | r16 not routed; r12 (old floor plan): setup +6.4 ps at SS, hold +29.5 / +12.2 ps at SS / FF | r12, 49b7b07 |
 | Flat timing across the hierarchy | met in both modes at SS and FF | not run on r16; r12: setup +8.0 ps, hold +32.7 / +8.6 ps | r12, 49b7b07 |
-| Append-loop setup slack | at least 250 ps after routing | 264.4 ps on the loop (r15); two paths entering it keep 101.9 and 21.1 ps | r10, r15 |
+| Append-loop setup slack | at least 250 ps after routing | 261.7 ps on the loop in A0 and 51.5 ps after change 1 in B0; the worst paths entering it keep 87.7 and 68.4 ps | r19 |
 | Fabric skew across the hierarchy | at most 100 ps | not run on r16; r12: 93.0 ps at SS, 83.7 ps at FF | r12, c8a7deb |
 | Static IR drop | top 2.0%, each partition 0.5% | slice 0.35% (sign-off, r13 D), packer 0.09% (sign-off, r16); top 0.72% (VDD) and 1.22% (VSS) by our own solver run on the placed r16 top, not sign-off's; r12's routed top 3.18% / 2.48% | r13, r16 |
 | Die area, slice | at most 12,300 um2 | 11,566 um2 (115.776 x 99.900 um) | r16, 7838a68 |
@@ -98,7 +98,7 @@ Every miss below stands in `signoff/pending` with its figure.
 - The top on the revised floor plan does not route (r16). Global routing, which counts every track as usable, left 84 gcells over by one to three tracks, but detailed routing stopped at 80,152 violations in the strip, the packer channel, the west column and the row channel. The placement fills the strip and the lower west column and leaves the west column beside the north slices nearly empty. Next: layer adjustments so that global routing sees the real capacity, the top's logic spread over the whole west column, and slice 0's port registers away from the row channel's mouth; then the routed top, its ECO stage, its whole sign-off and the flat checks.
 - Until then the top's sign-off figures are r12's, on the old floor plan: its die (113,738 um2) misses the area goal and its IR drop (3.18% / 2.48%) the 2.0% share. The new grid, judged by our own solver run on the placed r16 top, gives 0.72% / 1.22%.
 - The packer's AXI ready clock gates get their clock about 40 ps later through two buffers each, so that their enables meet setup (-12.1 ps without). That moves the W data port registers behind them 64.5 ps off the mean arrival against a 44.4 ps window, and costs about 1,460 hold buffers at their inputs (r16). The delay must move into the tree's balance (or the gates be split so that they stand lower in the tree).
-- Two paths that enter the packer's append loop from outside it keep less than the 250 ps reserve (101.9 ps and 21.1 ps). Change 1 leaves the first as it is and takes 5 ps from the `rst_n` path by load (r15, Timing constraints); neither has the reserve yet.
-- Stepping B0: both ECOs run on the r12 A0 databases with sign-off's frozen check passing on the packer and on a stubbed copy of the r12 top (r15). On the rebuilt packer of r16 the change-1 script stops at its first step, because timing repair rebuilt the AND4 gate that it taps; those gates must stay as synthesized in A0, or the script must find the function another way. The whole B0 sign-off runs have not been made.
+- No path that enters the packer's append loop from outside it keeps the 250 ps reserve (87.7 ps from other registers and 68.4 ps from inputs in r19). Change 1 leaves the paths from registers as they are and takes 7.5 to 13.6 ps from the `rst_n` paths by load (r19, Timing constraints).
+- Stepping B0: every tied spare pin now has a via and a stub of its own in A0 (r19). On the rebuilt packer change 1 is equivalent to the patched RTL, equals A0 through M1 and passes sign-off's frozen, slack, routing and drc checks (r19). The top's ECO has not been run on a routed top of the current floor plan, and the whole B0 sign-off runs have not been made.
 - `make signoff` has not yet been run end to end from a clean checkout.
 - The sign-off command does not trace scan chains; `checks/` holds the project's own scan flush, four-state reset, SLVT, spare, power, flat timing and skew, floorplan and stage checks, each seen to fail on the damaged inputs in `tests/cases/`. See `doc/verification.rst` for the bench's known limits and the mutants that survive.
