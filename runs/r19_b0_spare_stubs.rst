@@ -10,7 +10,7 @@ Stubs on the tied pins
 
 ``flow/spare_stubs.tcl`` now lays a via onto M1 and a 38 nm M2 stub on every tied input of a spare and on the output of each group's tie cell, under the rule that held for the outputs' stubs: 80 nm from any other stub on its own or the next track, 20 nm from one two tracks away, and clear of the cells' M2. Any two inputs can then be put on different nets in B0 and keep their full stubs, with line ends at least 80 nm apart on a track. While the stage routes, each tied pin leaves its tie net and its stub's M2 becomes a pin of the net, so the router joins the stubs from M2 and draws no via onto M1 of its own. The pins join their nets again after the routed repair, and the stubs become routed wire of the tie net. The inputs that have M2 of their own (the XOR2x1 inputs and the flop's D) stay on the tie net, with V1 blocked over their M1 bars.
 
-It took six routes of the packer to get there:
+It took six runs of the packer's route stage to get there:
 
 .. list-table::
    :header-rows: 1
