@@ -6,9 +6,18 @@ if {$FLOORPLAN_STYLE eq "top"} {
   source $flow_dir/top_channels.tcl
 }
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
+# The moved registers stay where they were put while the logic between them
+# is placed again with the channels open.
 if {$FLOORPLAN_STYLE eq "top"} {
-  move_input_registers
+  set moved [concat [move_input_registers] [move_pair_registers]]
   open_channels
+  foreach inst $moved {
+    $inst setPlacementStatus FIRM
+  }
+  global_placement -incremental -timing_driven -routability_driven -density $PLACE_DENSITY
+  foreach inst $moved {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 source $flow_dir/spares.tcl

@@ -16,6 +16,27 @@ foreach box [list $row_channel $packer_channel] {
   lappend channel_blockages [create_blockage -region $box]
 }
 
+# ROW CHANNEL ENDS
+# The north slices' write data must come up over the south slices on M7 from
+# the strip, where each bit runs once for all four slices. Through the row
+# channel's open west end they took one wire for each buffered branch: 611
+# wires crossed its mouth on 691 tracks (r17). A narrow wall on each
+# horizontal layer closes the ends named in ROW_CHANNEL_WALL_ENDS.
+set wall_width [expr {round($ROW_CHANNEL_WALL * $dbu)}]
+set row_channel_dbu [lmap value $row_channel {expr {round($value * $dbu)}}]
+lassign $row_channel_dbu channel_x0 channel_y0 channel_x1 channel_y1
+foreach end $ROW_CHANNEL_WALL_ENDS {
+  set wall_x0 [expr {$end eq "west" ? $channel_x0 : $channel_x1 - $wall_width}]
+  set wall_x1 [expr {$wall_x0 + $wall_width}]
+  foreach layer_name $ROW_CHANNEL_WALL_LAYERS {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    odb::dbObstruction_create $channel_block $layer $wall_x0 $channel_y0 $wall_x1 $channel_y1
+  }
+  # No cell stands under a wall, where its M2 pins could not be reached.
+  create_blockage -region [list [expr {double($wall_x0) / $dbu}] [lindex $row_channel 1] \
+    [expr {double($wall_x1) / $dbu}] [lindex $row_channel 3]]
+}
+
 proc open_channels {} {
   global channel_blockages
   foreach blockage $channel_blockages {
@@ -28,7 +49,7 @@ proc open_channels {} {
 proc input_register_chain {iterm} {
   set chain {}
   set net [$iterm getNet]
-  for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
+  for {set level 0} {$level < 16 && $net ne "NULL"} {incr level} {
     set driver "NULL"
     foreach candidate [$net getITerms] {
       if {[$candidate isOutputSignal]} {
@@ -56,8 +77,10 @@ proc input_register_chain {iterm} {
 
 proc move_input_registers {} {
   global MACRO_HALO dbu
+  set unregistered 0
   set block [ord::get_db_block]
   set targets {}
+  set moved {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -83,7 +106,11 @@ proc move_input_registers {} {
       } else {
         set x [expr {[$box xMax] + $out}]
       }
-      foreach cell [input_register_chain $iterm] {
+      set chain [input_register_chain $iterm]
+      if {[llength $chain] == 0} {
+        incr unregistered
+      }
+      foreach cell $chain {
         dict lappend targets [$cell getName] [list $x $y]
       }
     }
@@ -97,6 +124,41 @@ proc move_input_registers {} {
     }
     set inst [$block findInst $name]
     $inst setLocation [expr {round($sum_x / [llength $points])}] [expr {round($sum_y / [llength $points])}]
+    lappend moved $inst
   }
-  puts "Channels: [dict size $targets] input registers and their buffers moved beside the partitions"
+  puts "Channels: [dict size $targets] input registers and their buffers moved beside the partitions, $unregistered partition inputs with logic ahead of their register"
+  return $moved
 }
+
+# SELECT PAIRS
+# Each pair register of the select pipeline merges one result bit of a north
+# slice and the south slice below it, whose pins share one x. It stands in
+# the strip under the south slice's pin, so that the north slice's bit comes
+# straight down on M7 and each bit runs east to the packer once. Placed by
+# their loads, the pair registers stood near the packer, and the north
+# slices' outputs ran to them along the row channel and down the packer
+# channel: 253 of slice 0's crossed the row channel and 281 of slice 1's the
+# packer channel (r17).
+proc move_pair_registers {} {
+  global SELECT_PAIR_REGISTERS SLICE_ORDER MACRO_HALO dbu
+  set block [ord::get_db_block]
+  set pairs {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^$SELECT_PAIR_REGISTERS\\\[(\\d+)\\\]" [string map {\\ {}} [$inst getName]] -> index]} {
+      lappend pairs $index $inst
+    }
+  }
+  set bits [expr {[llength $pairs] / 4}]
+  set out [expr {round(($MACRO_HALO + 1.0) * $dbu)}]
+  set moved {}
+  foreach {index inst} $pairs {
+    set bit [expr {$index % $bits}]
+    set south [$block findInst [lindex $SLICE_ORDER [expr {$index / $bits + 2}]]]
+    lassign [[$south findITerm "res_data\[$bit\]"] getAvgXY] found x
+    $inst setLocation $x [expr {[[$south getBBox] yMin] - $out}]
+    lappend moved $inst
+  }
+  puts "Select pairs: [llength $moved] pair registers moved under the south slices' pins"
+  return $moved
+}
+

@@ -1,18 +1,22 @@
 # FLOOR PLAN
 # Slices 0 and 1 on the north row, 2 and 3 below, the packer as the east
 # column. The top's own logic sits in a strip along the south edge and in a
-# column along the west edge, where the ingress registers feed the north
-# slices along the row channel and the south ones along the strip.
+# column along the west edge. The write data run along the strip and come up
+# over the south slices on M7 to the north slices' registers.
 set FLOORPLAN_STYLE top
 set DIE_STEP_X 0.432
 set DIE_STEP_Y 0.54
 set OUTLINE_RATIO 1.5               ;# width over height
 set CORE_MARGIN 2.16
-set STRIP_HEIGHT 30.0               ;# 6,200 um2 of routed top cells and about 1,000 east-west wires (r12)
+set STRIP_HEIGHT 45.0               ;# the whole result bus runs east in it to the packer's foot (r17)
 set WEST_COLUMN_MIN 15.0
 set SLICE_GAP 2.16                  ;# between slice columns: no rows, no top wires
 set ROW_CHANNEL 11.88               ;# between slice rows: registers beside the north pair
-set PACKER_CHANNEL 11.664           ;# west of the packer: upper half of the result bus
+set PACKER_CHANNEL 11.664           ;# west of the packer
+set ROW_CHANNEL_WALL 1.0            ;# um of horizontal layers closed at the row channel's ends
+set ROW_CHANNEL_WALL_ENDS {west}
+set ROW_CHANNEL_WALL_LAYERS {M2 M4 M6}
+set SELECT_PAIR_REGISTERS {u_select\.pair_data}   ;# name pattern, indexed by pair and bit
 set EAST_GAP 3.024                  ;# packer to the die's east edge: AXI wires on M4 and M6
 set MACRO_HALO 1.08
 set TAP_DISTANCE 25
@@ -87,18 +91,15 @@ set ROUTE_LAYER_ADJUSTMENTS {}
 # behind the tree and on extracted wires after detailed routing instead.
 set ROUTE_REPAIR_SETUP 0
 set ROUTE_REPAIR_HOLD 0
-# On the revised floor plan 26 gcells stay over by one or two tracks, at the
-# row channel's west mouth, where the north slices' write data come in, and
-# at the packer channel's edges, and 84 after repair on global routes, 56 of
-# them at the mouth and 28 with no capacity at partition edges (r16).
-set ROUTE_MAX_OVERFLOW 100             ;# gcells at partition edges, left to the detailed router
-# The first pass goes to GDS with its misses, which sign-off then measures:
-# global routes left the north slices' port registers 180 ps short (r10).
-# On the revised floor plan global routes put the top's mean clock arrival at
-# 1,115 ps against 802 ps at the tree, which moves every input budget; the
-# worst path read -80 ps at the tree and -355 ps on global routes (r16).
-set ROUTE_MIN_SETUP_SLACK -400      ;# ps on global routes, or detailed routing is not started
-set ROUTE_MIN_HOLD_SLACK -150
+# With the 45 um strip, 151 gcells stay over by one to five tracks, most of
+# them at the row channel's west wall and at the packer's foot (r17).
+set ROUTE_MAX_OVERFLOW 200             ;# gcells at partition edges, left to the detailed router
+# Global routes read the top's clock 130 to 400 ps later than the tree does
+# and two runs of one floor plan, at 6 and 8 threads, read -205 and -500 ps
+# of setup and -69 and -182 ps of hold on them (r17). They stop only a run that
+# is far off; repair and the verdict come from extracted wires.
+set ROUTE_MIN_SETUP_SLACK -700      ;# ps on global routes, or detailed routing is not started
+set ROUTE_MIN_HOLD_SLACK -300
 # The first pass left about 2,300 violations after eight iterations and 53
 # minutes, most of them shorts on M7 over the south slices (r11).
 set ROUTE_END_ITER 6
