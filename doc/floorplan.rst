@@ -81,7 +81,7 @@ Every signal pin is on the south edge and spread evenly over the core's whole wi
 Packer
 ------
 
-The packer is the east column of the die and has no macros. Its height is that of the two slice rows and the channel between them (2 x 99.9 + 11.88 = 211.68 um). It is wire-bound, so its die takes the least area of its goal (16,500 to 18,300 um2), which leaves the cells at 47.3% of the core after placement and 52.5% after routing; at 50% after placement the die would be about 15,700 um2, under the goal. It is never narrower than 45 um. The placement density is 0.60. The figures are from run r16.
+The packer is the east column of the die and has no macros. Its height is that of the two slice rows and the channel between them (2 x 99.9 + 11.88 = 211.68 um). It is wire-bound, so its die takes the least area of its goal (16,500 to 18,300 um2), which leaves the cells at 47.5% of the core after placement and 52.0% after routing; at 50% after placement the die would be about 15,700 um2, under the goal. It is never narrower than 45 um. The placement density is 0.60. The figures are from run r19.
 
 .. list-table::
    :header-rows: 1
@@ -95,11 +95,11 @@ The packer is the east column of the die and has no macros. Its height is that o
    * - Standard cells with scan flops, at the floor plan
      - 6,953.5 um2, 43.6% of the core
    * - Standard cells after detailed placement
-     - 7,527.2 um2, 47.3%
+     - 7,562.4 um2, 47.5%
    * - Standard cells after routing
-     - 8,356.4 um2, 52.5%
+     - 8,281.3 um2, 52.0%
 
-The crossbar is bit-sliced along the height: bit *b* of every result dword, lane and partial beat belongs to slice *b*, with bit 0 at the bottom. The pins follow the same order.
+The crossbar is bit-sliced along the height: bit *b* of every result dword, lane and partial beat belongs to slice *b*, with bit 0 at the bottom. The AXI pins follow the same order. The whole result bus enters at the foot and the column takes each bit up to its slice on its own M3 and M5. With bits 16 to 31 on the west edge, the top's packer channel carried 661 wires on 713 tracks and did not route, while the foot had about 3,800 tracks for 690 wires (run r17). The results take the west part of the foot, where they come in from the top's select pipeline, and the configuration and the other inputs take its east part, beside the top's APB logic, so that the two buses do not cross.
 
 .. list-table::
    :header-rows: 1
@@ -110,10 +110,10 @@ The crossbar is bit-sliced along the height: bit *b* of every result dword, lane
      - ``axi_wdata`` and ``axi_wstrb``, in 32 bit slices of 5.6 um each: slice *b* holds ``axi_wdata[32l + b]`` of the 16 lanes *l*, and the strobes of byte *b* / 8 in the first slice of each byte
    * - East, top 16 um
      - The AW and B channels, ``axi_wlast``, ``axi_wvalid`` and ``axi_wready``
-   * - West
-     - ``res_data[32k + b]`` of the 26 dwords *k* for bits 16 to 31, beside their bit slices, fed up the channel west of the packer
-   * - South (foot)
-     - ``res_data`` bits 0 to 15, the other result and command inputs, configuration, status, clock, reset and scan
+   * - South (foot), west part
+     - ``res_data``, 640 bits
+   * - South (foot), east part
+     - the other result and command inputs, configuration, status, clock, reset and scan
 
 Top
 ---

@@ -1,33 +1,33 @@
 name,figure,value
 xfb_packer,bench_cycles_per_ktri,1000
 xfb_packer,bench_end_to_beat_cycles,12
-xfb_packer,cell_area_um2,8356.41
+xfb_packer,cell_area_um2,8281.32
 xfb_packer,core_area_um2,15930.2
 xfb_packer,die_area_um2,16551.7
-xfb_packer,excepted_endpoints,1168
+xfb_packer,excepted_endpoints,1177
 xfb_packer,exceptions,3
-xfb_packer,hold_slack_ns,0.001701
+xfb_packer,hold_slack_ns,0.004018
 xfb_packer,max_delays_ns,0.638
 xfb_packer,period_ns,0.888
-xfb_packer,power_mw,5.28746
-xfb_packer,setup_slack_ns,0.014984
+xfb_packer,power_mw,5.33762
+xfb_packer,setup_slack_ns,0.012906
 xfb_packer,synth_cells,35339
-xfb_packer,timed_endpoints,49126
-xfb_packer,wire_length_um,336441
+xfb_packer,timed_endpoints,49130
+xfb_packer,wire_length_um,375528
 xfb_slice,bench_cycles_per_ktri,1000
 xfb_slice,bench_end_to_beat_cycles,12
-xfb_slice,cell_area_um2,2205.5
+xfb_slice,cell_area_um2,2205.55
 xfb_slice,core_area_um2,11104.8
 xfb_slice,die_area_um2,11566
 xfb_slice,excepted_endpoints,0
 xfb_slice,exceptions,1
-xfb_slice,hold_slack_ns,0.018627
+xfb_slice,hold_slack_ns,0.019056
 xfb_slice,period_ns,0.888
-xfb_slice,power_mw,32.4449
-xfb_slice,setup_slack_ns,0.042107
+xfb_slice,power_mw,32.4443
+xfb_slice,setup_slack_ns,0.044856
 xfb_slice,synth_cells,9097
 xfb_slice,timed_endpoints,14610
-xfb_slice,wire_length_um,194138
+xfb_slice,wire_length_um,194678
 xfb_top,bench_cycles_per_ktri,1000
 xfb_top,bench_end_to_beat_cycles,12
 xfb_top,cell_area_um2,6202.96
