@@ -155,10 +155,56 @@ proc move_pair_registers {} {
     set bit [expr {$index % $bits}]
     set south [$block findInst [lindex $SLICE_ORDER [expr {$index / $bits + 2}]]]
     lassign [[$south findITerm "res_data\[$bit\]"] getAvgXY] found x
-    $inst setLocation $x [expr {[[$south getBBox] yMin] - $out}]
+    set y [expr {[[$south getBBox] yMin] - $out}]
+    $inst setLocation $x $y
     lappend moved $inst
+    # The gates that merge the two slices' bits ahead of the register go with
+    # it. Left to the placer, a bit whose pins lie beside the west column had
+    # its gate placed there, and 86 of slice 0's outputs crossed the row
+    # channel's west wall to reach it (r17).
+    set cone [driver_cells $inst]
+    foreach gate $cone {
+      lappend cone {*}[driver_cells $gate]
+    }
+    foreach gate [lsort -unique $cone] {
+      if {![merge_gate $gate] || $gate in $moved} {
+        continue
+      }
+      $gate setLocation $x $y
+      lappend moved $gate
+    }
   }
-  puts "Select pairs: [llength $moved] pair registers moved under the south slices' pins"
+  puts "Select pairs: [expr {[llength $pairs] / 2}] pair registers and their merge gates ([llength $moved] cells) moved under the south slices' pins"
   return $moved
+}
+
+# A gate of a pair register's own input cone: combinational, not a repeater
+# from a slice pin, and with few loads, unlike the valid and hold signals.
+proc merge_gate {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|BUF|INV|HB)} [$master getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 5} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc driver_cells {inst} {
+  set drivers {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend drivers [$other getInst]
+      }
+    }
+  }
+  return $drivers
 }
 
