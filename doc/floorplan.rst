@@ -118,9 +118,9 @@ The crossbar is bit-sliced along the height: bit *b* of every result dword, lane
 Top
 ---
 
-The top places slices 0 and 1 on the north row, slices 2 and 3 below them and the packer as the east column. Its own logic sits in a strip along the south edge and in a column along the west edge. The west column holds the ingress logic beside the west ports and feeds the north slices' write data along the row channel and the south slices' along the strip. The slices are all R0, with their pins on their south edges. A slice lies on the top's M3 and M5 tracks (x on a 0.432 um grid), and the packer also has its M4 and M6 pins on the top's tracks (y on a 0.192 um grid). The figures are from run r16.
+The top places slices 0 and 1 on the north row, slices 2 and 3 below them and the packer as the east column. Its own logic sits in a strip along the south edge and in a column along the west edge. The west column holds the ingress logic beside the west ports. The write data run east along the strip, and the north slices' bits go up from it over the south slices on M7 to their port registers in the row channel. The slices are all R0, with their pins on their south edges. A slice lies on the top's M3 and M5 tracks (x on a 0.432 um grid), and the packer also has its M4 and M6 pins on the top's tracks (y on a 0.192 um grid). The figures are from run r17, trial x.
 
-The strip is 30 um tall, for the top's own cells (6,203 um2 after routing in r12) and the east-west wires of its cut. The die's height is the slice rows and the strip, and its width follows from the 3:2 outline. The west column takes what is left beside the partitions and channels: 38.45 um, wider than the 15 to 20 um that the plan expected, because the slice's strip of rows under its banks (see the slice section) makes it 99.9 um tall against about 97 um. A narrower column would need a taller strip or a wider slice, and the top's area goal allows neither at 3:2.
+The strip is 45 um tall. It holds the top's own cells and the select pipeline, and the whole result bus runs east in it to the packer's foot. With a 30 um strip (90,952 um2, inside the area goal) global routing left 7,712 gcells over where the strip meets the packer's foot, and detailed routing up to 20,000 violations there (run r17), so the die is 102,520 um2 against the goal of 92,000. The die's height is the slice rows and the strip, and its width follows from the 3:2 outline. The west column takes what is left beside the partitions and channels, 61.13 um.
 
 .. list-table::
    :header-rows: 1
@@ -128,13 +128,13 @@ The strip is 30 um tall, for the top's own cells (6,203 um2 after routing in r12
    * - Figure
      - Value
    * - Die
-     - 369.360 x 246.240 um (1.500 : 1), 90,952 um2
+     - 392.256 x 261.360 um (1.501 : 1), 102,520 um2
    * - Core
-     - 365.040 x 241.920 um
+     - 387.936 x 257.040 um
    * - Strip height
-     - 30.24 um
+     - 45.36 um
    * - West column
-     - 38.45 um
+     - 61.13 um
    * - Gap between the slice columns
      - 2.16 um, no rows and no top wires
    * - Row channel, between the slice rows
@@ -144,7 +144,7 @@ The strip is 30 um tall, for the top's own cells (6,203 um2 after routing in r12
    * - Packer to the die's east edge
      - 3.02 um, for the AXI wires and port buffers
    * - Standard cells after detailed placement
-     - 4,369.5 um2, 17.1% of the core minus the partitions
+     - 4,409.1 um2, 11.9% of the core minus the partitions
 
 .. list-table::
    :header-rows: 1
@@ -153,24 +153,28 @@ The strip is 30 um tall, for the top's own cells (6,203 um2 after routing in r12
      - Lower left (um)
      - Orientation
    * - ``u_slice0``
-     - 40.608, 144.000
+     - 63.504, 159.168
      - R0
    * - ``u_slice1``
-     - 158.544, 144.000
+     - 181.440, 159.168
      - R0
    * - ``u_slice2``
-     - 40.608, 32.256
+     - 63.504, 47.424
      - R0
    * - ``u_slice3``
-     - 158.544, 32.256
+     - 181.440, 47.424
      - R0
    * - ``u_packer``
-     - 285.984, 32.256
+     - 308.880, 47.424
      - R0
 
 The placement density is 0.50.
 
-Both channels are closed while the top's logic is placed, so that all of it goes to the strip and the west column. Each partition input's register, together with any buffers between it and the pin, is then moved just outside the pin that it drives: into the row channel for the north slices, into the strip for the south slices and the packer's foot, and into the packer channel for the packer's west pins. In an earlier run without this step (the same scripts and a top netlist from the same synthesis script), the placer put the first level of the select pipeline into the row channel, and the north slices' result buses ran along the channel, where the global router found up to 170% of its tracks asked for.
+Both channels are closed while the top's logic is placed, so that all of it goes to the strip and the west column. Each partition input's register, together with the buffers and inverters between it and the pin, is then moved just outside the pin that it drives: into the row channel for the north slices and into the strip for the south slices and the packer's foot. Each pair register of the select pipeline, which merges one result bit of a north slice and of the south slice below it, is moved with its two merge gates under the south slice's pin of that bit, so that the north slice's bit comes straight down on M7 and every bit runs east to the packer once. The moved cells then stay fixed while the rest is placed again with the channels open.
+
+A wall on M2, M4 and M6, 1 um wide, closes the row channel's west end. The write data then reach the north slices' port registers from the strip on M7. Through the open end they came in once for each buffered branch, 611 wires on 691 tracks.
+
+The run record of r17 gives the trials behind this arrangement and what crossed each crowded cut. Its last trial routes to 137 violations, and its extracted timing misses setup by 252.8 ps on the write data from the ingress queue to the port registers and hold by 93.2 ps, so the top is not yet through its final stage.
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +191,7 @@ Both channels are closed while the top's logic is placed, so that all of it goes
 Cuts
 ----
 
-The table gives the free tracks and the wires at each cut of the top. Free tracks are the routing tracks of the layers named that cross the cut and are not taken by a supply wire. A wire is a net with pins on both sides of the cut and all its pins within the band that the cut crosses. The counts come from ``make cuts-xfb_top`` (``reports/cuts.rpt``) after detailed placement (run r16).
+The table gives the free tracks and the wires at each cut of the top. Free tracks are the routing tracks of the layers named that cross the cut and are not taken by a supply wire. A wire is a net with pins on both sides of the cut and all its pins within the band that the cut crosses. The counts come from ``make cuts-xfb_top`` (``reports/cuts.rpt``) after detailed placement (run r17, trial x).
 
 .. list-table::
    :header-rows: 1
@@ -197,43 +201,43 @@ The table gives the free tracks and the wires at each cut of the top. Free track
      - Total
      - Wires
    * - Strip, between the slice columns
-     - M2 673, M4 627, M6 398
-     - 1,698
-     - 1,125
+     - M2 1,010, M4 943, M6 605
+     - 2,558
+     - 980
    * - Strip, at its west end
-     - M2 673, M4 627, M6 398
-     - 1,698
-     - 174
+     - M2 1,010, M4 943, M6 605
+     - 2,558
+     - 59
    * - West column, beside ``u_slice2``
-     - M3 1,068, M5 741, M7 541
-     - 2,350
-     - 650
+     - M3 1,704, M5 1,176, M7 839
+     - 3,719
+     - 351
    * - Row channel, at its west mouth
-     - M2 271, M4 247, M6 173
-     - 691
-     - 64
+     - M2 271, M4 247, M6 167
+     - 685
+     - 10
    * - Row channel, between the slice columns
-     - M2 271, M4 247, M6 173
-     - 691
-     - 195
+     - M2 271, M4 247, M6 167
+     - 685
+     - 286
    * - Packer channel, level with the row channel
      - M3 324, M5 226, M7 163
      - 713
-     - 159
+     - 3
    * - M7 over ``u_slice2``, at half its height
-     - M7 1,589
-     - 1,589
-     - 429
-   * - M7 over ``u_slice3``, at half its height
      - M7 1,590
      - 1,590
-     - 363
+     - 908
+   * - M7 over ``u_slice3``, at half its height
+     - M7 1,589
+     - 1,589
+     - 486
    * - Packer foot
      - M3 2,172, M5 1,629
      - 3,801
-     - 688
+     - 1,004
 
-The strip cut is the fullest at 66% of its free tracks. M7 over the south slices now keeps about 1,590 free tracks after the denser supply pairs, for up to 429 wires that run the whole height of the slice. These counts take no account of the wires that pass through a cut with pins outside its band, nor of the clock tree. The global router's tightest place is not a cut but the row channel's west mouth, where slice 0's write-data port registers stand in the channel beside their pins and the write data come in from the west column (see the run record of r16).
+M7 over slice 2 is now the fullest cut at 57% of its free tracks: slice 0's results come down over it to the pair registers and its write data go up. The strip cut holds 38% and the packer channel carries almost nothing. These counts take no account of the wires that pass through a cut with pins outside its band, nor of the clock tree or of the buffers that routing adds. Where detailed routing was tight in r17 is in the run record.
 
 Power grid
 ----------
@@ -341,10 +345,10 @@ The slice's figures come from ``make final-xfb_slice`` in run r13 and the packer
 
 The packer's append loop keeps 264.6 ps to the clock at the slow corner on the bounded paths (``record_length`` to ``room``), and the fit decision keeps 268.5 ps to every register. Two paths into the loop registers lie outside the bounds and keep less, from the egress (``aw_loaded`` to ``may_issue``) 101.9 ps and from ``rst_n`` 23.0 ps. Change 1 does not lengthen them (see the constraints document, section on the append loop).
 
-The top's tree is built the same way, without a root gate. The partitions' clock pins are sinks whose insertion delay comes from their timing views, so the tree reaches the packer's pin first and the slices' pins later, by the difference of their insertion delays. The tree's nets are routed on M5 to M7 only, since on lower layers its long nets across the die added up to 190 ps a level. The top routes signals on M2 to M7, and up to eight gcells over capacity by one track may be left to the detailed router, which is capped at six iterations.
+The top's tree is built the same way, without a root gate. The partitions' clock pins are sinks whose insertion delay comes from their timing views, so the tree reaches the packer's pin first and the slices' pins later, by the difference of their insertion delays. The tree's nets are routed on M5 to M7 only, since on lower layers its long nets across the die added up to 190 ps a level. The top routes signals on M2 to M7, and up to 200 gcells over capacity may be left to the detailed router, whose first call is capped at six iterations (46 were left in r17, trial x).
 
-Inferred clock gates at the top drive 32 register bits at most, so each stands beside its registers, and the select pipeline's registers have the RTL's own gates. Global routes price the top's clock trunks 150 to 170 ps later than the tree's estimate, while extraction after detailed routing comes back close to the estimate. Hold is therefore not repaired on the top's global routes, only behind the tree and on extracted wires. After routing, a scripted ECO stage moves the packer's clock pin about 50 ps later with two small buffers, because the tree reached the packer's registers ahead of the top's mean arrival, which the AXI port budgets count from. It then takes out the AXI outputs' hold buffers that the fast corner's hold margin can spare and routes the changed nets again. Run r12 gives the figures: setup +6.4 ps at SS at sign-off, and a flat skew of 93.0 ps at SS and 83.7 ps at FF over every fabric register and SRAM clock pin.
+Inferred clock gates at the top drive 32 register bits at most, so each stands beside its registers, and the select pipeline's registers have the RTL's own gates. Global routes put the top's register clock arrivals 130 to 400 ps later than the tree's estimate (r17). Neither setup nor hold is therefore repaired on the top's global routes, only behind the tree and on extracted wires. The routed tree does not match the estimate either: in r17 the ingress queue's registers were reached 196 ps after the row channel's port registers, against a skew bound of 30 ps. After routing, a scripted ECO stage moves the packer's clock pin about 50 ps later with two small buffers, because the tree reached the packer's registers ahead of the top's mean arrival, which the AXI port budgets count from. It then takes out the AXI outputs' hold buffers that the fast corner's hold margin can spare and routes the changed nets again. Run r12 gives the figures: setup +6.4 ps at SS at sign-off, and a flat skew of 93.0 ps at SS and 83.7 ps at FF over every fabric register and SRAM clock pin.
 
 The tree builder clusters sinks by place, and the spare groups are spread evenly, so it gives spare flops that stand apart from other registers leaf buffers of their own (29 of 37 spare flops in the slice in r13, 95 of 145 in the packer in r10). Those leaves are part of the A0 tree, so an ECO that uses one of these flops draws no clock wire. The spare check therefore asks that every spare flop hangs on its clock's tree and reports how many share a leaf with other registers.
 
-In the packer the inferred gates of the AW and W output registers take ``axi_wready`` and ``axi_awready`` raw, and the tree reaches them about 190 ps ahead of the mean arrival that the AXI budgets count from, since each drives a large register bank. On the 211.68 um column these paths missed setup by 12.1 ps after routing, so the tree stage puts two BUFx2 ahead of the clock pin of each gate whose enable comes from those ports (94 gates in r16). Setup after routing is then +10.6 ps, and the delayed registers take about 1,460 more hold buffers at their data inputs.
+In the packer the inferred gates of the AW and W output registers take ``axi_wready`` and ``axi_awready`` raw, and the tree reaches them about 190 ps ahead of the mean arrival that the AXI budgets count from, since each drives a large register bank. On the 211.68 um column these paths missed setup by 12.1 ps after routing, so the tree stage puts one BUFx2 ahead of the clock pin of each gate whose enable comes from those ports (94 gates). With two buffers (r16) setup was +15.0 ps at sign-off but the W data port registers behind the gates stood 64.5 ps from the mean arrival, against a window of 44.4 ps. With one, sign-off gives setup +12.9 ps and a port skew of 42.8 ps at SS (r17).

@@ -336,6 +336,36 @@ One row for each layout run that decided something; records of bench and other r
      - 80,152 when stopped
      - 30,272 (placement)
      - 4,370 (placement)
+   * - r17
+     - slice (spare stubs of r19)
+     - routed, GDS, whole sign-off (``SIGNOFF PASS``)
+     - +44.9 (sign-off)
+     - 0
+     - +19.1
+     - 0
+     - 0
+     - 13,859
+     - 2,206
+   * - r17
+     - packer (result bus at the foot, one delay buffer a gate)
+     - routed, GDS, whole sign-off (``SIGNOFF PASS``)
+     - +12.9 (sign-off)
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 49,263
+     - 8,281
+   * - r17
+     - top (trial x: 45 um strip, select pair registers in the strip)
+     - routed with violations; no ECO, final or sign-off
+     - -252.8 (extracted, faults allowed)
+     - not measured
+     - -93.2 (extracted)
+     - 46 gcells
+     - 137 after the routed repair
+     - 29,509 (placement), 31,941 (global routes)
+     - 4,409 (placement)
    * - r18
      - packer, B0 (A0 rebuilt with the tapped gates kept)
      - A0 routed, GDS; B0 ECO, equivalence, GDS equal through M1, sign-off frozen, slack, electrical, routing and drc

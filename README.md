@@ -4,9 +4,9 @@ Lleida-XFB is the transform-feedback capture unit of a mesh-shading GPU, one per
 
 ![Top level after placement](doc/images/xfb_top.png)
 
-The top level after detailed placement on the revised floor plan (run r16): slices 0 and 1 on the north row, 2 and 3 below, the packer as the east column, and the top's own logic in the south strip and the west column.
+The top level after detailed placement (run r17, trial x): slices 0 and 1 on the north row, 2 and 3 below, the packer as the east column, and the top's own logic in the south strip and the west column.
 
-**Status: not signed off.** The partitions were re-planned for their die-area goals and rebuilt on the frozen RTL with the derived minimum input budgets and the spare stubs for B0: the slice passes the sign-off command whole (`SIGNOFF PASS`, r16). The packer's whole run fails only on port skew (64.5 ps against 44.4 ps), which the clock delays of its AXI ready clock gates cause (r16). The top was floored again at 3:2 around them with a new supply grid (r16). It meets its area goal (90,952 um2) and, by our own solver run on the placed top, its IR share, but its detailed route did not converge (80,152 violations when stopped, in the strip, the packer channel, the west column and the row channel), so the top has no routed database on this floor plan. The routed top of record is r12's, on the old floor plan, and its figures below are marked as such. Every miss stands in `signoff/pending` with its figure. See "Open items".
+**Status: not signed off.** Both partitions pass the sign-off command whole with `--record` on their current layouts (`SIGNOFF PASS`, r17): the slice with 28 checks and the packer with 27, the packer now taking its whole result bus at its foot and inside its port-skew window. Stepping B0's change 1 on that packer is equivalent to the patched RTL, equal to A0 through M1, and meets setup on the append loop (r19). The top does not yet pass its final stage. On its current floor plan (45 um strip, select pair registers under the south slices' pins, run r17) it routes to 137 violations, and its extracted timing misses setup by 252.8 ps on the write data from the ingress queue to the slices' port registers and hold by 93.2 ps. Its die (102,520 um2) misses the area goal of 92,000 um2, which a 30 um strip meets but does not route. The top's sign-off figures below are still r12's, on the old floor plan, and are marked as such. Every miss stands in `signoff/pending` with its figure. See "Open items".
 
 **RTL freeze.** The RTL is frozen at commit 5097e75 (the select pipeline's simulation-only block merged into its checks; the last change to the synthesized logic is c09d197). From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit. The outlines are in "Outlines".
 
@@ -16,26 +16,26 @@ Figures come from the run and commit named beside them (records in `runs/`), wit
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Drain rate, workload run | at most 1,005 cycles per 1,000 triangles | 1,000 | r16 (slice sign-off bench), 7838a68 |
-| End descriptor to first W beat | at most 16 cycles | 12 (worst of all bench runs) | r16 (slice sign-off bench), 7838a68 |
-| Setup at SS, slice / packer | met | +42.1 / +15.0 ps (sign-off) | r16, 7838a68 |
-| Hold, slice / packer | met | +18.6 / +1.7 ps (sign-off) | r16, 7838a68 |
-| Setup and hold at the top, sign-off | met in both modes at SS, TT and FF | r16 not routed; r12 (old floor plan): setup +6.4 ps at SS, hold +29.5 / +12.2 ps at SS / FF | r12, 49b7b07 |
-| Flat timing across the hierarchy | met in both modes at SS and FF | not run on r16; r12: setup +8.0 ps, hold +32.7 / +8.6 ps | r12, 49b7b07 |
+| Drain rate, workload run | at most 1,005 cycles per 1,000 triangles | 1,000 | r17 (packer sign-off bench), 0820b3f |
+| End descriptor to first W beat | at most 16 cycles | 12 (worst of all bench runs) | r17 (packer sign-off bench), 0820b3f |
+| Setup at SS, slice / packer | met | +44.9 / +12.9 ps (sign-off) | r17, 0820b3f |
+| Hold, slice / packer | met | +19.1 / +4.0 ps (sign-off) | r17, 0820b3f |
+| Setup and hold at the top, sign-off | met in both modes at SS, TT and FF | not run on the current floor plan; its routed trial reads -252.8 ps setup and -93.2 ps hold, extracted (r17, c705b55); r12 (old floor plan): setup +6.4 ps at SS, hold +29.5 / +12.2 ps at SS / FF | r12, 49b7b07 |
+| Flat timing across the hierarchy | met in both modes at SS and FF | not run on the current floor plan; r12: setup +8.0 ps, hold +32.7 / +8.6 ps | r12, 49b7b07 |
 | Append-loop setup slack | at least 250 ps after routing | 261.7 ps on the loop in A0 and 51.5 ps after change 1 in B0; the worst paths entering it keep 87.7 and 68.4 ps | r19 |
-| Fabric skew across the hierarchy | at most 100 ps | not run on r16; r12: 93.0 ps at SS, 83.7 ps at FF | r12, c8a7deb |
-| Static IR drop | top 2.0%, each partition 0.5% | slice 0.35% (sign-off, r13 D), packer 0.09% (sign-off, r16); top 0.72% (VDD) and 1.22% (VSS) by our own solver run on the placed r16 top, not sign-off's; r12's routed top 3.18% / 2.48% | r13, r16 |
-| Die area, slice | at most 12,300 um2 | 11,566 um2 (115.776 x 99.900 um) | r16, 7838a68 |
-| Die area, packer | 16,500 to 18,300 um2 | 16,552 um2 (78.192 x 211.680 um) | r16, 7838a68 |
-| Die area, top | at most 92,000 um2 | 90,952 um2 (369.360 x 246.240 um) at placement; not routed | r16 |
-| DRC and router violations | none | slice and packer 0 (sign-off); top r16 not routed | r16 |
-| Cells as placed, all levels | about 105,000 | r16 at placement: 4 x 11,359 + 41,034 + 30,272 = 116,742 (slice 13,858 and packer 50,405 after routing) | r16 |
+| Fabric skew across the hierarchy | at most 100 ps | not run on the current floor plan; r12: 93.0 ps at SS, 83.7 ps at FF | r12, c8a7deb |
+| Static IR drop | top 2.0%, each partition 0.5% | slice 0.34%, packer 0.38% (sign-off, r17); top 0.72% (VDD) and 1.22% (VSS) by our own solver run on the placed r16 top, not sign-off's; r12's routed top 3.18% / 2.48% | r16, r17 |
+| Die area, slice | at most 12,300 um2 | 11,566 um2 (115.776 x 99.900 um) | r17, 0820b3f |
+| Die area, packer | 16,500 to 18,300 um2 | 16,552 um2 (78.192 x 211.680 um) | r17, 0820b3f |
+| Die area, top | at most 92,000 um2 | 102,520 um2 (392.256 x 261.360 um), not through its final stage; the 90,952 um2 outline with a 30 um strip does not route | r17, c705b55 |
+| DRC and router violations | none | slice and packer 0 (sign-off); top 137 after routing (r17, trial x) | r17 |
+| Cells as placed, all levels | about 105,000 | at placement: 4 x 11,359 + 41,438 + 29,509 = 116,383 (slice 13,859 and packer 49,263 after routing) | r17 |
 | SLVT share per level | at most 25% | slice 0.0% (r13 D); packer 0.4%, top 0.0% (r12) | own check |
 | Idle standard-cell power | at most 15% of full load | not run on r16; r12: 13.88% | own check, r12 |
-| Utilization, slice | 52% | 50.9% at placement, 57.6% after routing | r16 |
-| Utilization, packer | 50% | 47.3% at placement, 52.5% after routing | r16 |
-| Channels between partitions | at most 12 um | 11.66 um (packer channel), 11.84 um (row channel), 2.16 um (slice gap) | r16 |
-| Top outline | 3:2, wider than tall | 369.360 x 246.240 um (1.500) | r16 |
+| Utilization, slice | 52% | 50.9% at placement, 57.6% after routing | r17 |
+| Utilization, packer | 50% | 47.5% at placement, 52.0% after routing | r17 |
+| Channels between partitions | at most 12 um | 11.66 um (packer channel), 11.84 um (row channel), 2.16 um (slice gap) | r17 |
+| Top outline | 3:2, wider than tall | 392.256 x 261.360 um (1.501) | r17 |
 | Spares | 2% of each level's instances | slice every region at 0.58 to 1.24 of its share (r13 D); slice 2.12%, packer 2.31%, top 2.50% (r12) | own check |
 | Coverage, lines and branches | at least 90% | 100% lines at every level; branches 100% (slice), 99.5% (packer), 99.6% (top) | CI, 49b7b07 |
 
@@ -45,7 +45,7 @@ Figures come from the run and commit named beside them (records in `runs/`), wit
 |---|---|---|
 | Slice | two bank columns around the logic band, standard cells at 52% of the core minus the six SRAMs, a strip of five rows under the banks | 115.776 x 99.900 um |
 | Packer | two slice rows and the row channel tall, the least area of its die goal (wire-bound) | 78.192 x 211.680 um |
-| Top | 3:2, a 30 um strip, channels at most 12 um, the west column takes the rest (38.45 um) | 369.360 x 246.240 um |
+| Top | 3:2, a 45 um strip, channels at most 12 um, the west column takes the rest (61.13 um) | 392.256 x 261.360 um |
 
 ## Using the repository
 
@@ -93,12 +93,12 @@ It runs the testbench, its mutants and coverage at every level as sign-off runs 
 
 ## Open items
 
-Every miss below stands in `signoff/pending` with its figure.
+Every sign-off miss below stands in `signoff/pending` with its figure.
 
-- The top on the revised floor plan does not route (r16). Global routing, which counts every track as usable, left 84 gcells over by one to three tracks, but detailed routing stopped at 80,152 violations in the strip, the packer channel, the west column and the row channel. The placement fills the strip and the lower west column and leaves the west column beside the north slices nearly empty. Next: layer adjustments so that global routing sees the real capacity, the top's logic spread over the whole west column, and slice 0's port registers away from the row channel's mouth; then the routed top, its ECO stage, its whole sign-off and the flat checks.
-- Until then the top's sign-off figures are r12's, on the old floor plan: its die (113,738 um2) misses the area goal and its IR drop (3.18% / 2.48%) the 2.0% share. The new grid, judged by our own solver run on the placed r16 top, gives 0.72% / 1.22%.
-- The packer's AXI ready clock gates get their clock about 40 ps later through two buffers each, so that their enables meet setup (-12.1 ps without). That moves the W data port registers behind them 64.5 ps off the mean arrival against a 44.4 ps window, and costs about 1,460 hold buffers at their inputs (r16). The delay must move into the tree's balance (or the gates be split so that they stand lower in the tree).
+- The top does not pass its final stage (r17). With the select pair registers and their merge gates under the south slices' pins, a wall at the row channel's west end and a 45 um strip, it routes to 137 violations (20 of them shorts), and its extracted timing misses setup by 252.8 ps and hold by 93.2 ps. The setup misses are the write data from the ingress queue to the slices' port registers: the tree, built on estimated wires, leaves the queue's clock 196 ps after the port registers', and the wall sends the north slices' write data down the west column and along the strip. Next: balance the top's clock on routed wires, place the queue where the wall leaves the shortest way to all four slices, then the ECO and final stages, the whole sign-off, flat timing and skew, idle power and the B0 top ECO.
+- The top's die is 102,520 um2 against its goal of 92,000 um2: with a 30 um strip (90,952 um2) the whole result bus did not fit where the strip meets the packer's foot (7,712 gcells over, r17).
+- Until the top passes, its sign-off figures are r12's, on the old floor plan: its IR drop (3.18% / 2.48%) misses the 2.0% share. The new grid, judged by our own solver run on the placed r16 top, gives 0.72% / 1.22%.
 - No path that enters the packer's append loop from outside it keeps the 250 ps reserve (87.7 ps from other registers and 68.4 ps from inputs in r19). Change 1 leaves the paths from registers as they are and takes 7.5 to 13.6 ps from the `rst_n` paths by load (r19, Timing constraints).
-- Stepping B0: every tied spare pin now has a via and a stub of its own in A0 (r19). On the rebuilt packer change 1 is equivalent to the patched RTL, equals A0 through M1 and passes sign-off's frozen, slack, routing and drc checks (r19). The top's ECO has not been run on a routed top of the current floor plan, and the whole B0 sign-off runs have not been made.
+- Stepping B0: every tied spare pin now has a via and a stub of its own in A0 (r19). On the rebuilt packer change 1 is equivalent to the patched RTL, equals A0 through M1 and passes sign-off's frozen, slack, routing and drc checks (r19). The top's ECO has not been run on a routed top of the current floor plan, nor the top's B0 sign-off.
 - `make signoff` has not yet been run end to end from a clean checkout.
 - The sign-off command does not trace scan chains; `checks/` holds the project's own scan flush, four-state reset, SLVT, spare, power, flat timing and skew, floorplan and stage checks, each seen to fail on the damaged inputs in `tests/cases/`. See `doc/verification.rst` for the bench's known limits and the mutants that survive.
