@@ -9,7 +9,7 @@ PYTHON_EXE ?= python3
 
 B0_DIR := $(BUILD)/b0
 B0_SRC := $(B0_DIR)/src
-B0_SOURCES := rtl tb models designs constraints signoff tools flow eco Makefile
+B0_SOURCES := rtl tb models designs constraints signoff tools flow eco doc Makefile
 B0_PATCHES := eco/b0/rtl.patch eco/b0/tb.patch eco/b0/constraints.patch
 B0_CONFIGS := signoff/xfb_top_b0.toml signoff/xfb_packer_b0.toml
 
