@@ -55,8 +55,8 @@ The plan was reviewed before design work by engineers who had no part in it, wor
    * - R9
      - A narrow packer column fed only at its foot spends most of its vertical tracks on the input bus; at the strip's east end it needs 2,240 wires through a 770-track channel.
      - blocks a target
-     - Packer column at least 45 um wide, bus split between the channel and the foot, track count at every cut in the floorplan.
-     - top global route (not yet run), floorplan check script
+     - Packer column at least 45 um wide, bus split between the channel and the foot, track count at every cut in the floorplan. Revised in r17: at 78 um the column takes the whole bus at its foot on its own M3 and M5, since the split bus overfilled the 11.66 um channel (661 wires on 713 tracks). This revision has not had a review of its own.
+     - top global route (r17: 46 gcells over, the packer channel carrying 3 wires), floorplan check script, packer sign-off (r17)
    * - R10
      - A one-cycle hold broadcast across the die leaves 100 to 230 ps, which skew can take.
      - costs margin
