@@ -125,6 +125,14 @@ Trials
      - s with the merge gates ahead of each pair register moved with it
      - 46
      - 13,857, 935, 200 in three iterations, 137 after the routed repair
+   * - y
+     - x with the tree's and the routes' clock wires estimated as M7 in place of M5
+     - 46
+     - the same tree as x, arrival for arrival; the tree builder prices its wires by the layers it routes on; stopped
+   * - z
+     - x without the west wall
+     - 55
+     - 6,449 after 5 iterations and falling slowly; stopped
 
 Causes
 ------
@@ -151,7 +159,7 @@ The die is now 392.256 x 261.360 um, 102,520 um2, against the goal of at most 92
 Timing of trial x
 -----------------
 
-Trial x is 392.256 x 261.360 um with the partitions at (63.504, 47.424) for slice 2, (181.440, 47.424) for slice 3, the north row 111.744 um higher and the packer at (308.880, 47.424). It places 29,509 cells (11,531 logic, 5,299 scan flops, 1,494 spares, 11,185 placement buffers; 4,409 um2), and 31,941 on global routes with 381 clock and 5,067 hold buffers. As placed, the unit then has 4 x 11,359 + 41,438 + 29,509 = 116,383 cells against about 105,000 planned.
+Trial x, the committed arrangement, is 392.256 x 261.360 um with the partitions at (63.504, 47.424) for slice 2, (181.440, 47.424) for slice 3, the north row 111.744 um higher and the packer at (308.880, 47.424). It places 29,509 cells (11,531 logic, 5,299 scan flops, 1,494 spares, 11,185 placement buffers; 4,409 um2), and 31,941 on global routes with 381 clock and 5,067 hold buffers. As placed, the unit then has 4 x 11,359 + 41,438 + 29,509 = 116,383 cells against about 105,000 planned.
 
 Trial x's routed database was extracted with the flow's rules (faults allowed, since 20 of the 137 violations are shorts) and timed at the slow and fast corners together. Lines from the report::
 
