@@ -371,7 +371,7 @@ Besides these, the only exceptions are the case analysis on ``scan_en`` and ``te
 Use in the layout flow
 ----------------------
 
-The layout flow reads the same files. With ``clock_tree_built`` set to 1 the files also set every clock propagated. From the clock tree on, the flow frees ``scan_en`` so that the scan links get hold repair. At the top, the enable's buffer tree across the die is longer than the functional budget of a port that functional mode holds constant, so the flow times ``scan_en`` there for hold only and leaves its setup to the sign-off's shift mode, where it has 4 ns of a 10 ns period. The own flat timing check leaves ``scan_en`` free in shift mode for the same clock gate reason as below, which times the functional paths at the shift period too. The partitions' timing views must be written without the input drivers, whose delay would be counted into every arc of the view, so the partition files leave ``set_driving_cell`` out when ``timing_view`` is set to 1.
+The layout flow reads the same files. With ``clock_tree_built`` set to 1 the files also set every clock propagated. From the clock tree on, the flow frees ``scan_en`` so that the scan links get hold repair. At the top, the enable's buffer tree across the die is longer than the functional budget of a port that functional mode holds constant, so the flow times ``scan_en`` there for hold only and leaves its setup to the sign-off's shift mode, where it has 4 ns of a 10 ns period. The own flat timing check leaves ``scan_en`` free in shift mode for the same clock gate reason as below, which times the functional paths at the shift period too. Timing views must be written without the input drivers, whose delay would be counted into every arc of the view, so every level's file leaves ``set_driving_cell`` out when ``timing_view`` is set to 1. This holds for the top too, whose views go to chip integration.
 
 Checks and open points
 ----------------------
