@@ -225,3 +225,32 @@ b0-top-compare: $(B0_TOP)/eco.gds $(B0_TOP_START)/final.gds
 	$(PYTHON_EXE) eco/b0/compare.py --start-def $(B0_TOP_START)/final.def --def $(B0_TOP)/eco.def \
 	  --start-gds $(B0_TOP_START)/final.gds --gds $(B0_TOP)/eco.gds --top xfb_top \
 	  --report $(B0_TOP)/compare.txt
+
+# TOP VIEWS
+# Chip integration receives the B0 top's own abstract and timing views,
+# written from the ECO's database and parasitics as the final stage and
+# flow/views.tcl write A0's, with the B0 packer's views in place.
+B0_TOP_VIEW_DIR := $(B0_TOP)/views
+
+$(B0_TOP_VIEW_DIR)/final.odb $(B0_TOP_VIEW_DIR)/final.spef: $(B0_TOP_VIEW_DIR)/final.%: $(B0_TOP)/eco.%
+	@mkdir -p $(@D)
+	ln -sf ../eco.$* $@
+
+$(B0_TOP_VIEW_DIR)/xfb_top.lef: $(B0_TOP_VIEW_DIR)/final.odb $(call stamp,flow/abstract.tcl flow/xfb_top.tcl $(PNR_COMMON))
+	@mkdir -p $(@D)/logs
+	@echo "xfb_top: B0 abstract"
+	LEVEL=xfb_top FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(B0_TOP_VIEW_DIR) THREADS=$(THREADS) \
+	$(PNR) flow/abstract.tcl > $(@D)/logs/abstract.log 2>&1 || { tail -n 30 $(@D)/logs/abstract.log; rm -f $@; exit 1; }
+
+$(B0_TOP_VIEW_DIR)/xfb_top_%.lib: $(B0_TOP_VIEW_DIR)/final.odb $(B0_TOP_VIEW_DIR)/final.spef $(B0_TOP_BLOCKS) $(B0_TOP_VIEWS) \
+    $(call stamp,constraints/xfb_top.sdc flow/xfb_top.tcl $(PNR_COMMON) flow/views.tcl) | $(B0_SRC)/.patched
+	@mkdir -p $(@D)/logs
+	@echo "xfb_top: B0 timing view, $*"
+	LEVEL=xfb_top FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(B0_TOP_VIEW_DIR) THREADS=$(THREADS) \
+	CORNERS=$* SDC=$(B0_SRC)/constraints/xfb_top.sdc BLOCK_LEFS="$(B0_TOP_BLOCKS)" \
+	$(PNR) flow/views.tcl > $(@D)/logs/views_$*.log 2>&1 || { tail -n 30 $(@D)/logs/views_$*.log; rm -f $@; exit 1; }
+
+B0_TOP_LIBS := $(foreach corner,slow fast typical,$(B0_TOP_VIEW_DIR)/xfb_top_$(corner).lib)
+
+.PHONY: b0-top-views
+b0-top-views: $(B0_TOP_VIEW_DIR)/xfb_top.lef $(B0_TOP_LIBS)
