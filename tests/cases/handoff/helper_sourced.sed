@@ -1,0 +1,1 @@
+1i source sdc_helpers.tcl

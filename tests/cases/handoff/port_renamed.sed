@@ -1,0 +1,1 @@
+0,/\[get_ports {sw_valid}\]/s//[get_ports {sw_valid_old}]/
