@@ -72,6 +72,8 @@ It runs the testbench, its mutants and coverage at every level as sign-off runs 
 | `make check-floorplan-LEVEL` | the floorplan and scan check of a placed level |
 | `make formal-packer` | proof of the packer's write queue order |
 | `make pictures` | copies the layout pictures into `doc/images` |
+| `make handoff`, `make handoff-a0`, `make handoff-b0` | the views that chip integration receives for each stepping, in `build/handoff/a0` and `build/handoff/b0` (Integration notes, Hand-off views) |
+| `make check-handoff-cases` | the hand-off SDC check on damaged copies of a delivered SDC |
 
 `build/` holds every result and can be a link to a cache folder. A stage is redone when the content of one of its committed sources changes, not its date, so a fresh checkout over a cached build redoes nothing. Results that a stage reads from an earlier stage (a partition's views at the top, for example) are judged by date, so a rebuilt partition makes the top's stages run again even when its files come out the same. One make command rebuilds every result from the committed files.
 
@@ -88,7 +90,8 @@ It runs the testbench, its mutants and coverage at every level as sign-off runs 
 | `designs/`, `signoff/` | design descriptions, sign-off configurations, locked limits and the open items (`signoff/pending`) |
 | `checks/` | the project's own checks |
 | `tests/cases/` | damaged inputs that each own check must fail on |
-| `doc/` | specification, interface, floorplan, constraints and design review |
+| `handoff/` | the hand-off target, its SDC generator and the script that fills each stepping's folder |
+| `doc/` | specification, interface, floorplan, constraints, integration notes and design review |
 | `runs/` | table of runs and their records |
 
 ## Open items
