@@ -29,7 +29,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include checks/checks.mk
 include eco/eco.mk
-include handoff/handoff.mk
+-include handoff/handoff.mk
 
 RTL_FILES := rtl/common/xfb_pkg.sv $(filter-out rtl/common/xfb_pkg.sv,$(wildcard rtl/common/*.sv)) \
   $(wildcard rtl/slice/*.sv rtl/packer/*.sv rtl/top/*.sv)
