@@ -1,32 +1,229 @@
 Integration notes
 =================
 
-These notes are for the chip team that places the capture unit. The ports and registers are specified in the Interface document, and the structure and floorplan in the Specification and Floor plan documents.
+The capture unit reaches the chip as one hardened block, ``xfb_top``, with four slices and the packer inside it. Its ports and registers are specified in the Interface document. It is built with ``CAPTURE_DWORDS`` = 6, which software reads from ``PARAMS``. Stepping B0 changes the packer and the top in metal only, so both steppings share one outline, one pin placement and one set of base layers.
 
-Clocks and resets
------------------
+Figures from the built views come from run r20, the first hand-off build. The top of that run is not routed clean, so these figures are those of the current floor plan and not of a signed-off top.
 
-- ``clk`` is the fabric clock, timed at 888 ps. ``pclk`` is the APB clock, timed at 10 ns and asynchronous to ``clk``. In scan shift both run at 10 ns from their own ports.
-- ``rst_n`` and ``presetn`` may be asserted asynchronously. Both must be held for their minimum length (Interface, Resets) with both clocks running. ``rst_n`` is also the reset of the AXI interface, so the L2 port must be reset with it.
-- The unit gates its partitions' clocks at their roots. The top's clock tree is balanced to the partitions' clock-pin latencies, so the chip's tree sees one ``clk`` pin with the latency given in the unit's timing view.
+Outline and pins
+----------------
 
-Port timing
------------
+The outline is 392.256 x 261.360 um (102,520 um2) in r20. The abstract blocks M1 to M9 over the whole outline, so the chip routes nothing across the unit. The unit routes its own signals on M2 to M7, and its supply grid takes M8 and M9.
 
-Every input is registered at the port and every output leaves a register, with buffers only in between. The exceptions are the APB response registers, which are loaded at the end of the setup phase, and ``axi_awready`` and ``axi_wready``, which drive the AW and W output registers' load enables directly. The budgets the unit meets are listed in its limits and constraints: 400 ps on the west shader-write ports, 360 ps on the descriptor ports, 445 ps on the AXI ports and 4 ns on the APB ports, each counted from the mean clock arrival at the unit's registers, with ``BUFx4_ASAP7_75t_R`` drivers and 4 fF loads.
+.. list-table::
+   :header-rows: 1
 
-Placement
----------
+   * - Edge
+     - Ports
+     - Layers
+   * - West, beside the south slice row (y from 47 to 148 um)
+     - ``sw_*``, ``wgd_*``, ``clk``, ``rst_n``
+     - M4, M6
+   * - East
+     - ``axi_*``, each facing the packer pin that it connects to
+     - M4, M6
+   * - South
+     - ``apb_*``, ``pclk``, ``presetn``, ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
+     - M3, M5
+   * - North
+     - none
+     -
 
-- The outline is 3:2, wider than tall. Shader writes, descriptors, ``clk`` and ``rst_n`` enter on the west edge, the AXI channels leave on the east edge and APB, scan, ``pclk`` and ``presetn`` are on the south edge.
-- The unit routes signals on M2 to M7. M8 and M9 carry its power grid, which is fed from the chip's bumps at a regular pitch. The unit's IR-drop share is 1.5% at the top level and 1.0% inside each partition.
+These ports are constant, because every AXI write is one aligned 64-byte INCR beat with ID 0: ``axi_awaddr[5:0]``, ``axi_awid``, ``axi_awlen``, ``axi_awsize``, ``axi_awburst``, ``axi_awlock``, ``axi_awcache``, ``axi_awprot``, ``axi_awqos`` and ``axi_wlast``. The unit does not read ``apb_paddr[1:0]``, ``axi_bid`` or the descriptor bits outside ``wgd_data[2:0]`` and ``wgd_data[16:8]``.
 
-Test
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Scan shift
+     - Uncertainty, setup and hold
+   * - ``clk``
+     - 888 ps
+     - 10 ns
+     - 27 ps, 8 ps
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - 300 ps, 8 ps
+
+The two clocks are asynchronous in both modes, and each comes from its own port in shift too. Every path between them ends at a synchronizer or at a register qualified by one, and is bounded by one period of the receiving clock without clock latency. Cells and nets are derated by 5% early and late.
+
+The unit's clock tree is balanced to the partitions' clock pins, so the chip sees one ``clk`` pin and one ``pclk`` pin. The timing views give the insertion delay of each as ``min_clock_tree_path`` and ``max_clock_tree_path``, and every port arc counts from the clock pin with that delay included.
+
+Resets
+------
+
+Both resets are active low and may be asserted asynchronously. Each is released synchronously inside the unit, by a two-flop synchronizer in every domain that it resets or informs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Resets
+   * - ``rst_n``
+     - 32 ``clk`` cycles and 3 ``pclk`` cycles, whichever is longer, with both clocks running
+     - the fabric and the AXI interface
+   * - ``presetn``
+     - 3 ``pclk`` cycles and 4 ``clk`` cycles, whichever is longer
+     - the APB registers
+
+``rst_n`` is the reset of the AXI interface at both ends, so the L2 port must be reset with it. In functional mode each reset is timed from its port to the first stage of its synchronizers, bounded by one period of the receiving clock, with no hold check. While ``test_mode`` is 1 the synchronizers are bypassed, and both resets are timed like data in the shift budgets below.
+
+Port budgets
+------------
+
+Each budget is the delay outside the unit, as ``set_input_delay`` and ``set_output_delay`` give it. An input may arrive up to that long after the clock edge, and an output must reach its port that long before the next edge. Every budget counts from the mean clock arrival at the unit's registers, which the SDC names as the ``-reference_pin`` of each port delay, so the chip's launch and capture registers must be balanced to that arrival. Every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional mode, in and out
+     - Scan shift, in and out
+   * - ``sw_*``
+     - ``clk``
+     - 400 ps
+     - 4 ns
+   * - ``wgd_*``
+     - ``clk``
+     - 360 ps
+     - 4 ns
+   * - ``axi_*``
+     - ``clk``
+     - 445 ps
+     - 4 ns
+   * - ``apb_*``
+     - ``pclk``
+     - 4 ns
+     - 4 ns
+   * - ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``
+     - ``clk``
+     - 355.2 ps (40% of the period)
+     - 4 ns
+   * - ``scan_in[24]``, ``scan_out[24]``
+     - ``pclk``
+     - 4 ns (40% of the period)
+     - 4 ns
+   * - ``rst_n``, ``test_mode``
+     - ``clk``
+     - reset bound, case analysis
+     - 4 ns
+   * - ``presetn``
+     - ``pclk``
+     - reset bound
+     - 4 ns
+
+The budgets assume a ``BUFx4_ASAP7_75t_R`` driving every input, clocks included, and 4 fF on every output. The SDC carries these assumptions. The timing views are written without the input drivers, so the chip's own drivers are not counted twice.
+
+Every input is registered at the port and every output leaves a register, with buffers only in between. The exceptions are the APB response registers, which load at the end of the setup phase from the request inputs, and ``axi_awready`` and ``axi_wready``, which drive the load enables of the AW and W output registers directly.
+
+Scan
 ----
 
-There are 25 scan chains, each with its own ``scan_in`` and ``scan_out`` port: 24 on ``clk`` and one on ``pclk``. Scan flops have only an inverted output, so each chain inverts at every stage. ``scan_en`` and ``test_mode`` are 1 in shift and 0 in functional mode.
+In shift, ``scan_en`` and ``test_mode`` are both 1 and both clocks run at 10 ns from their own ports. In functional mode both are held at 0. ``test_mode`` also bypasses the reset synchronizers and turns on the partitions' clock enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Owner
+   * - 0 to 15
+     - ``clk``
+     - slice *s* owns chains 4\ *s* to 4\ *s* + 3
+   * - 16 to 19
+     - ``clk``
+     - packer
+   * - 20 to 23
+     - ``clk``
+     - top
+   * - 24
+     - ``pclk``
+     - top
+
+Each chain has its own ``scan_in`` and ``scan_out`` port. The scan flops have only an inverted output, so every chain inverts at each stage. No chain ends on the first stage of a synchronizer.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on M9, 48 straps of each rail, 2 um wide, over the whole height of the core. The straps alternate, with each rail on an 8 um pitch and VSS 4 um from VDD (r20). The unit expects a bump on each rail every 40 um in both directions, each a 16 um pad over its M9 straps, with the VSS bumps offset from the VDD bumps by half a pitch in y. The sign-off drop analysis feeds each rail from five points along the strap under each such pad.
+
+The static IR drop budget is 2.5% of each rail, counted from the M9 pins down. The top holds 2.0% of it and each partition 0.5%. The drop in the chip's bumps and package is outside it.
+
+The drop analysis rests on these SRAM powers, since the kit's SRAM views carry none:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Each
+     - In the unit
+   * - ``fakeram7_64x256`` (vertex banks)
+     - 4 mW
+     - 16
+   * - ``fakeram_256x64`` (primitive rows)
+     - 2 mW
+     - 4
+   * - ``fakeram7_256x32`` (index triplets)
+     - 2 mW
+     - 4
+
+That is 80 mW of SRAM power in the unit. Sign-off's power figures were 32.4 mW for a slice and 5.29 mW for the packer (r16).
+
+Stepping B0
+-----------
+
+B0 changes the overflow rule and adds one status bit. A triangle is written only if it fits in every buffer that receives it, and after the first one that does not fit nothing more is written until capture starts or restarts (Specification, section Stepping B0).
+
+``STATUS[12]`` (``OVERFLOW``) is a sticky bit on ``pclk``, set by each overflow event and cleared by a write to ``STATUS`` with bit 12 at 1. A pulse in the same cycle as a clearing write leaves it set. ``presetn`` clears it, while ``rst_n`` alone leaves it as it is. In A0 the bit reads 0. The rest of the register map is the same in both steppings.
+
+B0 keeps A0's pins, outline, placement and every layer up to M1, and is rewired from spare cells on M2 and above.
 
 Hand-off views
 --------------
 
-A0 and B0 are each delivered as GDS, LEF, Liberty for the slow and fast corners, netlist, SPEF and SDC. These views are not built yet.
+``make handoff`` builds both steppings, and ``make handoff-a0`` or ``make handoff-b0`` builds one, from the stage results. Each stepping gets a folder of its own, ``build/handoff/a0`` and ``build/handoff/b0``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``xfb_top.gds``
+     - the top with the partitions merged in
+   * - ``xfb_top.lef``
+     - the abstract
+   * - ``xfb_top_slow.lib``, ``xfb_top_typical.lib``, ``xfb_top_fast.lib``
+     - timing views at SS, TT and FF, each written in a session that holds its corner alone
+   * - ``xfb_top.v``, ``xfb_slice.v``, ``xfb_packer.v``
+     - the routed netlists of the top and the partitions
+   * - ``xfb_top.spef``, ``xfb_slice.spef``, ``xfb_packer.spef``
+     - the parasitics of each netlist
+   * - ``xfb_top_func.sdc``, ``xfb_top_shift.sdc``
+     - the constraints of each mode
+   * - ``MANIFEST.txt``
+     - size, checksum and source of every file, and the commit
+
+In B0 the top and the packer are the ECO results, and the slice is A0's. One set of extraction rules serves every corner, so each netlist has one SPEF, read at SS, TT and FF alike. The SRAMs are empty cells in the GDS, since the kit has no layout for them, and their timing comes from the kit's own Liberty.
+
+Each SDC is the top's constraint file of the project, read on the routed top with its clock tree and written back by the timer, so that it stands alone: every budget is a number and every reference pin is named. Before it is delivered it must read without a warning, with the partitions as timing views and linked from their netlists, and hold the same constraints as the project's file. The target stops at the first view that cannot be made, and delivers nothing for that stepping.
+
+Known limits
+------------
+
+- The top has not been routed clean on the current floor plan. In r20 its route stage ended with 191 router violations, and extraction of that route found 20 nets touching another net's metal and stopped the ECO stage, so neither stepping has a deliverable top yet and ``make handoff`` stops there. The target itself was run to the end on a stand-in top (r20).
+- The outline misses the top's area goal of 92,000 um2.
+- The top's sign-off figures are still those of r12, on the old floor plan. The top's IR drop on the current grid has only been estimated, at 0.72% on VDD and 1.22% on VSS, by our own solver run on the placed r16 top.
+- The packer's W data port registers reach 64.5 ps off the mean clock arrival against a 44.4 ps window (r16), because of the delayed clocks of its AXI ready clock gates.
+- No path that enters the packer's append loop from outside it keeps the 250 ps reserve that B0 needs (Timing constraints, section Crossings and resets). B0 meets setup on them with 65.9 ps at least (r19).
+- The B0 top ECO has not been run on a routed top of the current floor plan, and no whole B0 sign-off run has been made.
+- The SRAMs have a typical timing view only, which every corner uses with a 10% derate on their cell delays.
+- The SDC names one reference pin for SS, TT and FF, chosen with all three corners loaded, while sign-off chooses one for each corner. How far the two choices lie apart has not been measured.
+- OpenSTA passes no clock through a clock gate whose test enable is held at 1, so in shift mode it reports the partitions' registers behind their root gates as unconstrained. The sign-off timing times them.
+- The scan chain lengths are not given here. They follow from the netlists.
