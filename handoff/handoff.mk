@@ -96,11 +96,12 @@ handoff: $(foreach stepping,$(HANDOFF_STEPPINGS),handoff-$(stepping))
 # The check on damaged copies of the delivered SDC, for one stepping and mode
 HANDOFF_CASE_STEPPING ?= a0
 HANDOFF_CASE_MODE ?= func
+HANDOFF_CASE_ARGS = --source $(HANDOFF_SDC_$(HANDOFF_CASE_STEPPING)) --netlist $(HANDOFF_TOP_$(HANDOFF_CASE_STEPPING)).v \
+  --spef $(HANDOFF_TOP_$(HANDOFF_CASE_STEPPING)).spef --block-views "$(HANDOFF_BLOCK_VIEWS_$(HANDOFF_CASE_STEPPING))" \
+  --partition-netlists "$(HANDOFF_SLICE_$(HANDOFF_CASE_STEPPING)).v $(HANDOFF_PACKER_$(HANDOFF_CASE_STEPPING)).v" \
+  --platform $(PLATFORM_DIR) --sta $(HANDOFF_STA)
+
 .PHONY: check-handoff-cases
 check-handoff-cases: $(HANDOFF_DIR)/work/$(HANDOFF_CASE_STEPPING)/xfb_top_$(HANDOFF_CASE_MODE).sdc
-	@BUILD=$(BUILD) PYTHON=$(PYTHON) SDC=$< MODE=$(HANDOFF_CASE_MODE) \
-	CHECK_ARGS='--source $(HANDOFF_SDC_$(HANDOFF_CASE_STEPPING)) --netlist $(HANDOFF_TOP_$(HANDOFF_CASE_STEPPING)).v \
-	  --spef $(HANDOFF_TOP_$(HANDOFF_CASE_STEPPING)).spef --block-views "$(HANDOFF_BLOCK_VIEWS_$(HANDOFF_CASE_STEPPING))" \
-	  --partition-netlists "$(HANDOFF_SLICE_$(HANDOFF_CASE_STEPPING)).v $(HANDOFF_PACKER_$(HANDOFF_CASE_STEPPING)).v" \
-	  --platform $(PLATFORM_DIR) --sta $(HANDOFF_STA)' \
+	@BUILD=$(BUILD) PYTHON=$(PYTHON) SDC=$< MODE=$(HANDOFF_CASE_MODE) CHECK_ARGS='$(HANDOFF_CASE_ARGS)' \
 	sh tests/cases/handoff/run_cases.sh
