@@ -366,3 +366,13 @@ One row for each layout run that decided something; records of bench and other r
      - 0 in the route
      - 13,859
      - 2,206
+   * - r20
+     - top (45 um strip), hand-off build
+     - routed with violations; the ECO stage stopped at extraction (20 shorts)
+     - -209.7 (routed, the flow's repair)
+     - -10,791.8
+     - -4.5
+     - 98 gcells
+     - 191
+     - 32,421 (global route)
+     - 4,442 (global route)
