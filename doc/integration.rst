@@ -77,7 +77,7 @@ Both resets are active low and may be asserted asynchronously. Each is released 
 Port budgets
 ------------
 
-Each budget is the delay outside the unit, as ``set_input_delay`` and ``set_output_delay`` give it. An input may arrive up to that long after the clock edge, and an output must reach its port that long before the next edge. Every budget counts from the mean clock arrival at the unit's registers, which the SDC names as the ``-reference_pin`` of each port delay, so the chip's launch and capture registers must be balanced to that arrival. Every minimum delay is 0.
+Each budget is the delay outside the unit, as ``set_input_delay`` and ``set_output_delay`` give it. An input may arrive up to that long after the clock edge, and an output must reach its port that long before the next edge. Every budget counts from the mean clock arrival at the unit's registers, which the SDC names as the ``-reference_pin`` of each port delay, so the chip times its side of each port path against that arrival. Every minimum delay is 0.
 
 .. list-table::
    :header-rows: 1
