@@ -72,6 +72,8 @@ It runs the testbench, its mutants and coverage at every level as sign-off runs 
 | `make check-floorplan-LEVEL` | the floorplan and scan check of a placed level |
 | `make formal-packer` | proof of the packer's write queue order |
 | `make pictures` | copies the layout pictures into `doc/images` |
+| `make handoff`, `make handoff-a0`, `make handoff-b0` | the views that chip integration receives for each stepping, in `build/handoff/a0` and `build/handoff/b0` (Integration notes, Hand-off views) |
+| `make check-handoff-cases` | the hand-off SDC check on damaged copies of a delivered SDC |
 
 `build/` holds every result and can be a link to a cache folder. A stage is redone when the content of one of its committed sources changes, not its date, so a fresh checkout over a cached build redoes nothing. Results that a stage reads from an earlier stage (a partition's views at the top, for example) are judged by date, so a rebuilt partition makes the top's stages run again even when its files come out the same. One make command rebuilds every result from the committed files.
 
@@ -88,7 +90,8 @@ It runs the testbench, its mutants and coverage at every level as sign-off runs 
 | `designs/`, `signoff/` | design descriptions, sign-off configurations, locked limits and the open items (`signoff/pending`) |
 | `checks/` | the project's own checks |
 | `tests/cases/` | damaged inputs that each own check must fail on |
-| `doc/` | specification, interface, floorplan, constraints and design review |
+| `handoff/` | the hand-off target, its SDC generator and the script that fills each stepping's folder |
+| `doc/` | specification, interface, floorplan, constraints, integration notes and design review |
 | `runs/` | table of runs and their records |
 
 ## Open items
@@ -101,4 +104,5 @@ Every sign-off miss below stands in `signoff/pending` with its figure.
 - No path that enters the packer's append loop from outside it keeps the 250 ps reserve (87.7 ps from other registers and 68.4 ps from inputs in r19). Change 1 leaves the paths from registers as they are and takes 7.5 to 13.6 ps from the `rst_n` paths by load (r19, Timing constraints).
 - Stepping B0: every tied spare pin now has a via and a stub of its own in A0 (r19). On the rebuilt packer change 1 is equivalent to the patched RTL, equals A0 through M1 and passes sign-off's frozen, slack, routing and drc checks (r19). The top's ECO has not been run on a routed top of the current floor plan, nor the top's B0 sign-off.
 - `make signoff` has not yet been run end to end from a clean checkout.
+- `make handoff` stops at the top's ECO stage, whose extraction refuses the top's route (191 router violations and 20 shorts in r20). It was run to its end only on a stand-in top (r20), so no hand-off of either stepping exists yet.
 - The sign-off command does not trace scan chains; `checks/` holds the project's own scan flush, four-state reset, SLVT, spare, power, flat timing and skew, floorplan and stage checks, each seen to fail on the damaged inputs in `tests/cases/`. See `doc/verification.rst` for the bench's known limits and the mutants that survive.
