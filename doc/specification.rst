@@ -35,7 +35,7 @@ Targets
    * - Spares
      - 2% of each level's instances, flops included, spread evenly, on existing clock leaves and scan chains
    * - Static IR drop
-     - 2.5% of each rail in all: 1.5% at the top and 1.0% inside each partition, with 4 mW for each ``fakeram7_64x256`` and 2 mW for each smaller SRAM
+     - 2.5% of each rail in all: 2.0% at the top and 0.5% inside each partition, with 4 mW for each ``fakeram7_64x256`` and 2 mW for each smaller SRAM
    * - Append-loop setup slack
      - At least 250 ps at SS after routing, kept for stepping B0
    * - Outline
