@@ -233,3 +233,17 @@ Unchecked and open
 - The wiring check counts 4,189 dead ends and overlaps at the A0 tie nets' stubs, which hide the ECO's own count unless A0's is taken off.
 - No path entering the append loop has the 250 ps reserve, and every ``rst_n`` path loses slack in B0 (13.6 ps to ``room[103]``).
 - The packer's port skew from its delayed AXI ready clock gates (r16) was not looked at again.
+
+Whole B0 sign-off
+-----------------
+
+The B0 packer was then run whole through the sign-off command from the patched copy, with ``--record``, on the ECO database of the packer that r17 signed off (``make b0-packer b0-synth-xfb_packer``, then ``signoff run signoff/xfb_packer_b0.toml -j 4 --record`` in ``build/b0/src``, on commit ce22f2a). A first run failed its design check only because the copy held no documents, and the copy now takes ``doc/`` too. Lines from the second run::
+
+    PASS  frozen       7 of 7 items passed, 154 s
+    PASS  slack        30 of 30 items passed, 414 s
+    PASS  gatesim      24 of 24 items passed, 2484 s
+    PASS  mutants      2 of 2 items passed, 2533 s
+    SIGNOFF PASS xfb_packer_b0: 27 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults, record
+
+Setup is +12.9 ps at SS and hold +4.1 ps. The lock check has nothing to compare from inside the copy, which holds the same limit files as the project. The top's B0 ECO and its sign-off wait for a routed top.
+

@@ -396,6 +396,16 @@ One row for each layout run that decided something; records of bench and other r
      - 0 in the route
      - 13,859
      - 2,206
+   * - r19
+     - packer, B0 (whole sign-off)
+     - B0 ECO on r17's packer, whole sign-off (``SIGNOFF PASS``)
+     - +12.9 (sign-off)
+     - 0
+     - +4.1
+     - 0
+     - 0 (sign-off routing and drc pass)
+     - 49,263
+     - 8,281
    * - r20
      - top (45 um strip), hand-off build
      - routed with violations; the ECO stage stopped at extraction (20 shorts)

@@ -14,6 +14,20 @@ xfb_packer,setup_slack_ns,0.012906
 xfb_packer,synth_cells,35339
 xfb_packer,timed_endpoints,49130
 xfb_packer,wire_length_um,375528
+xfb_packer_b0,bench_cycles_per_ktri,1000
+xfb_packer_b0,bench_end_to_beat_cycles,12
+xfb_packer_b0,cell_area_um2,8281.32
+xfb_packer_b0,core_area_um2,15930.2
+xfb_packer_b0,die_area_um2,16551.7
+xfb_packer_b0,excepted_endpoints,0
+xfb_packer_b0,exceptions,1
+xfb_packer_b0,hold_slack_ns,0.004145
+xfb_packer_b0,period_ns,0.888
+xfb_packer_b0,power_mw,5.33768
+xfb_packer_b0,setup_slack_ns,0.012917
+xfb_packer_b0,synth_cells,34843
+xfb_packer_b0,timed_endpoints,49132
+xfb_packer_b0,wire_length_um,375610
 xfb_slice,bench_cycles_per_ktri,1000
 xfb_slice,bench_end_to_beat_cycles,12
 xfb_slice,cell_area_um2,2205.55

@@ -102,7 +102,7 @@ Every sign-off miss below stands in `signoff/pending` with its figure.
 - The top's die is 102,520 um2 against its goal of 92,000 um2: with a 30 um strip (90,952 um2) the whole result bus did not fit where the strip meets the packer's foot (7,712 gcells over, r17).
 - Until the top passes, its sign-off figures are r12's, on the old floor plan: its IR drop (3.18% / 2.48%) misses the 2.0% share. The new grid, judged by our own solver run on the placed r16 top, gives 0.72% / 1.22%.
 - No path that enters the packer's append loop from outside it keeps the 250 ps reserve (87.7 ps from other registers and 68.4 ps from inputs in r19). Change 1 leaves the paths from registers as they are and takes 7.5 to 13.6 ps from the `rst_n` paths by load (r19, Timing constraints).
-- Stepping B0: every tied spare pin now has a via and a stub of its own in A0 (r19). On the rebuilt packer change 1 is equivalent to the patched RTL, equals A0 through M1 and passes sign-off's frozen, slack, routing and drc checks (r19). The top's ECO has not been run on a routed top of the current floor plan, nor the top's B0 sign-off.
+- Stepping B0: every tied spare pin now has a via and a stub of its own in A0 (r19). On the rebuilt packer change 1 is equivalent to the patched RTL, equals A0 through M1 and passes sign-off's frozen, slack, routing and drc checks (r19). The B0 packer passes the sign-off command whole (`SIGNOFF PASS xfb_packer_b0: 27 passed`, r19). The top's ECO has not been run on a routed top of the current floor plan, nor the top's B0 sign-off.
 - `make signoff` has not yet been run end to end from a clean checkout.
 - `make handoff` stops at the top's ECO stage, whose extraction refuses the top's route (191 router violations and 20 shorts in r20). It was run to its end only on a stand-in top (r20), so no hand-off of either stepping exists yet.
 - The sign-off command does not trace scan chains; `checks/` holds the project's own scan flush, four-state reset, SLVT, spare, power, flat timing and skew, floorplan and stage checks, each seen to fail on the damaged inputs in `tests/cases/`. See `doc/verification.rst` for the bench's known limits and the mutants that survive.
