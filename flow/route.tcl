@@ -55,6 +55,30 @@ check_routed_timing $ROUTE_MIN_SETUP_SLACK $ROUTE_MIN_HOLD_SLACK
 
 source $flow_dir/spare_stubs.tcl
 
+# WALLS OPEN
+# A wall steers the global routes round a channel's end. The global router
+# still takes a few wires through it as overflow where the way round is
+# crowded, and each of them became a short with the wall (126 of the 137
+# violations left in r17 trial x). The walls go before detailed routing,
+# which then has the real tracks there for those few wires.
+if {[info exists ROW_CHANNEL_WALL_LAYERS]} {
+  set wall_min_height [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set walls_removed 0
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [lsearch -exact $ROW_CHANNEL_WALL_LAYERS [$layer getName]] < 0} {
+      continue
+    }
+    if {[$box getDY] < $wall_min_height} {
+      continue
+    }
+    odb::dbObstruction_destroy $obstruction
+    incr walls_removed
+  }
+  puts "Wall obstructions removed: $walls_removed"
+}
+
 # DETAILED ROUTE
 # ROUTE_END_ITER caps the router's iterations where a level would otherwise
 # spend hours on its last violations; sign-off then counts what is left.
