@@ -37,15 +37,36 @@ remove_fillers
 global_route -start_incremental
 
 # BLOCK CLOCK DELAYS
-# A partition whose registers the tree reaches ahead of the top's misses its
-# port budgets at the top, which count from the top's mean arrival: inputs
-# arrive late at its registers, and hold repair pads its outputs.
-foreach {pin count} $ECO_CLOCK_DELAYS {
-  for {set index 0} {$index < $count} {incr index} {
-    set buffer [insert_buffer -buffer_cell $ECO_CLOCK_DELAY_CELL -load_pins [get_pins $pin] \
+# The tree is balanced on estimated wires. On extracted ones the top's
+# registers came 130 to 190 ps after the partitions' (r17 trial x), and
+# inputs then reached a partition's registers late while its outputs had
+# time to spare. Delay cells go ahead of each partition's clock pin, one at a
+# time, while they raise the worst setup slack of the paths through its pins.
+proc block_setup_slack {instance} {
+  set pins [get_pins $instance/* -filter "direction != input || name != clk"]
+  set path [lindex [find_timing_paths -path_delay max -through $pins -group_path_count 1] 0]
+  return [get_property $path slack]
+}
+foreach instance [lsort [concat {*}[lmap lef $BLOCK_LEFS {instances_of [file rootname [file tail $lef]]}]]] {
+  set pin [get_pins $instance/clk]
+  set start [get_property $pin arrival_max_rise]
+  set slack [block_setup_slack $instance]
+  set start_slack $slack
+  set count 0
+  while {$count < $ECO_CLOCK_DELAY_LIMIT} {
+    set buffer [insert_buffer -buffer_cell $ECO_CLOCK_DELAY_CELL -load_pins $pin \
       -buffer_name eco_clock_delay -net_name eco_clock_delay]
+    set new_slack [block_setup_slack $instance]
+    if {$new_slack <= $slack} {
+      remove_buffers [get_full_name $buffer]
+      break
+    }
     set_dont_touch $buffer
+    set slack $new_slack
+    incr count
   }
+  puts [format "Clock delay cells ahead of %s: %d, pin arrival %.1f to %.1f ps, worst setup slack through its pins %.1f to %.1f ps" \
+    $instance/clk $count $start [get_property $pin arrival_max_rise] $start_slack $slack]
 }
 
 # HOLD DELAYS

@@ -73,6 +73,8 @@ set SCAN_ENABLE_SETUP shift           ;# timed for setup in shift mode only
 set CTS_BUFFERS {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set CTS_MAX_SKEW 30                 ;# ps, inside the 100 ps across the hierarchy
 set CTS_MAX_SLEW 70                 ;# ps at the slow corner
+set CTS_BUFFER_DISTANCE 50          ;# um
+set CTS_CLUSTER_DIAMETER 40         ;# um
 # The tree spans the die: on M2 to M4 its long nets added up to 190 ps a
 # level after global routing, against the M5 wires that the tree was built for.
 set CLOCK_ROUTING_LAYERS M5-M7
@@ -105,12 +107,10 @@ set ROUTE_MIN_HOLD_SLACK -300
 set ROUTE_END_ITER 6
 
 # ROUTED ECO
-# Routed, the packer's registers were reached about 30 ps ahead of the top's
-# mean arrival: axi_wready missed setup into the packer by 30.9 ps, and hold
-# repair put eight buffers behind each AXI output, which then missed setup by
-# 14 ps. Two small buffers ahead of its clock pin move it by about 50 ps.
-set ECO_CLOCK_DELAYS {u_packer/clk 2}
-set ECO_CLOCK_DELAY_CELL BUFx2_ASAP7_75t_R
+# Delay cells ahead of a partition's clock pin, added while they raise the
+# worst setup slack through its pins.
+set ECO_CLOCK_DELAY_LIMIT 12
+set ECO_CLOCK_DELAY_CELL BUFx4_ASAP7_75t_R   ;# a BUFx2 left 108 ps of slew at a slice's clock pin
 set ECO_PORTS_REPADDED {axi_*}
 # In scan shift presetn reaches the first stage of its synchronizer 8.5 ps
 # too early at FF (r12).
