@@ -10,6 +10,9 @@ global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
 # is placed again with the channels open.
 if {$FLOORPLAN_STYLE eq "top"} {
   set moved [concat [move_input_registers] [move_pair_registers]]
+  if {[info exists QUEUE_REGISTERS]} {
+    lappend moved {*}[move_queue_registers]
+  }
   open_channels
   foreach inst $moved {
     $inst setPlacementStatus FIRM

@@ -208,3 +208,43 @@ proc driver_cells {inst} {
   return $drivers
 }
 
+
+# WRITE QUEUE
+# The write queue's entries and state feed the port registers of all four
+# slices, which stand beside the slices' pins from the west column's edge to
+# the packer channel. Placed by the placer, the queue stood at the west
+# column's east edge, and its paths to slice 1's port registers ran about
+# 330 um and missed setup by 183 ps (r21 b). It stands in the strip under the
+# gap between the south slices, half way along the port registers, as a grid
+# of QUEUE_BOX um (width and height) whose top edge lies QUEUE_BOX_GAP below
+# the slices.
+proc move_queue_registers {} {
+  global QUEUE_REGISTERS QUEUE_BOX QUEUE_BOX_GAP SLICE_ORDER dbu
+  set block [ord::get_db_block]
+  set queue {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^$QUEUE_REGISTERS" [string map {\\ {}} [$inst getName]]]} {
+      lappend queue [$inst getName]
+    }
+  }
+  lassign $SLICE_ORDER slice0 slice1 slice2 slice3
+  set center_x [expr {([lindex [inst_box $slice2] 2] + [lindex [inst_box $slice3] 0]) / 2.0}]
+  set top_y [expr {[lindex [inst_box $slice2] 1] - $QUEUE_BOX_GAP}]
+  lassign $QUEUE_BOX width height
+  set columns [expr {int(ceil(sqrt([llength $queue] * $width / $height)))}]
+  set rows [expr {int(ceil(double([llength $queue]) / $columns))}]
+  set index 0
+  set moved {}
+  foreach name [lsort -dictionary $queue] {
+    set inst [$block findInst $name]
+    set column [expr {$index % $columns}]
+    set row [expr {$index / $columns}]
+    set x [expr {$center_x - $width / 2.0 + ($column + 0.5) * $width / $columns}]
+    set y [expr {$top_y - ($row + 0.5) * $height / $rows}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    lappend moved $inst
+    incr index
+  }
+  puts "Write queue: [llength $moved] registers moved to a grid of $columns by $rows under the gap between the south slices"
+  return $moved
+}

@@ -17,6 +17,9 @@ set ROW_CHANNEL_WALL 1.0            ;# um of horizontal layers closed at the row
 set ROW_CHANNEL_WALL_ENDS {west}
 set ROW_CHANNEL_WALL_LAYERS {M2 M4 M6}
 set SELECT_PAIR_REGISTERS {u_select\.pair_data}   ;# name pattern, indexed by pair and bit
+set QUEUE_REGISTERS {u_ingress\.u_write_queue\.(entry_data|entry_ahead|stored)}   ;# name pattern
+set QUEUE_BOX {40.0 20.0}          ;# um, width and height
+set QUEUE_BOX_GAP 6.0              ;# um below the slices, clear of the pair registers
 set EAST_GAP 3.024                  ;# packer to the die's east edge: AXI wires on M4 and M6
 set MACRO_HALO 1.08
 set TAP_DISTANCE 25
