@@ -8,18 +8,7 @@ source $flow_dir/session.tcl
 # sinks, behind the root gate like the registers.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-# Long clock nets are read far later on routed wires than the tree builder
-# foresees: a 637 um net with six loads had slews of 320 ps at its far end
-# and put the west column's registers 100 ps after the others (r17 trial x).
-# Buffers at most CTS_BUFFER_DISTANCE apart and clusters of at most
-# CTS_CLUSTER_DIAMETER keep each clock net short.
 set cts_options {}
-if {[info exists CTS_BUFFER_DISTANCE]} {
-  lappend cts_options -distance_between_buffers $CTS_BUFFER_DISTANCE
-}
-if {[info exists CTS_CLUSTER_DIAMETER]} {
-  lappend cts_options -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER
-}
 run_hook cts_options
 clock_tree_synthesis -buf_list $CTS_BUFFERS {*}$cts_options
 report_cts -out_file $report_dir/5_cts.tree.rpt

@@ -76,8 +76,6 @@ set SCAN_ENABLE_SETUP shift           ;# timed for setup in shift mode only
 set CTS_BUFFERS {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set CTS_MAX_SKEW 30                 ;# ps, inside the 100 ps across the hierarchy
 set CTS_MAX_SLEW 70                 ;# ps at the slow corner
-set CTS_BUFFER_DISTANCE 50          ;# um
-set CTS_CLUSTER_DIAMETER 40         ;# um
 # The tree spans the die: on M2 to M4 its long nets added up to 190 ps a
 # level after global routing, against the M5 wires that the tree was built for.
 set CLOCK_ROUTING_LAYERS M5-M7
