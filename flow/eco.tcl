@@ -119,9 +119,14 @@ if {[llength $hold_buffers] > 0} {
 }
 
 # REPAIR
-# Only ends that miss are mended, so that the edits stay few. A hold margin
-# just under zero also ends the padding of ends that meet hold narrowly.
-repair_timing -hold -hold_margin -0.1
+# Only ends that miss are mended, so that the edits stay few. Sign-off's own
+# extraction read hold up to 17 ps worse than the flow's at SS and found misses
+# at TT, which the flow does not time (r21 c), so hold keeps ECO_HOLD_MARGIN.
+# Slew is left to the routed repair below: repair_design here also buffered
+# 4,959 nets over the partitions for sharper edges, which no limit asks for,
+# and the detailed route that followed did not converge (r21 f).
+run_hook eco_repair_options
+repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
@@ -142,6 +147,11 @@ puts "Nets rerouted: $changed"
 global_route -end_incremental
 detailed_route -output_drc $report_dir/6_eco.drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
   -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+
+# REPAIR ON ROUTED WIRES
+# The same step as after the route stage, for the slew and load limits that
+# the edits above leave broken, on extracted wires.
+run_hook routed_repair
 
 set antenna_count [check_antennas -report_file $report_dir/6_eco.antenna.rpt]
 puts "Antenna violations: $antenna_count"

@@ -113,6 +113,7 @@ set ROUTE_END_ITER 6
 set ECO_CLOCK_DELAY_LIMIT 12
 set ECO_CLOCK_DELAY_CELL BUFx4_ASAP7_75t_R   ;# a BUFx2 left 108 ps of slew at a slice's clock pin
 set ECO_PORTS_REPADDED {axi_*}
+set ECO_HOLD_MARGIN 10              ;# ps
 # In scan shift presetn reaches the first stage of its synchronizer 8.5 ps
 # too early at FF (r12).
 set ECO_HOLD_DELAYS {{u_reset_apb.stage1$_DFF_P_/D} 2}
