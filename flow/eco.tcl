@@ -33,6 +33,16 @@ foreach net [$block getNets] {
   }
 }
 
+# SPARES STAY
+# The spares carry vias and stubs drawn at their pins, which legalization
+# does not move with them. In r21 g the ECO stage's buffers pushed three
+# spares aside by up to 108 nm, and a tie stub shorted an output stub on M1.
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([0-9]+_[0-9]+|tie_[0-9]+)$} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -152,6 +162,105 @@ detailed_route -output_drc $report_dir/6_eco.drc.rpt -bottom_routing_layer $MIN_
 # The same step as after the route stage, for the slew and load limits that
 # the edits above leave broken, on extracted wires.
 run_hook routed_repair
+
+# SLEW ON LONG WIRES
+# Wires over the partitions cannot be buffered, and where M7 is crowded the
+# router takes them round: after the routed repair of r21 g, 36 pins were
+# over the slew limit, most behind 150 to 290 um of wire from a BUFx3 or
+# BUFx4. The cell that drives each such net takes the strongest drive of its
+# function and threshold voltage (for a buffer BUFx12f at most), and only the
+# resized cells move.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $pnr_dir/6_eco_repaired.spef
+foreach corner $corners {
+  read_spef -corner $corner $pnr_dir/6_eco_repaired.spef
+}
+proc slew_violators {file} {
+  report_check_types -max_slew -violators > $file
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set pins {}
+  foreach line $lines {
+    if {[string match "*VIOLATED*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return $pins
+}
+proc strongest_drive {master} {
+  if {![regexp {^([A-Za-z0-9]+)x([0-9]+)f?_ASAP7_75t_(R|L|SL)$} $master -> function drive vt]} {
+    return ""
+  }
+  set best ""
+  foreach lib_cell [get_lib_cells -quiet */${function}x*_ASAP7_75t_$vt] {
+    set name [get_name $lib_cell]
+    if {![regexp "^${function}x(\[0-9\]+)f?_ASAP7_75t_$vt\$" $name -> size]} {
+      continue
+    }
+    if {$function eq "BUF" && $size > 12} {
+      continue
+    }
+    if {$size > $drive} {
+      set best $name
+      set drive $size
+    }
+  }
+  return $best
+}
+set resized {}
+foreach pin_name [slew_violators $report_dir/6_eco.slew.rpt] {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    continue
+  }
+  if {[get_property $pin direction] eq "output"} {
+    set driver $pin
+  } else {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  }
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  set name [get_full_name $cell]
+  if {$name in $resized || [string match clkbuf* $name] || [string match eco_clock_delay* $name]} {
+    continue
+  }
+  set stronger [strongest_drive [get_property $cell ref_name]]
+  if {$stronger eq "" || [[[ord::get_db_block] findInst $name] isDoNotTouch]} {
+    continue
+  }
+  replace_cell $name $stronger
+  lappend resized $name
+}
+puts "Cells resized for slew: [llength $resized]"
+if {[llength $resized] > 0} {
+  set locked {}
+  set moving [lmap name $resized {[ord::get_db_block] findInst $name}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moving} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $moving {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/6_eco_slew.drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+    -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+}
 
 set antenna_count [check_antennas -report_file $report_dir/6_eco.antenna.rpt]
 puts "Antenna violations: $antenna_count"
