@@ -158,11 +158,6 @@ global_route -end_incremental
 detailed_route -output_drc $report_dir/6_eco.drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
   -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
 
-# REPAIR ON ROUTED WIRES
-# The same step as after the route stage, for the slew and load limits that
-# the edits above leave broken, on extracted wires.
-run_hook routed_repair
-
 # SLEW ON LONG WIRES
 # Wires over the partitions cannot be buffered, and where M7 is crowded the
 # router takes them round: after the routed repair of r21 g, 36 pins were
@@ -261,6 +256,13 @@ if {[llength $resized] > 0} {
   detailed_route -output_drc $report_dir/6_eco_slew.drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
     -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
 }
+
+# REPAIR ON ROUTED WIRES
+# The same step as after the route stage, on extracted wires. It comes last:
+# after it, an incremental global route of the resized cells' nets rerouted
+# far more than those nets, and detailed routing ended at 2,450 violations
+# (r21 h).
+run_hook routed_repair
 
 set antenna_count [check_antennas -report_file $report_dir/6_eco.antenna.rpt]
 puts "Antenna violations: $antenna_count"
