@@ -18,7 +18,6 @@ PNR_CTS := flow/cts.tcl flow/report.tcl flow/clock_report.tcl $(wildcard $(PNR_H
 PNR_ROUTE := flow/route.tcl flow/spare_stubs.tcl flow/report.tcl flow/clock_report.tcl $(wildcard $(PNR_HOOKS)/pnr_routed_repair.tcl)
 PNR_FINAL := flow/final.tcl flow/report.tcl flow/clock_report.tcl flow/final_checks.tcl
 PNR_ECO := flow/eco.tcl
-PNR_ECO_SLEW := flow/eco_slew.tcl
 
 # Levels whose routed database gets a scripted ECO before the final stage
 ECO_LEVELS := xfb_top
@@ -59,7 +58,7 @@ endef
 
 define pnr_level
 NETLIST_$(1) ?= $(BUILD)/$(1)/synth/synth.v
-FINAL_FROM_$(1) := $(if $(filter $(1),$(ECO_LEVELS)),6_eco_slew,6_route)
+FINAL_FROM_$(1) := $(if $(filter $(1),$(ECO_LEVELS)),6_eco,6_route)
 SDC_$(1) ?= constraints/$(1).sdc
 
 $(BUILD)/$(1)/pnr/1_floorplan.odb: $$(NETLIST_$(1)) $$(BLOCK_LEFS_$(1)) $$(BLOCK_VIEWS_$(1)) \
@@ -85,9 +84,6 @@ $(call pnr_stage,$(1),route,6_route,$(REPAIR_CORNERS))
 
 $(BUILD)/$(1)/pnr/6_eco.odb: $(BUILD)/$(1)/pnr/6_route.odb $$(call stamp,flow/$(1).tcl $(PNR_COMMON) $(PNR_ECO))
 $(call pnr_stage,$(1),eco,6_eco,$(REPAIR_CORNERS))
-
-$(BUILD)/$(1)/pnr/6_eco_slew.odb: $(BUILD)/$(1)/pnr/6_eco.odb $$(call stamp,flow/$(1).tcl $(PNR_COMMON) $(PNR_ECO_SLEW))
-$(call pnr_stage,$(1),eco_slew,6_eco_slew,$(REPAIR_CORNERS))
 
 $(BUILD)/$(1)/pnr/final.odb: $(BUILD)/$(1)/pnr/$$(FINAL_FROM_$(1)).odb $$(call stamp,flow/$(1).tcl $(PNR_COMMON) $(PNR_FINAL))
 $(call pnr_stage,$(1),final,final,$(REPAIR_CORNERS))
