@@ -49,7 +49,7 @@ define pnr_stage
 	@start=$$$$(date +%s); \
 	LEVEL=$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(BUILD)/$(1)/pnr THREADS=$(THREADS) \
 	NETLIST=$$(NETLIST_$(1)) SDC=$$(SDC_$(1)) BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" CORNERS="$(4)" \
-	FINAL_FROM=$$(FINAL_FROM_$(1)) $(PNR) flow/$(2).tcl > $(BUILD)/$(1)/pnr/logs/$(3).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/pnr/logs/$(3).log; exit 1; }; \
+	FINAL_FROM=$$(FINAL_FROM_$(1)) $(PNR) flow/$(2).tcl > $(BUILD)/$(1)/pnr/logs/$(3).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/pnr/logs/$(3).log; rm -f $(BUILD)/$(1)/pnr/$(3).odb; exit 1; }; \
 	if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(BUILD)/$(1)/pnr/logs/$(3).log; then \
 	  echo "$(1): $(3): a constraint matches nothing"; rm -f $(BUILD)/$(1)/pnr/$(3).odb; exit 1; \
 	fi; \
