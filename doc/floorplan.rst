@@ -172,9 +172,11 @@ The placement density is 0.50.
 
 Both channels are closed while the top's logic is placed, so that all of it goes to the strip and the west column. Each partition input's register, together with the buffers and inverters between it and the pin, is then moved just outside the pin that it drives: into the row channel for the north slices and into the strip for the south slices and the packer's foot. Each pair register of the select pipeline, which merges one result bit of a north slice and of the south slice below it, is moved with its two merge gates under the south slice's pin of that bit, so that the north slice's bit comes straight down on M7 and every bit runs east to the packer once. The moved cells then stay fixed while the rest is placed again with the channels open.
 
-A wall on M2, M4 and M6, 1 um wide, closes the row channel's west end. The write data then reach the north slices' port registers from the strip on M7. Through the open end they came in once for each buffered branch, 611 wires on 691 tracks.
+A wall on M2, M4 and M6, 1 um wide, closes the row channel's west end while the top is placed and routed globally. The write data then reach the north slices' port registers from the strip on M7. Through the open end they came in once for each buffered branch, 611 wires on 691 tracks. Global routing still takes a few wires through the wall as overflow where the way round is crowded, so the wall is taken out before detailed routing, which then has the real tracks there for them. With the wall in place those wires were shorts against it (126 of 137 violations in r17, trial x).
 
-The run record of r17 gives the trials behind this arrangement and what crossed each crowded cut. Its last trial routes to 137 violations, and its extracted timing misses setup by 252.8 ps on the write data from the ingress queue to the port registers and hold by 93.2 ps, so the top is not yet through its final stage.
+The write queue's 542 registers feed the port registers of all four slices, which stand from the west column's edge to the packer channel. They are placed in a 40 x 20 um grid in the strip, 6 um under the gap between the south slices, before the second placement pass, and the logic around them follows. At the west column's east edge, where the placer had put them, their paths to slice 1's port registers ran about 330 um and missed setup by 183 ps after routing (r21).
+
+The run record of r17 gives the trials behind this arrangement and what crossed each crowded cut, and that of r21 the trials on the clock tree, the queue and the ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +349,9 @@ The packer's append loop keeps 264.6 ps to the clock at the slow corner on the b
 
 The top's tree is built the same way, without a root gate. The partitions' clock pins are sinks whose insertion delay comes from their timing views, so the tree reaches the packer's pin first and the slices' pins later, by the difference of their insertion delays. The tree's nets are routed on M5 to M7 only, since on lower layers its long nets across the die added up to 190 ps a level. The top routes signals on M2 to M7, and up to 200 gcells over capacity may be left to the detailed router, whose first call is capped at six iterations (46 were left in r17, trial x).
 
-Inferred clock gates at the top drive 32 register bits at most, so each stands beside its registers, and the select pipeline's registers have the RTL's own gates. Global routes put the top's register clock arrivals 130 to 400 ps later than the tree's estimate (r17). Neither setup nor hold is therefore repaired on the top's global routes, only behind the tree and on extracted wires. The routed tree does not match the estimate either: in r17 the ingress queue's registers were reached 196 ps after the row channel's port registers, against a skew bound of 30 ps. After routing, a scripted ECO stage moves the packer's clock pin about 50 ps later with two small buffers, because the tree reached the packer's registers ahead of the top's mean arrival, which the AXI port budgets count from. It then takes out the AXI outputs' hold buffers that the fast corner's hold margin can spare and routes the changed nets again. Run r12 gives the figures: setup +6.4 ps at SS at sign-off, and a flat skew of 93.0 ps at SS and 83.7 ps at FF over every fabric register and SRAM clock pin.
+Inferred clock gates at the top drive 32 register bits at most, so each stands beside its registers, and the select pipeline's registers have the RTL's own gates. Global routes put the top's register clock arrivals 130 to 400 ps later than the tree's estimate (r17). Neither setup nor hold is therefore repaired on the top's global routes, only behind the tree and on extracted wires. The routed tree does not match the estimate either, and it misses most on long nets: in r17 a 637 um clock net with six loads had slews of 320 ps at its far end, and the top's registers came 130 to 190 ps after the partitions' once extracted. Bounding the tree's nets (buffers at most 50 um apart, clusters of 40 um) balanced it better on the same placement, but with the write queue in the strip it gave a tree of 27 levels and 1.3 ns, and a port budget pays the 5% derate on the whole tree of the register behind it. The tree is therefore built without bounds (270 to 722 ps on its estimate in r21).
+
+After routing, a scripted ECO stage sets each partition's clock against the top's. It adds delay cells (``BUFx4_ASAP7_75t_R``) ahead of a partition's clock pin, one at a time, while the worst setup slack through that partition's pins rises, up to twelve. It takes out the AXI outputs' hold buffers that the fast corner's hold margin can spare, repairs hold to a margin of 10 ps and setup to 0 at SS and FF, routes the changed nets again and ends with the same repair on extracted wires as the route stage. The margin is there because sign-off's own timing read hold up to 17 ps worse than the flow at SS and found misses at TT, which the flow does not time (r21).
 
 The tree builder clusters sinks by place, and the spare groups are spread evenly, so it gives spare flops that stand apart from other registers leaf buffers of their own (29 of 37 spare flops in the slice in r13, 95 of 145 in the packer in r10). Those leaves are part of the A0 tree, so an ECO that uses one of these flops draws no clock wire. The spare check therefore asks that every spare flop hangs on its clock's tree and reports how many share a leaf with other registers.
 

@@ -416,3 +416,23 @@ One row for each layout run that decided something; records of bench and other r
      - 191
      - 32,421 (global route)
      - 4,442 (global route)
+   * - r21
+     - top, trial b (tree bounded, walls out before detailed routing)
+     - ECO stage on a copy
+     - -81.1 (extracted, the flow's)
+     - not read
+     - +0.6
+     - 53 gcells
+     - 7
+     - not read
+     - not read
+   * - r21
+     - top, built by make (write queue in the strip, tree without bounds)
+     - final stage, GDS
+     - -32.7 (extracted, the flow's)
+     - -79.8
+     - -0.7 (FF)
+     - 46 gcells
+     - 0
+     - 36,940 after routing
+     - not read

@@ -4,15 +4,15 @@ Lleida-XFB is the transform-feedback capture unit of a mesh-shading GPU, one per
 
 ![Top level after placement](doc/images/xfb_top.png)
 
-The top level after detailed placement (run r17, trial x): slices 0 and 1 on the north row, 2 and 3 below, the packer as the east column, and the top's own logic in the south strip and the west column.
+The top level after detailed placement (run r21): slices 0 and 1 on the north row, 2 and 3 below, the packer as the east column, and the top's own logic in the south strip and the west column, with the write queue's registers under the gap between the south slices.
 
-**Status: not signed off.** Both partitions pass the sign-off command whole with `--record` on their current layouts (`SIGNOFF PASS`, r17): the slice with 28 checks and the packer with 27, the packer now taking its whole result bus at its foot and inside its port-skew window. Stepping B0's change 1 on that packer is equivalent to the patched RTL, equal to A0 through M1, and meets setup on the append loop (r19). The top does not yet pass its final stage. On its current floor plan (45 um strip, select pair registers under the south slices' pins, run r17) it routes to 137 violations, and its extracted timing misses setup by 252.8 ps on the write data from the ingress queue to the slices' port registers and hold by 93.2 ps. Its die (102,520 um2) misses the area goal of 92,000 um2, which a 30 um strip meets but does not route. The top's sign-off figures below are still r12's, on the old floor plan, and are marked as such. Every miss stands in `signoff/pending` with its figure. See "Open items".
+**Status: not signed off.** Both partitions pass the sign-off command whole with `--record` on their current layouts (`SIGNOFF PASS`, r17): the slice with 28 checks and the packer with 27. Stepping B0's change 1 on that packer is equivalent to the patched RTL, equal to A0 through M1, and passes its own whole sign-off (r19). The top now goes through its final stage with no router violation (r21). Its whole sign-off run fails on two checks: setup at SS misses by 12.5 ps on three ends, the north slices' scan inputs in functional mode, and 17 pins at SS are over the slew limit of 320 ps (worst 483 ps), on nets between the row channel and the strip that the router takes round over the south slices. Hold passes in both modes at SS, TT and FF, and so do the clock, IR drop, LVS and power checks. The die (102,520 um2) misses the area goal of 92,000 um2. Every miss stands in `signoff/pending` with its figure. See "Open items".
 
 **RTL freeze.** The RTL is frozen at commit 5097e75 (the select pipeline's simulation-only block merged into its checks; the last change to the synthesized logic is c09d197). From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit. The outlines are in "Outlines".
 
 ## Targets and results
 
-Figures come from the run and commit named beside them (records in `runs/`), with `CAPTURE_DWORDS` = 6. Layout figures rest on the SRAMs' typical-only timing view with a 10% derate and are estimates. Top-level figures from r12 are on the old floor plan (412.99 x 275.40 um) and the old partitions.
+Figures come from the run and commit named beside them (records in `runs/`), with `CAPTURE_DWORDS` = 6. Layout figures rest on the SRAMs' typical-only timing view with a 10% derate and are estimates. Top-level figures from r12 are on the old floor plan (412.99 x 275.40 um) and the old partitions; r21's are on the current one.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -20,15 +20,15 @@ Figures come from the run and commit named beside them (records in `runs/`), wit
 | End descriptor to first W beat | at most 16 cycles | 12 (worst of all bench runs) | r17 (packer sign-off bench), 0820b3f |
 | Setup at SS, slice / packer | met | +44.9 / +12.9 ps (sign-off) | r17, 0820b3f |
 | Hold, slice / packer | met | +19.1 / +4.0 ps (sign-off) | r17, 0820b3f |
-| Setup and hold at the top, sign-off | met in both modes at SS, TT and FF | not run on the current floor plan; its routed trial reads -252.8 ps setup and -93.2 ps hold, extracted (r17, c705b55); r12 (old floor plan): setup +6.4 ps at SS, hold +29.5 / +12.2 ps at SS / FF | r12, 49b7b07 |
+| Setup and hold at the top, sign-off | met in both modes at SS, TT and FF | setup -12.5 ps at SS in functional mode (3 ends, the north slices' scan inputs), met in shift; hold met in both modes at SS, TT and FF | r21, b3caebf |
 | Flat timing across the hierarchy | met in both modes at SS and FF | not run on the current floor plan; r12: setup +8.0 ps, hold +32.7 / +8.6 ps | r12, 49b7b07 |
 | Append-loop setup slack | at least 250 ps after routing | 261.7 ps on the loop in A0 and 51.5 ps after change 1 in B0; the worst paths entering it keep 87.7 and 68.4 ps | r19 |
 | Fabric skew across the hierarchy | at most 100 ps | not run on the current floor plan; r12: 93.0 ps at SS, 83.7 ps at FF | r12, c8a7deb |
-| Static IR drop | top 2.0%, each partition 0.5% | slice 0.34%, packer 0.38% (sign-off, r17); top 0.72% (VDD) and 1.22% (VSS) by our own solver run on the placed r16 top, not sign-off's; r12's routed top 3.18% / 2.48% | r16, r17 |
+| Static IR drop | top 2.0%, each partition 0.5% | slice 0.34%, packer 0.38% (sign-off, r17); top 0.86% (VDD) and 0.98% (VSS) (sign-off) | r17; r21, b3caebf |
 | Die area, slice | at most 12,300 um2 | 11,566 um2 (115.776 x 99.900 um) | r17, 0820b3f |
 | Die area, packer | 16,500 to 18,300 um2 | 16,552 um2 (78.192 x 211.680 um) | r17, 0820b3f |
-| Die area, top | at most 92,000 um2 | 102,520 um2 (392.256 x 261.360 um), not through its final stage; the 90,952 um2 outline with a 30 um strip does not route | r17, c705b55 |
-| DRC and router violations | none | slice and packer 0 (sign-off); top 137 after routing (r17, trial x) | r17 |
+| Die area, top | at most 92,000 um2 | 102,520 um2 (392.256 x 261.360 um); the 90,952 um2 outline with a 30 um strip does not route | r17; r21, b3caebf |
+| DRC and router violations | none | slice and packer 0 (sign-off); top 0 router violations after the ECO stage | r17; r21 |
 | Cells as placed, all levels | about 105,000 | at placement: 4 x 11,359 + 41,438 + 29,509 = 116,383 (slice 13,859 and packer 49,263 after routing) | r17 |
 | SLVT share per level | at most 25% | slice 0.0% (r13 D); packer 0.4%, top 0.0% (r12) | own check |
 | Idle standard-cell power | at most 15% of full load | not run on r16; r12: 13.88% | own check, r12 |
@@ -98,11 +98,11 @@ It runs the testbench, its mutants and coverage at every level as sign-off runs 
 
 Every sign-off miss below stands in `signoff/pending` with its figure.
 
-- The top does not pass its final stage (r17). With the select pair registers and their merge gates under the south slices' pins, a wall at the row channel's west end and a 45 um strip, it routes to 137 violations (20 of them shorts), and its extracted timing misses setup by 252.8 ps and hold by 93.2 ps. The setup misses are the write data from the ingress queue to the slices' port registers: the tree, built on estimated wires, leaves the queue's clock 196 ps after the port registers', and the wall sends the north slices' write data down the west column and along the strip. Next: balance the top's clock on routed wires, place the queue where the wall leaves the shortest way to all four slices, then the ECO and final stages, the whole sign-off, flat timing and skew, idle power and the B0 top ECO.
+- The top's whole sign-off run fails on setup and slew (r21). Setup misses by 12.5 ps at SS in functional mode on three ends: the north slices' scan inputs get 40% of the period at the top's port, and their wire up over a south slice and the slice's own path from its pin take more than the rest. 17 pins at SS are over the slew limit of 320 ps (worst 483 ps), behind nets between the row channel and the strip that the router takes round over the south slices, where no buffer can stand (a net of 105 um between its ends ran up to 293 um). Resizing their drivers in a stage of its own did not route on the built top and was taken out (r21).
 - The top's die is 102,520 um2 against its goal of 92,000 um2: with a 30 um strip (90,952 um2) the whole result bus did not fit where the strip meets the packer's foot (7,712 gcells over, r17).
-- Until the top passes, its sign-off figures are r12's, on the old floor plan: its IR drop (3.18% / 2.48%) misses the 2.0% share. The new grid, judged by our own solver run on the placed r16 top, gives 0.72% / 1.22%.
+- Flat timing and skew across the hierarchy, idle power, the own checks and the B0 top ECO have not been run on the r21 top.
 - No path that enters the packer's append loop from outside it keeps the 250 ps reserve (87.7 ps from other registers and 68.4 ps from inputs in r19). Change 1 leaves the paths from registers as they are and takes 7.5 to 13.6 ps from the `rst_n` paths by load (r19, Timing constraints).
-- Stepping B0: every tied spare pin now has a via and a stub of its own in A0 (r19). On the rebuilt packer change 1 is equivalent to the patched RTL, equals A0 through M1 and passes sign-off's frozen, slack, routing and drc checks (r19). The B0 packer passes the sign-off command whole (`SIGNOFF PASS xfb_packer_b0: 27 passed`, r19). The top's ECO has not been run on a routed top of the current floor plan, nor the top's B0 sign-off.
+- Stepping B0: every tied spare pin now has a via and a stub of its own in A0 (r19). On the rebuilt packer change 1 is equivalent to the patched RTL, equals A0 through M1 and passes sign-off's frozen, slack, routing and drc checks (r19). The B0 packer passes the sign-off command whole (`SIGNOFF PASS xfb_packer_b0: 27 passed`, r19). The top's B0 ECO has not been run on the r21 top, nor the top's B0 sign-off.
 - `make signoff` has not yet been run end to end from a clean checkout.
-- `make handoff` stops at the top's ECO stage, whose extraction refuses the top's route (191 router violations and 20 shorts in r20). It was run to its end only on a stand-in top (r20), so no hand-off of either stepping exists yet.
+- `make handoff` has not been run on the r21 top; it was run to its end only on a stand-in top (r20).
 - The sign-off command does not trace scan chains; `checks/` holds the project's own scan flush, four-state reset, SLVT, spare, power, flat timing and skew, floorplan and stage checks, each seen to fail on the damaged inputs in `tests/cases/`. See `doc/verification.rst` for the bench's known limits and the mutants that survive.
