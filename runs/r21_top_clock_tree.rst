@@ -137,3 +137,20 @@ The built top
     fast     setup WNS   677.1 TNS       0.0  hold WNS    -0.7 TNS      -0.8
 
 Eight ends miss setup, six of them the scan inputs of the north slices in functional mode, which get 40% of the period at the top's port and whose wire up over a south slice takes the rest. 32 pins are over the slew limit. The route and ECO stages end with no router violation. Cells after routing: 11,420 logic, 5,299 scan flops, 1,503 spares, 12,328 placement buffers, 299 scan-enable buffers, 584 clock buffers and 5,507 hold buffers (36,940).
+
+Sign-off of the built top
+-------------------------
+
+``signoff run signoff/xfb_top.toml --record`` on the layout of commit b3caebf. Lines from it::
+
+    FAIL  electrical   7 of 13 items passed, 578 s
+            fail slew/func/SS: 17 pins over; worst _25409_/B3 0.4826 ns (at most 0.32), _25511_/B3 0.4233 ns (at most 0.32)
+    FAIL  slack        35 of 36 items passed, 578 s
+            fail setup/func/SS: -0.012455 ns (at least 0), scan_in[2] to u_slice0/scan_in[2]; 3 of 13047 endpoints miss, by 0.02081 ns in all
+    PASS  clocks       16 of 16 items passed, 902 s
+    PASS  ir           2 of 2 items passed, 1142 s
+    PASS  gatesim      24 of 24 items passed, 1390 s
+    FAIL  routing      5 of 8 items passed, 1833 s
+            fail rules/Lef58EolKeepOut/M2: 33 in .../routing/violations.txt: _14478_ and spare_out_net_64_0 at 105.876 38.250 um, ...
+
+Hold passes in both modes at SS, TT and FF, and so do the clock, IR drop (0.86% on VDD, 0.98% on VSS), LVS, power, equivalence, crossings and gate-level checks. The routing check finds 46 spacing violations on M2, each between a net and a spare's output stub. The route stage blocks M2 around every stub while it routes, because the router does not count its faults against the fixed wire of a net with one pin; the ECO stage and its routed repair route again without those blockages. The next step is to lay the same blockages in the ECO stage. Each miss stands in the pending list with its figure.
