@@ -154,3 +154,13 @@ Sign-off of the built top
             fail rules/Lef58EolKeepOut/M2: 33 in .../routing/violations.txt: _14478_ and spare_out_net_64_0 at 105.876 38.250 um, ...
 
 Hold passes in both modes at SS, TT and FF, and so do the clock, IR drop (0.86% on VDD, 0.98% on VSS), LVS, power, equivalence, crossings and gate-level checks. The routing check finds 46 spacing violations on M2, each between a net and a spare's output stub. The route stage blocks M2 around every stub while it routes, because the router does not count its faults against the fixed wire of a net with one pin; the ECO stage and its routed repair route again without those blockages. The next step is to lay the same blockages in the ECO stage. Each miss stands in the pending list with its figure.
+
+The run ended::
+
+    PASS  mutants      2 of 2 items passed, 3136 s
+    PASS  drc          3 of 3 items passed, 3406 s
+    PASS  levels       2 of 2 items passed, 0 s
+    OPEN  goals        1 of 2 items passed, 0 s
+    SIGNOFF FAIL xfb_top (not signed off): 25 passed; failed: routing, slack, electrical; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are in ``runs/signoff.csv``: setup -12.5 ps, hold +0.8 ps, 143.4 mW, 90,976 um of wire. Each miss stands in the pending list with its figure. Flat timing and skew, idle power, the own checks, the B0 top ECO and its sign-off were not run on this top.
