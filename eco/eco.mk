@@ -156,7 +156,7 @@ b0-packer-views: $(B0_PACKER_VIEWS)/xfb_packer.lef $(B0_PACKER_LIBS)
 B0_TOP_STUBS := $(B0_DIR)/xfb_top_a0_stubs
 
 $(B0_TOP_STUBS)/final.odb: $(BUILD)/xfb_top/pnr/final.odb $(BLOCK_LEFS_xfb_top) $(BLOCK_VIEWS_xfb_top) \
-    $(call stamp,eco/b0/a0_stubs.tcl flow/spare_stubs.tcl flow/xfb_top.tcl $(PNR_COMMON))
+    $(call stamp,eco/b0/a0_stubs.tcl flow/spare_stubs.tcl flow/stub_blockages.tcl flow/xfb_top.tcl $(PNR_COMMON))
 	@mkdir -p $(B0_TOP_STUBS)/logs
 	@echo "xfb_top: A0 stubs on the routed copy"
 	LEVEL=xfb_top FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(B0_TOP_STUBS) THREADS=$(THREADS) \

@@ -43,6 +43,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+source $flow_dir/stub_blockages.tcl
 remove_fillers
 global_route -start_incremental
 
@@ -141,6 +142,111 @@ repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
 
+# SLOW EDGES
+# Wires between the row channel and the strip cannot be buffered over the
+# south slices, and where M7 is crowded the router takes them round. A
+# buffer that drives a net over the slew limit is sized up in the space
+# beside it, to the largest buffer that fits there, so that no other cell
+# moves. In r21 a resized cell was legalized instead, moved 17 cells up to
+# 11.3 um among the fixed ones, and detailed routing did not converge.
+proc slew_violators {file} {
+  report_check_types -max_slew -violators > $file
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set pins {}
+  foreach line $lines {
+    if {[string match "*VIOLATED*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc row_gap {inst} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set left {}
+  set right {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMax]} {
+      set left [$row_box xMin]
+      set right [$row_box xMax]
+    }
+  }
+  if {$left eq {}} {
+    return {}
+  }
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {$other eq $inst || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
+      continue
+    }
+    if {[$other_box xMax] <= [$box xMin]} {
+      set left [expr {max($left, [$other_box xMax])}]
+    } elseif {[$other_box xMin] >= [$box xMax]} {
+      set right [expr {min($right, [$other_box xMin])}]
+    }
+  }
+  return [list $left $right]
+}
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set slew_sizes {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5}
+set resized_nets {}
+set resized 0
+set violators [slew_violators $report_dir/6_eco.slew.rpt]
+foreach pin_name $violators {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    puts "Slew: $pin_name kept, no single driver"
+    continue
+  }
+  set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} $master -> vt] || [$inst isDoNotTouch]
+      || [string match clkbuf* [$inst getName]] || [$inst getPlacementStatus] ni {PLACED SUGGESTED}} {
+    puts "Slew: $pin_name kept, driven by [$inst getName] ($master)"
+    continue
+  }
+  set gap [row_gap $inst]
+  if {$gap eq {}} {
+    puts "Slew: $pin_name kept, [$inst getName] stands in no row"
+    continue
+  }
+  lassign $gap left right
+  set box [$inst getBBox]
+  set width [$box getDX]
+  set sized 0
+  foreach bigger $slew_sizes {
+    set new_master [[ord::get_db] findMaster ${bigger}_ASAP7_75t_$vt]
+    set new_width [$new_master getWidth]
+    if {$new_width <= $width || $new_width > $right - $left} {
+      continue
+    }
+    set x [expr {[$box xMin] - ($new_width - $width) / 2 / $site_width * $site_width}]
+    set x [expr {min(max($x, $left), $right - $new_width)}]
+    replace_cell [$inst getName] [$new_master getName]
+    $inst setLocation $x [$box yMin]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        lappend resized_nets [$iterm getNet]
+      }
+    }
+    incr resized
+    set sized 1
+    puts "Slew: [$inst getName] $master to [$new_master getName] for $pin_name"
+    break
+  }
+  if {!$sized} {
+    puts [format "Slew: %s kept, %s (%s) has %.3f um free in its row" $pin_name [$inst getName] $master \
+      [expr {($right - $left - $width) / 1000.0}]]
+  }
+}
+puts "Slew: [llength $violators] pins over the limit, $resized drivers sized up in place"
+check_placement -verbose
+
 # REROUTE
 # The nets whose pins changed lose their wires and are routed again.
 set changed 0
@@ -153,14 +259,22 @@ foreach net [$block getNets] {
     }
   }
 }
+foreach net [lsort -unique $resized_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr changed
+  }
+}
 puts "Nets rerouted: $changed"
 global_route -end_incremental
+block_laid_stubs
 detailed_route -output_drc $report_dir/6_eco.drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
   -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
 
 # REPAIR ON ROUTED WIRES
 # The same step as after the route stage, on extracted wires.
 run_hook routed_repair
+open_stub_blockages
 
 set antenna_count [check_antennas -report_file $report_dir/6_eco.antenna.rpt]
 puts "Antenna violations: $antenna_count"

@@ -15,9 +15,9 @@ PNR_PDN := flow/pdn.tcl flow/supplies.tcl flow/bumps.tcl
 PNR_GLOBAL_PLACE := flow/global_place.tcl flow/stage_checks.tcl flow/spares.tcl flow/scan_stitch.tcl flow/report.tcl
 PNR_DETAIL_PLACE := flow/detail_place.tcl flow/report.tcl
 PNR_CTS := flow/cts.tcl flow/report.tcl flow/clock_report.tcl $(wildcard $(PNR_HOOKS)/pnr_cts_options.tcl)
-PNR_ROUTE := flow/route.tcl flow/spare_stubs.tcl flow/report.tcl flow/clock_report.tcl $(wildcard $(PNR_HOOKS)/pnr_routed_repair.tcl)
+PNR_ROUTE := flow/route.tcl flow/spare_stubs.tcl flow/stub_blockages.tcl flow/report.tcl flow/clock_report.tcl $(wildcard $(PNR_HOOKS)/pnr_routed_repair.tcl)
 PNR_FINAL := flow/final.tcl flow/report.tcl flow/clock_report.tcl flow/final_checks.tcl
-PNR_ECO := flow/eco.tcl
+PNR_ECO := flow/eco.tcl flow/stub_blockages.tcl
 
 # Levels whose routed database gets a scripted ECO before the final stage
 ECO_LEVELS := xfb_top

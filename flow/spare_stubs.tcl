@@ -8,11 +8,8 @@
 # fixed wire of a net with one pin, though, and left line ends of other nets
 # too close to the stubs. So M2 around each such stub is blocked while the
 # stage routes, and the blockages are taken out again before the stage writes.
-set stub_block [ord::get_db_block]
-set stub_tech [ord::get_db_tech]
-set stub_m2 [$stub_tech findLayer M2]
+source $flow_dir/stub_blockages.tcl
 set stub_via [$stub_tech findVia VIA12]
-set stub_tracks [lsort -integer [[$stub_block findTrackGrid $stub_m2] getGridY]]
 set STUB_LENGTH 38                  ;# nm, over the minimum area of M2
 set STUB_CLEARANCE 80               ;# nm between stubs up to two tracks apart: a blockage and its end gaps
 
@@ -111,11 +108,6 @@ proc clear_of {y x1 x2 rect} {
     && !($spaced && $other_x1 <= $x1 - 20 && $other_x2 >= $x2 + 20))}]
 }
 
-proc side_blockages {x1 x2 y} {
-  set left [expr {$x1 - 42}]
-  set right [expr {$x2 + 42}]
-  return [list [list $left [expr {$y + 27}] $right [expr {$y + 45}]] [list $left [expr {$y - 45}] $right [expr {$y - 27}]]]
-}
 
 # Laid stubs by row, as {x1 y1 x2 y2 kind pin}
 set stub_laid [dict create]
@@ -188,18 +180,6 @@ proc stub_options {inst iterm kind} {
   return [lsort -integer -index 4 $options]
 }
 
-# M2 beyond the stub's ends and on the next tracks beside it. The blocks
-# on its own track stand 32 nm off its ends, past the 31 nm that the rule of
-# line ends asks, so that the router counts nothing against the stub itself.
-set stub_blockages {}
-proc block_stub {x1 x2 y} {
-  global stub_block stub_m2 stub_blockages
-  foreach rect [concat [list [list [expr {$x1 - 42}] [expr {$y - 9}] [expr {$x1 - 32}] [expr {$y + 9}]] \
-      [list [expr {$x2 + 32}] [expr {$y - 9}] [expr {$x2 + 42}] [expr {$y + 9}]]] [side_blockages $x1 $x2 $y]] {
-    lappend stub_blockages [odb::dbObstruction_create $stub_block $stub_m2 {*}$rect]
-  }
-}
-
 # STUBS
 # The router used to reach a spare's tied inputs itself and could join the
 # vias of two neighbouring inputs on one M2 track 54 nm apart (the poly
@@ -211,63 +191,6 @@ proc block_stub {x1 x2 y} {
 # away. The tie cell's output gets one too, since the router could otherwise
 # put its via just as near an input's. Inputs with M2 of their own (XOR2x1,
 # the flop's D) stay on the tie net and are reached on that M2.
-proc tied_pins {inst} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && $net ne "NULL" && [string match spare_tie_net_* [$net getName]]} {
-      lappend pins $iterm
-    }
-  }
-  return $pins
-}
-
-proc has_m2 {iterm} {
-  foreach geometry [$iterm getGeometries] {
-    if {[[lindex $geometry 0] getName] eq "M2"} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# The router could still reach such an input by a via onto one of its M1
-# bars, as it did at two XOR2x1 inputs 54 nm from a neighbour's stub. V1 is
-# blocked on every track over those bars but where the cell has a via of its
-# own, and the blocks go with the stubs' blockages.
-proc block_m1_access {iterm} {
-  global stub_block stub_tracks stub_blockages
-  set v1 [[ord::get_db_tech] findLayer V1]
-  set own {}
-  foreach geometry [$iterm getGeometries] {
-    lassign $geometry layer rect
-    if {[$layer getName] eq "V1"} {
-      lappend own [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-    }
-  }
-  foreach geometry [$iterm getGeometries] {
-    lassign $geometry layer rect
-    if {[$layer getName] ne "M1" || [$rect dy] < 22} {
-      continue
-    }
-    foreach y $stub_tracks {
-      if {$y - 11 < [$rect yMin] || $y + 11 > [$rect yMax]} {
-        continue
-      }
-      set free 1
-      foreach cut $own {
-        lassign $cut x1 y1 x2 y2
-        if {$x1 < [$rect xMax] && $x2 > [$rect xMin] && $y1 < $y + 9 && $y2 > $y - 9} {
-          set free 0
-        }
-      }
-      if {$free} {
-        lappend stub_blockages [odb::dbObstruction_create $stub_block $v1 [$rect xMin] [expr {$y - 9}] [$rect xMax] [expr {$y + 9}]]
-      }
-    }
-  }
-}
-
 # Outputs that drive nothing: the scan flops' outputs feed the chain and have
 # wires of their own.
 proc free_outputs {inst} {
@@ -546,7 +469,7 @@ proc near_tie_vias {} {
 }
 
 proc finish_spare_stubs {} {
-  global stub_block stub_blockages TIE_VIA_GAP
+  global stub_block TIE_VIA_GAP
   set pins 0
   set missing {}
   foreach inst [$stub_block getInsts] {
@@ -590,8 +513,5 @@ proc finish_spare_stubs {} {
   if {$near ne {}} {
     error "Spare stubs: tie vias too near for a B0 ECO to part them: [lrange $near 0 9]"
   }
-  foreach obstruction $stub_blockages {
-    odb::dbObstruction_destroy $obstruction
-  }
-  set stub_blockages {}
+  open_stub_blockages
 }
