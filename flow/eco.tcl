@@ -194,7 +194,7 @@ proc row_gap {inst} {
 
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set slew_sizes {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5}
-set resized_nets {}
+set reroute_nets {}
 set resized 0
 set violators [slew_violators $report_dir/6_eco.slew.rpt]
 foreach pin_name $violators {
@@ -231,7 +231,7 @@ foreach pin_name $violators {
     $inst setLocation $x [$box yMin]
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-        lappend resized_nets [$iterm getNet]
+        lappend reroute_nets [$iterm getNet]
       }
     }
     incr resized
@@ -247,6 +247,63 @@ foreach pin_name $violators {
 puts "Slew: [llength $violators] pins over the limit, $resized drivers sized up in place"
 check_placement -verbose
 
+# LONG WAY ROUND
+# Over the south slices the top has M7 alone, and where it is full the router
+# takes a net round: in r22 the scan input of slice 0 ran 253 um between pins
+# 110 um apart, and the slowest edges sat behind such nets. Nets on the
+# paths that miss setup, and nets over the slew limit, that run more than
+# half as long again as their pins' span are routed again first, held to
+# their span and 10 um.
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+set late_pins {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+  foreach point [get_property $path points] {
+    lappend late_pins [get_property $point pin]
+  }
+}
+set held_nets {}
+foreach net [concat [get_nets -quiet -of_objects $late_pins] [get_nets -quiet -of_objects [get_pins -quiet $violators]]] {
+  set dbnet [$block findNet [get_full_name $net]]
+  if {$dbnet eq "NULL" || [$dbnet getWire] eq "NULL" || [$dbnet getSigType] ne "SIGNAL" || [$dbnet isDoNotTouch]} {
+    continue
+  }
+  if {[string match clknet* [$dbnet getName]] || [dict exists $held_nets [$dbnet getName]]} {
+    continue
+  }
+  set span [net_span $dbnet]
+  set length [[$dbnet getWire] getLength]
+  if {$span < 20000 || $length < 1.5 * $span} {
+    continue
+  }
+  set limit [expr {1.2 * $span / 1000.0 + 10}]
+  set_net_routing -max_length $limit $net
+  dict set held_nets [$dbnet getName] $limit
+  lappend reroute_nets $dbnet
+  puts [format "Long way round: %s %.1f um between pins %.1f um apart, held to %.1f um" \
+    [$dbnet getName] [expr {$length / 1000.0}] [expr {$span / 1000.0}] $limit]
+}
+puts "Long way round: [dict size $held_nets] nets routed again first"
+
 # REROUTE
 # The nets whose pins changed lose their wires and are routed again.
 set changed 0
@@ -259,7 +316,7 @@ foreach net [$block getNets] {
     }
   }
 }
-foreach net [lsort -unique $resized_nets] {
+foreach net [lsort -unique $reroute_nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr changed
