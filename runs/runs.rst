@@ -436,3 +436,23 @@ One row for each layout run that decided something; records of bench and other r
      - 0
      - 36,940 after routing
      - not read
+   * - r22 a
+     - top, ECO stage with the spare stubs kept clear
+     - final stage, GDS, whole sign-off
+     - -37.3 (extracted, the flow's); -27.1 at sign-off
+     - -261.1
+     - +1.3 (sign-off)
+     - 46 gcells
+     - 0
+     - 36,806 after routing
+     - 4,936 (sign-off)
+   * - r22 b
+     - top, ECO stage holding the long way round
+     - final stage, GDS, whole sign-off
+     - -13.8 (extracted, the flow's); +5.1 at sign-off
+     - -27.4
+     - +3.8 (sign-off)
+     - 46 gcells
+     - 0
+     - 36,749 after routing
+     - 4,936 (sign-off)

@@ -6,13 +6,13 @@ Lleida-XFB is the transform-feedback capture unit of a mesh-shading GPU, one per
 
 The top level after detailed placement (run r21): slices 0 and 1 on the north row, 2 and 3 below, the packer as the east column, and the top's own logic in the south strip and the west column, with the write queue's registers under the gap between the south slices.
 
-**Status: not signed off.** Both partitions pass the sign-off command whole with `--record` on their current layouts (`SIGNOFF PASS`, r17): the slice with 28 checks and the packer with 27. Stepping B0's change 1 on that packer is equivalent to the patched RTL, equal to A0 through M1, and passes its own whole sign-off (r19). The top now goes through its final stage with no router violation (r21). Its whole sign-off run fails on two checks: setup at SS misses by 12.5 ps on three ends, the north slices' scan inputs in functional mode, and 17 pins at SS are over the slew limit of 320 ps (worst 483 ps), on nets between the row channel and the strip that the router takes round over the south slices. Hold passes in both modes at SS, TT and FF, and so do the clock, IR drop, LVS and power checks. The die (102,520 um2) misses the area goal of 92,000 um2. Every miss stands in `signoff/pending` with its figure. See "Open items".
+**Status: not signed off.** Both partitions pass the sign-off command whole with `--record` on their current layouts (`SIGNOFF PASS`, r17): the slice with 28 checks and the packer with 27. Stepping B0's change 1 on that packer is equivalent to the patched RTL, equal to A0 through M1, and passes its own whole sign-off (r19). The top's whole sign-off run (r22 b, commit 2ac7551) passes 26 checks, setup (+5.1 ps) and hold (+3.8 ps) in both modes at SS, TT and FF among them, and routing, DRC, LVS, IR drop and the clocks. It misses on slew, with 11 pins at SS over the limit of 320 ps (worst 354 ps) at the far ends of long nets over the south slices, and on the die-area goal (102,520 against 92,000 um2). The project's own checks find the flat skew at 162.8 ps against 100 ps, one scan input 3.0 ps late in flat timing, partition inputs earlier than the partitions' minimum input delays, and one thin spare region in the packer. The B0 top ECO equals A0 through M1 but leaves one net open for sign-off's extraction (r22). Every miss stands in `signoff/pending` with its figure. See "Open items".
 
 **RTL freeze.** The RTL is frozen at commit 5097e75 (the select pipeline's simulation-only block merged into its checks; the last change to the synthesized logic is c09d197). From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit. The outlines are in "Outlines".
 
 ## Targets and results
 
-Figures come from the run and commit named beside them (records in `runs/`), with `CAPTURE_DWORDS` = 6. Layout figures rest on the SRAMs' typical-only timing view with a 10% derate and are estimates. Top-level figures from r12 are on the old floor plan (412.99 x 275.40 um) and the old partitions; r21's are on the current one.
+Figures come from the run and commit named beside them (records in `runs/`), with `CAPTURE_DWORDS` = 6. Layout figures rest on the SRAMs' typical-only timing view with a 10% derate and are estimates. Top-level figures from r12 are on the old floor plan (412.99 x 275.40 um) and the old partitions; r21's and r22's are on the current one.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -20,23 +20,24 @@ Figures come from the run and commit named beside them (records in `runs/`), wit
 | End descriptor to first W beat | at most 16 cycles | 12 (worst of all bench runs) | r17 (packer sign-off bench), 0820b3f |
 | Setup at SS, slice / packer | met | +44.9 / +12.9 ps (sign-off) | r17, 0820b3f |
 | Hold, slice / packer | met | +19.1 / +4.0 ps (sign-off) | r17, 0820b3f |
-| Setup and hold at the top, sign-off | met in both modes at SS, TT and FF | setup -12.5 ps at SS in functional mode (3 ends, the north slices' scan inputs), met in shift; hold met in both modes at SS, TT and FF | r21, b3caebf |
-| Flat timing across the hierarchy | met in both modes at SS and FF | not run on the current floor plan; r12: setup +8.0 ps, hold +32.7 / +8.6 ps | r12, 49b7b07 |
+| Setup and hold at the top, sign-off | met in both modes at SS, TT and FF | setup +5.1 ps, hold +3.8 ps, worst of both modes and all three corners | r22 b, 2ac7551 |
+| Slew, capacitance and fanout at the top | within the libraries' limits | slew: 11 pins over 320 ps at SS (worst 354.2 ps), 2 at TT and FF; capacitance and fanout met | r22 b, 2ac7551 |
+| Flat timing across the hierarchy | met in both modes at SS and FF | setup -3.0 ps at SS in functional mode (1 end, scan_in[3] into slice 0), met in shift; hold met (+4.1 ps at FF); 670 partition inputs at SS arrive before their minimum input delay | r22 b, 2ac7551 |
 | Append-loop setup slack | at least 250 ps after routing | 261.7 ps on the loop in A0 and 51.5 ps after change 1 in B0; the worst paths entering it keep 87.7 and 68.4 ps | r19 |
-| Fabric skew across the hierarchy | at most 100 ps | not run on the current floor plan; r12: 93.0 ps at SS, 83.7 ps at FF | r12, c8a7deb |
-| Static IR drop | top 2.0%, each partition 0.5% | slice 0.34%, packer 0.38% (sign-off, r17); top 0.86% (VDD) and 0.98% (VSS) (sign-off) | r17; r21, b3caebf |
+| Fabric skew across the hierarchy | at most 100 ps | 162.8 ps at SS, 152.4 ps at FF (north slices delayed for setup by the ECO stage) | r22 b, 2ac7551 |
+| Static IR drop | top 2.0%, each partition 0.5% | slice 0.34%, packer 0.38% (sign-off, r17); top 0.86% (VDD) and 0.98% (VSS) (sign-off) | r17; r22 b, 2ac7551 |
 | Die area, slice | at most 12,300 um2 | 11,566 um2 (115.776 x 99.900 um) | r17, 0820b3f |
 | Die area, packer | 16,500 to 18,300 um2 | 16,552 um2 (78.192 x 211.680 um) | r17, 0820b3f |
 | Die area, top | at most 92,000 um2 | 102,520 um2 (392.256 x 261.360 um); the 90,952 um2 outline with a 30 um strip does not route | r17; r21, b3caebf |
-| DRC and router violations | none | slice and packer 0 (sign-off); top 0 router violations after the ECO stage | r17; r21 |
+| DRC and router violations | none | slice and packer 0 (sign-off); top 0 (sign-off routing and DRC checks) | r17; r22 b, 2ac7551 |
 | Cells as placed, all levels | about 105,000 | at placement: 4 x 11,359 + 41,438 + 29,509 = 116,383 (slice 13,859 and packer 49,263 after routing) | r17 |
-| SLVT share per level | at most 25% | slice 0.0% (r13 D); packer 0.4%, top 0.0% (r12) | own check |
+| SLVT share per level | at most 25% | slice 0.0%, packer 0.4%, top 0.0% | own check, r22 b |
 | Idle standard-cell power | at most 15% of full load | not run on r16; r12: 13.88% | own check, r12 |
 | Utilization, slice | 52% | 50.9% at placement, 57.6% after routing | r17 |
 | Utilization, packer | 50% | 47.5% at placement, 52.0% after routing | r17 |
 | Channels between partitions | at most 12 um | 11.66 um (packer channel), 11.84 um (row channel), 2.16 um (slice gap) | r17 |
 | Top outline | 3:2, wider than tall | 392.256 x 261.360 um (1.501) | r17 |
-| Spares | 2% of each level's instances | slice every region at 0.58 to 1.24 of its share (r13 D); slice 2.12%, packer 2.31%, top 2.50% (r12) | own check |
+| Spares | 2% of each level's instances, spread evenly | slice 2.19%, packer 2.37%, top 3.63%, every spare flop on a clock leaf and a chain; spread met in the slice and the top, packer region r3c3 at 0.49 of its share (at least 0.5) | own check, r22 b |
 | Coverage, lines and branches | at least 90% | 100% lines at every level; branches 100% (slice), 99.5% (packer), 99.6% (top) | CI, 49b7b07 |
 
 ## Outlines
@@ -98,11 +99,11 @@ It runs the testbench, its mutants and coverage at every level as sign-off runs 
 
 Every sign-off miss below stands in `signoff/pending` with its figure.
 
-- The top's whole sign-off run fails on setup and slew (r21). Setup misses by 12.5 ps at SS in functional mode on three ends: the north slices' scan inputs get 40% of the period at the top's port, and their wire up over a south slice and the slice's own path from its pin take more than the rest. 17 pins at SS are over the slew limit of 320 ps (worst 483 ps), behind nets between the row channel and the strip that the router takes round over the south slices, where no buffer can stand (a net of 105 um between its ends ran up to 293 um). Resizing their drivers in a stage of its own did not route on the built top and was taken out (r21).
+- The top's whole sign-off run misses on slew (r22 b): 11 pins at SS are over the limit of 320 ps (worst 354.2 ps), at the far ends of nets between the row channel and the strip that cross the south slices on M7, where no buffer can stand, and behind `BUFx3` drivers in the strip with no room beside them to grow. The ECO stage sizes drivers up in place and routes nets that take the long way round again near their pins' span (r22); driver resizing with legalization did not route (r21).
 - The top's die is 102,520 um2 against its goal of 92,000 um2: with a 30 um strip (90,952 um2) the whole result bus did not fit where the strip meets the packer's foot (7,712 gcells over, r17).
-- Flat timing and skew across the hierarchy, idle power, the own checks and the B0 top ECO have not been run on the r21 top.
+- The own checks on r22 b: flat skew is 162.8 ps at SS against 100 ps, because the ECO stage delays the north slices' clocks for setup while the south slices stay early; flat timing misses setup by 3.0 ps on one scan input of slice 0, and 670 partition inputs at SS come earlier than the partition's minimum input delay, though flat hold is met; the packer's spare region r3c3 holds 0.49 of its share. Scan flush, four-state reset, SLVT and the other spare checks pass.
 - No path that enters the packer's append loop from outside it keeps the 250 ps reserve (87.7 ps from other registers and 68.4 ps from inputs in r19). Change 1 leaves the paths from registers as they are and takes 7.5 to 13.6 ps from the `rst_n` paths by load (r19, Timing constraints).
-- Stepping B0: every tied spare pin now has a via and a stub of its own in A0 (r19). On the rebuilt packer change 1 is equivalent to the patched RTL, equals A0 through M1 and passes sign-off's frozen, slack, routing and drc checks (r19). The B0 packer passes the sign-off command whole (`SIGNOFF PASS xfb_packer_b0: 27 passed`, r19). The top's B0 ECO has not been run on the r21 top, nor the top's B0 sign-off.
+- Stepping B0: every tied spare pin now has a via and a stub of its own in A0 (r19). On the rebuilt packer change 1 is equivalent to the patched RTL, equals A0 through M1 and passes the sign-off command whole (`SIGNOFF PASS xfb_packer_b0: 27 passed`, r19). On the top, change 2 is equivalent to the patched RTL and equals A0 through M1 (r22), but sign-off's extraction finds net `_13143_` open: the routed wire meets a stub that two pins share between its vias, where the DEF reader does not join them. The top's B0 sign-off has not been run whole.
 - `make signoff` has not yet been run end to end from a clean checkout.
-- `make handoff` has not been run on the r21 top; it was run to its end only on a stand-in top (r20).
+- `make handoff` has not been run on the current top; it was run to its end only on a stand-in top (r20).
 - The sign-off command does not trace scan chains; `checks/` holds the project's own scan flush, four-state reset, SLVT, spare, power, flat timing and skew, floorplan and stage checks, each seen to fail on the damaged inputs in `tests/cases/`. See `doc/verification.rst` for the bench's known limits and the mutants that survive.
