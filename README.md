@@ -32,7 +32,7 @@ Figures come from the run and commit named beside them (records in `runs/`), wit
 | DRC and router violations | none | slice and packer 0 (sign-off); top 0 (sign-off routing and DRC checks) | r17; r22 b, 2ac7551 |
 | Cells as placed, all levels | about 105,000 | at placement: 4 x 11,359 + 41,438 + 29,509 = 116,383 (slice 13,859 and packer 49,263 after routing) | r17 |
 | SLVT share per level | at most 25% | slice 0.0%, packer 0.4%, top 0.0% | own check, r22 b |
-| Idle standard-cell power | at most 15% of full load | not run on r16; r12: 13.88% | own check, r12 |
+| Idle standard-cell power | at most 15% of full load | 14.84% (idle 3.50 mW of full 23.62 mW at TT, all levels) | own check, r22 b |
 | Utilization, slice | 52% | 50.9% at placement, 57.6% after routing | r17 |
 | Utilization, packer | 50% | 47.5% at placement, 52.0% after routing | r17 |
 | Channels between partitions | at most 12 um | 11.66 um (packer channel), 11.84 um (row channel), 2.16 um (slice gap) | r17 |
@@ -101,7 +101,7 @@ Every sign-off miss below stands in `signoff/pending` with its figure.
 
 - The top's whole sign-off run misses on slew (r22 b): 11 pins at SS are over the limit of 320 ps (worst 354.2 ps), at the far ends of nets between the row channel and the strip that cross the south slices on M7, where no buffer can stand, and behind `BUFx3` drivers in the strip with no room beside them to grow. The ECO stage sizes drivers up in place and routes nets that take the long way round again near their pins' span (r22); driver resizing with legalization did not route (r21).
 - The top's die is 102,520 um2 against its goal of 92,000 um2: with a 30 um strip (90,952 um2) the whole result bus did not fit where the strip meets the packer's foot (7,712 gcells over, r17).
-- The own checks on r22 b: flat skew is 162.8 ps at SS against 100 ps, because the ECO stage delays the north slices' clocks for setup while the south slices stay early; flat timing misses setup by 3.0 ps on one scan input of slice 0, and 670 partition inputs at SS come earlier than the partition's minimum input delay, though flat hold is met; the packer's spare region r3c3 holds 0.49 of its share. Scan flush, four-state reset, SLVT and the other spare checks pass.
+- The own checks on r22 b: flat skew is 162.8 ps at SS against 100 ps, because the ECO stage delays the north slices' clocks for setup while the south slices stay early; flat timing misses setup by 3.0 ps on one scan input of slice 0, and 670 partition inputs at SS come earlier than the partition's minimum input delay, though flat hold is met; the packer's spare region r3c3 holds 0.49 of its share. Scan flush, four-state reset, SLVT, idle power (14.84%) and the other spare checks pass.
 - No path that enters the packer's append loop from outside it keeps the 250 ps reserve (87.7 ps from other registers and 68.4 ps from inputs in r19). Change 1 leaves the paths from registers as they are and takes 7.5 to 13.6 ps from the `rst_n` paths by load (r19, Timing constraints).
 - Stepping B0: every tied spare pin now has a via and a stub of its own in A0 (r19). On the rebuilt packer change 1 is equivalent to the patched RTL, equals A0 through M1 and passes the sign-off command whole (`SIGNOFF PASS xfb_packer_b0: 27 passed`, r19). On the top, change 2 is equivalent to the patched RTL and equals A0 through M1 (r22), but sign-off's extraction finds net `_13143_` open: the routed wire meets a stub that two pins share between its vias, where the DEF reader does not join them. The top's B0 sign-off has not been run whole.
 - `make signoff` has not yet been run end to end from a clean checkout.
