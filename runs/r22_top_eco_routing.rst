@@ -30,7 +30,7 @@ The routed repair then started from -25.9 ps instead of -53.1 ps, and the flow's
 A second pass (trial c, not adopted)
 ------------------------------------
 
-After r22 b the flow still read 29 pins over the slew limit at SS, most on nets that the ECO stage had not held, because the routed repair and the second route changed them. Trial c ran the same ECO stage on a copy of the route stage's database with one more step after the routed repair: on extracted wires, the nets over the slew limit that ran more than 1.5 times their span were held in the same way and routed again. Up to that step its log matched r22 b's to the figure. It held 20 nets (``net48736`` 286.8 um between pins 114.4 um apart, ``net48783`` 331.4 um between pins 112.7 um apart, behind r22 b's two worst pins), and the detailed route that followed ended with 20 opens on M1. The final stage's extraction then refused the layout::
+After r22 b the flow still read 30 pins over the slew limit, most on nets that the ECO stage had not held, because the routed repair and the second route changed them. Trial c ran the same ECO stage on a copy of the route stage's database with one more step after the routed repair: on extracted wires, the nets over the slew limit that ran more than 1.5 times their span were held in the same way and routed again. Up to that step its log matched r22 b's to the figure. It held 20 nets (``net48736`` 286.8 um between pins 114.4 um apart, ``net48783`` 331.4 um between pins 112.7 um apart, behind r22 b's two worst pins), and the detailed route that followed ended with 20 opens on M1. The final stage's extraction then refused the layout::
 
     [WARNING RCX-0570] Net net48736 is open: its metal does not reach all its pins.
     [ERROR RCX-0577] 20 faults of the layout; no parasitics are kept.
