@@ -217,7 +217,7 @@ Each SDC is the top's constraint file of the project, read on the routed top wit
 Known limits
 ------------
 
-- The top is routed clean on the current floor plan and meets setup and hold at sign-off (r22), but it is not signed off: 11 pins at SS are over the slew limit of 320 ps (worst 354 ps), the flat fabric skew is 162.8 ps against 100 ps, and the die is 102,520 um2 against a goal of 92,000 um2. ``make handoff`` has not been run on that top; it was run to its end only on a stand-in top (r20).
+- The top is routed clean on the current floor plan and meets setup and hold at sign-off (r22), but it is not signed off: 11 pins at SS are over the slew limit of 320 ps (worst 354 ps), the flat fabric skew is 162.8 ps against 100 ps, and the die is 102,520 um2 against a goal of 92,000 um2. ``make handoff`` builds both steppings' views from that top (r22). B0's top is not signed off either: one net of the change is open for extraction.
 - The outline misses the top's area goal of 92,000 um2.
 - The top's sign-off figures are still those of r12, on the old floor plan. The top's IR drop on the current grid has only been estimated, at 0.72% on VDD and 1.22% on VSS, by our own solver run on the placed r16 top.
 - The packer's W data port registers reach 64.5 ps off the mean clock arrival against a 44.4 ps window (r16), because of the delayed clocks of its AXI ready clock gates.

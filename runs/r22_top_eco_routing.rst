@@ -88,4 +88,19 @@ B0 on the new top
 
 ``make THREADS=6 b0-top b0-top-compare`` on r22 a: the ECO used eight spares of group 83 and 84 at the strip's east end, added, removed, moved and resized no cell, is equivalent to the patched RTL, and its GDS equals A0's through M1 (20 layers compared, none differs). A whole run of ``xfb_top_b0`` was stopped after its mutants, because the A0 layout that its frozen check reads was replaced by r22 b meanwhile. By then frozen, LVS, routing, equivalence, gate-level simulation, IR and clocks had passed, and the parasitics check had failed at every corner on one net, ``_13143_``, which the ECO gives a spare's input (``spare_83_0/A``). In sign-off's extraction two of its pins, ``_24690_/C`` and ``_24515_/B``, formed an island: they share one M2 stub of A0, and the routed wire meets that stub between its vias, not at a corner, so the DEF reader does not join the two. Slack and slew failed as in A0.
 
-A change that drew each stub as one M2 bar with the routed wires' ends as its corners was tried on r22 b. It left ten nets open in the same check (``_13024_``, ``_13083_``, ``_13143_``, ``_16442_``, ``eco_b0_overflow_keep`` and five more) and was taken back. The B0 top therefore does not pass sign-off yet, and its whole run on r22 b has not been made.
+A change that drew each stub as one M2 bar with the routed wires' ends as its corners was tried on r22 b. It left ten nets open in the same check (``_13024_``, ``_13083_``, ``_13143_``, ``_16442_``, ``eco_b0_overflow_keep`` and five more) and was taken back. On r22 b the B0 top was built again with the committed ECO script (``make THREADS=6 b0-top b0-top-compare``: equivalent to the patched RTL, 20 layers through M1 compared with A0's and none differs) and the sign-off command run whole on it (``make b0-signoff-xfb_top``, without ``--record``)::
+
+    PASS  frozen       7 of 7 items passed, 259 s
+    FAIL  parasitics   0 of 3 items passed, 602 s
+            fail SS: 1 of 39212 loaded nets have no or partial parasitics (unrouted or open?): _13143_
+    PASS  slack        36 of 36 items passed, 604 s
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail xfb_slice: .../signoff/xfb_slice/report.json says PASS, but changed since: rtl/packer/xfb_packer_append.sv, rtl/top/xfb_apb_regs.sv
+    SIGNOFF FAIL xfb_top_b0 (not signed off): 25 passed; failed: parasitics, electrical, levels, goals, record
+
+Setup and hold pass, and so do frozen, LVS, DRC, routing, IR, the clocks and the gate-level simulation. Besides ``_13143_`` and A0's slew and die area, the levels check reads the slice's sign-off report as stale, because that report counts the packer's and the top's RTL among its inputs and the B0 run reads them patched. The record check failed because this run was made without ``--record``. Each miss has a pending row.
+
+Hand-off
+--------
+
+``make THREADS=4 handoff`` ran to its end on r22 b and its B0: both folders hold the merged GDS, the top's LEF, its Liberty at SS, TT and FF, the netlists, SPEF and one stand-alone SDC per mode, and the hand-off SDC check passed on both (``PASS: 5 items, 0 failed``).

@@ -103,7 +103,7 @@ Every sign-off miss below stands in `signoff/pending` with its figure.
 - The top's die is 102,520 um2 against its goal of 92,000 um2: with a 30 um strip (90,952 um2) the whole result bus did not fit where the strip meets the packer's foot (7,712 gcells over, r17).
 - The own checks on r22 b: flat skew is 162.8 ps at SS against 100 ps, because the ECO stage delays the north slices' clocks for setup while the south slices stay early; flat timing misses setup by 3.0 ps on one scan input of slice 0, and 670 partition inputs at SS come earlier than the partition's minimum input delay, though flat hold is met; the packer's spare region r3c3 holds 0.49 of its share. Scan flush, four-state reset, SLVT, idle power (14.84%) and the other spare checks pass.
 - No path that enters the packer's append loop from outside it keeps the 250 ps reserve (87.7 ps from other registers and 68.4 ps from inputs in r19). Change 1 leaves the paths from registers as they are and takes 7.5 to 13.6 ps from the `rst_n` paths by load (r19, Timing constraints).
-- Stepping B0: every tied spare pin now has a via and a stub of its own in A0 (r19). On the rebuilt packer change 1 is equivalent to the patched RTL, equals A0 through M1 and passes the sign-off command whole (`SIGNOFF PASS xfb_packer_b0: 27 passed`, r19). On the top, change 2 is equivalent to the patched RTL and equals A0 through M1 (r22), but sign-off's extraction finds net `_13143_` open: the routed wire meets a stub that two pins share between its vias, where the DEF reader does not join them. The top's B0 sign-off has not been run whole.
+- Stepping B0: every tied spare pin now has a via and a stub of its own in A0 (r19). On the rebuilt packer change 1 is equivalent to the patched RTL, equals A0 through M1 and passes the sign-off command whole (`SIGNOFF PASS xfb_packer_b0: 27 passed`, r19). On the top, change 2 is equivalent to the patched RTL and equals A0 through M1 (r22), but sign-off's extraction finds net `_13143_` open: the routed wire meets a stub that two pins share between its vias, where the DEF reader does not join them. The top's B0 whole sign-off run (r22, without `--record`) passes 25 checks, setup and hold among them, and fails on that net, A0's slew and die area, and the levels check, which reads the slice's report as stale against the patched RTL.
 - `make signoff` has not yet been run end to end from a clean checkout.
-- `make handoff` has not been run on the current top; it was run to its end only on a stand-in top (r20).
+- `make handoff` ran to its end on the current top and its B0 (r22); neither is signed off.
 - The sign-off command does not trace scan chains; `checks/` holds the project's own scan flush, four-state reset, SLVT, spare, power, flat timing and skew, floorplan and stage checks, each seen to fail on the damaged inputs in `tests/cases/`. See `doc/verification.rst` for the bench's known limits and the mutants that survive.
