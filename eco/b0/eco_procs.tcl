@@ -631,17 +631,20 @@ proc route_eco {} {
   set routed [read $file]
   close $file
 
-  # Replay
+  # Replay: each routed net is drawn again from its stubs and the session's
+  # wires, with the routed M2 on a stub's track taken into the stub.
+  set merged 0
   foreach {name steps} $routed {
     set net [$block findNet $name]
     if {$steps eq {}} {
       continue
     }
-    if {[$net getWire] eq "NULL"} {
-      $encoder begin [odb::dbWire_create $net]
-    } else {
-      $encoder append [$net getWire]
+    lassign [stub_chains $name [dict get $stub_list $name] $steps] steps net_merged
+    incr merged $net_merged
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
+    $encoder begin [odb::dbWire_create $net]
     set ids [dict create]
     foreach step $steps {
       set args [lassign $step kind]
@@ -677,9 +680,98 @@ proc route_eco {} {
     }
     $encoder end
   }
+  note "$merged routed M2 segments on stub tracks taken into the stubs"
   foreach net $::tie_nets {
     $net setDoNotTouch 1
   }
+}
+
+# STUBS AND ROUTED WIRE TOGETHER
+# The extraction reads the DEF's wires by their geometry. Where the router
+# ran M2 along a stub of its own net, or put a via onto it between the
+# stub's ends, the overlapping shapes left two pins on a stub as an island in
+# extraction (net _13143_ of the B0 top in r22). So each stub is drawn once,
+# as a chain of M2 segments that ends at every via onto it, and the routed M2
+# segments on its track that overlap it are taken into the chain. Returns the
+# steps that draw the net, the vias onto M1 and the chains first, and the
+# count of routed segments taken in.
+proc stub_chains {name net_stubs steps} {
+  # The session's wire as paths of one segment, via or patch each
+  set paths {}
+  foreach step $steps {
+    if {[lindex $step 0] in {junction short}} {
+      error "B0 ECO: the routed wire of $name branches at a junction, which the stubs cannot take in"
+    }
+    if {[lindex $step 0] eq "path"} {
+      lappend paths [list $step]
+    } else {
+      lset paths end [concat [lindex $paths end] [list $step]]
+    }
+  }
+
+  # Spans: {y low high} -> x of every via on it
+  set vias {}
+  set spans [dict create]
+  foreach stub $net_stubs {
+    lassign $stub inst pin via_name x y x1 x2
+    if {$via_name eq ""} {
+      continue
+    }
+    lappend vias [list $via_name $x $y]
+    dict lappend spans [list $y [expr {$x1 + 9}] [expr {$x2 - 9}]] $x
+  }
+
+  set tech [ord::get_db_tech]
+  set chain_steps {}
+  set taken 0
+  set id 0
+  foreach via $vias {
+    lassign $via via_name x y
+    lappend chain_steps [list path M1 ROUTED] [list point s[incr id] $x $y] [list tech_via s[incr id] $via_name]
+  }
+  dict for {span points} $spans {
+    lassign $span y low high
+    set grown 1
+    while {$grown} {
+      set grown 0
+      set kept {}
+      foreach path $paths {
+        lassign $path head first second
+        set layer [lindex $head 1]
+        if {$layer eq "M2" && [llength $path] == 3 && [lindex $first 0] eq "point" && [lindex $second 0] eq "point" \
+            && [lindex $first 3] == $y && [lindex $second 3] == $y} {
+          set a [expr {min([lindex $first 2], [lindex $second 2])}]
+          set b [expr {max([lindex $first 2], [lindex $second 2])}]
+          if {$b >= $low && $a <= $high} {
+            set low [expr {min($low, $a)}]
+            set high [expr {max($high, $b)}]
+            lappend points $a $b
+            incr taken
+            set grown 1
+            continue
+          }
+        }
+        lappend kept $path
+      }
+      set paths $kept
+    }
+    foreach path $paths {
+      lassign $path head first second
+      if {[llength $path] == 3 && [lindex $first 0] eq "point" && [lindex $second 0] eq "tech_via"} {
+        set via [$tech findVia [lindex $second 2]]
+        set x [lindex $first 2]
+        if {[[$via getBottomLayer] getName] eq "M2" && [lindex $first 3] == $y && $x > $low && $x < $high} {
+          lappend points $x
+        }
+      }
+    }
+    set points [lsort -integer -unique [concat $low $high [lmap x $points {expr {$x > $low && $x < $high ? $x : [continue]}}]]]
+    for {set index 1} {$index < [llength $points]} {incr index} {
+      lappend chain_steps [list path M2 ROUTED] [list point s[incr id] [lindex $points [expr {$index - 1}]] $y] \
+        [list point s[incr id] [lindex $points $index] $y]
+    }
+  }
+  return [list [concat $chain_steps {*}$paths] $taken]
 }
 
 # CHECKS
