@@ -5,6 +5,8 @@ BUILD := build
 THREADS ?= 4
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
+# --record writes each whole run's figures into runs/signoff.csv
+SIGNOFF_RECORD ?=
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
 
@@ -98,7 +100,7 @@ layout-xfb_packer: final-xfb_packer $(BUILD)/xfb_packer/pnr/xfb_packer.lef
 layout-xfb_top: $(BUILD)/xfb_top/pnr/final.gds
 
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$*
 
 B0_LEVELS := $(foreach level,$(LEVELS),$(if $(filter %/$(level)_b0.toml,$(B0_CONFIGS)),$(level)))
 SIGNOFF_STEPS := $(foreach level,$(LEVELS),layout-$(level)) b0-packer b0-synth-xfb_packer b0-top \
@@ -111,6 +113,7 @@ SIGNOFF_NEEDS_b0-packer := layout-xfb_packer
 SIGNOFF_NEEDS_b0-top := layout-xfb_top b0-packer
 $(foreach level,$(LEVELS),$(eval SIGNOFF_NEEDS_signoff-$(level) := layout-$(level)))
 SIGNOFF_NEEDS_b0-signoff-xfb_packer := b0-packer b0-synth-xfb_packer
+SIGNOFF_NEEDS_b0-signoff-xfb_slice := layout-xfb_slice
 SIGNOFF_NEEDS_b0-signoff-xfb_top := b0-top
 $(foreach check,$(filter check-%,$(SIGNOFF_STEPS)),$(eval SIGNOFF_NEEDS_$(check) := $(foreach level,$(LEVELS),layout-$(level))))
 

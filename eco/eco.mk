@@ -1,7 +1,9 @@
 # STEPPING B0
 # B0 is built from a patched copy of the A0 sources, so that the committed
 # files still rebuild A0. The copy holds the make files too and runs them with
-# stamps of its own. Its build folder is a link to the project's.
+# stamps of its own. Its build folder is a link to the project's, and so is
+# runs/, so that a B0 run's record check reads, and --record writes, the
+# project's table of sign-off figures.
 BUILD ?= build
 THREADS ?= 4
 SIGNOFF ?= signoff
@@ -11,7 +13,7 @@ B0_DIR := $(BUILD)/b0
 B0_SRC := $(B0_DIR)/src
 B0_SOURCES := rtl tb models designs constraints signoff tools flow eco doc Makefile
 B0_PATCHES := eco/b0/rtl.patch eco/b0/tb.patch eco/b0/constraints.patch
-B0_CONFIGS := signoff/xfb_top_b0.toml signoff/xfb_packer_b0.toml
+B0_CONFIGS := signoff/xfb_slice_b0.toml signoff/xfb_top_b0.toml signoff/xfb_packer_b0.toml
 
 .PHONY: b0-source b0-bench b0-packer b0-synth-xfb_packer b0-packer-eq b0-packer-compare b0-packer-views
 .PHONY: b0-top b0-synth-xfb_top b0-top-eq b0-top-compare
@@ -23,6 +25,7 @@ $(B0_SRC)/.patched: $(call stamp,$(B0_PATCHES) $(B0_CONFIGS) $(shell find $(B0_S
 	cp -rp $(B0_SOURCES) $(B0_SRC)/
 	for patch in $(B0_PATCHES); do patch -d $(B0_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	ln -s $(abspath $(BUILD)) $(B0_SRC)/build
+	ln -s $(abspath runs) $(B0_SRC)/runs
 	touch $@
 
 b0-source: $(B0_SRC)/.patched
@@ -57,7 +60,7 @@ b0-bench-%: b0-source
 B0_SIGNOFF := $(patsubst signoff/%_b0.toml,b0-signoff-%,$(B0_CONFIGS))
 .PHONY: $(B0_SIGNOFF)
 $(B0_SIGNOFF): b0-signoff-%: b0-source
-	cd $(B0_SRC) && $(SIGNOFF) run signoff/$*_b0.toml -j $(SIGNOFF_JOBS) --out build/signoff/$*_b0
+	cd $(B0_SRC) && $(SIGNOFF) run signoff/$*_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$*_b0
 
 # PACKER ECO
 # A metal-only change on the routed A0 packer: spare cells are rewired, and

@@ -100,6 +100,8 @@ name = "xfb_slice"
 lef = "build/xfb_slice/pnr/xfb_slice.lef"
 gds = "build/xfb_slice/pnr/final.gds"
 lib = { slow = "build/xfb_slice/pnr/xfb_slice_slow.lib", typical = "build/xfb_slice/pnr/xfb_slice_typical.lib", fast = "build/xfb_slice/pnr/xfb_slice_fast.lib" }
+# A0's slice, signed off again in the B0 copy of the sources (xfb_slice_b0)
+report = "build/signoff/xfb_slice_b0/report.json"
 
 [[macro]]
 name = "xfb_packer"
