@@ -9,16 +9,9 @@ set -u
 cases_dir=$(dirname "$0")
 build=${BUILD:-build}
 python=${PYTHON:-python3}
-work=$build/cases/flat
-mkdir -p "$work"
+. "$cases_dir/../lib.sh"
+cases_start "$build/cases/flat"
 rm -f "$work"/*.control
-
-total=0
-misses=0
-miss() {
-  echo "MISS $name: $1"
-  misses=$((misses + 1))
-}
 
 # The item's figure: setup and hold WNS, or the skew
 figure() {
@@ -29,10 +22,7 @@ while read -r name checks mode corner expected damage item; do
   case "$name" in
     ''|\#*) continue ;;
   esac
-  total=$((total + 1))
-  out=$work/$name
-  rm -rf "$out"
-  mkdir -p "$out"
+  new_case "$name"
 
   # DAMAGE
   extra=""
@@ -88,9 +78,8 @@ while read -r name checks mode corner expected damage item; do
     miss "figure $value is no worse than the undamaged $(cat "$work/$item.control" 2>/dev/null): $line"
   else
     [ "$expected" = MEASURED ] && echo "$value" > "$work/$item.control"
-    echo "ok   $name: $line"
+    echo "ok   $label: $line"
   fi
 done < "$cases_dir/cases.txt"
 
-echo "$((total - misses)) of $total cases as expected"
-[ "$total" -gt 0 ] && [ "$misses" -eq 0 ]
+cases_end

@@ -4,15 +4,8 @@ cases_dir=$(dirname "$0")
 build=${BUILD:-build}
 openroad=${OPENROAD:-openroad}
 platform_dir=${PLATFORM_DIR:?PLATFORM_DIR is not set}
-work=$build/checks/cases
-mkdir -p "$work"
-
-total=0
-misses=0
-miss() {
-  echo "MISS $name ($level): $1"
-  misses=$((misses + 1))
-}
+. "$cases_dir/../lib.sh"
+cases_start "$build/checks/cases"
 
 # Each line: case, level, the expected result (FAIL for a damaged copy, PASS
 # for a control) and the check's item.
@@ -20,15 +13,12 @@ while read -r name level expected item; do
   case "$name" in
     ''|\#*) continue ;;
   esac
-  total=$((total + 1))
+  new_case "$name" "$level"
   source_def=$build/$level/pnr/4_detail_place.def
   block_lefs=""
   if [ "$level" = xfb_top ]; then
     block_lefs="$build/xfb_slice/pnr/xfb_slice.lef $build/xfb_packer/pnr/xfb_packer.lef"
   fi
-  out=$work/$name
-  rm -rf "$out"
-  mkdir -p "$out"
   if [ ! -f "$source_def" ]; then
     miss "no placed design $source_def"
     continue
@@ -76,9 +66,8 @@ while read -r name level expected item; do
   elif echo "$line" | grep -q 'cannot measure'; then
     miss "the damage was not measured: $line"
   else
-    echo "ok   $name ($level): $line"
+    echo "ok   $label: $line"
   fi
 done < "$cases_dir/cases.txt"
 
-echo "$((total - misses)) of $total cases as expected"
-[ "$total" -gt 0 ] && [ "$misses" -eq 0 ]
+cases_end

@@ -8,24 +8,15 @@ cases_dir=$(dirname "$0")
 build=${BUILD:-build}
 python=${PYTHON:-python3}
 partitions=$(echo "$POWER_PARTITIONS" | tr ',' ' ' | sed -E 's/:[0-9]+//g')
-work=$build/cases/power
-mkdir -p "$work"
-
-total=0
-misses=0
-miss() {
-  echo "MISS $name: $1"
-  misses=$((misses + 1))
-}
+. "$cases_dir/../lib.sh"
+cases_start "$build/cases/power"
 
 while read -r name expected damage item text; do
   case "$name" in
     ''|\#*) continue ;;
   esac
-  total=$((total + 1))
+  new_case "$name"
   item=$(echo "$item" | tr '+' ' ')
-  out=$work/$name
-  rm -rf "$out"
 
   # COPIES OF THE RUNS
   # The large instance lists are linked, and the damage replaces a link
@@ -56,26 +47,7 @@ while read -r name expected damage item text; do
   timeout "${CHECK_TIMEOUT:-300}" $python checks/power_share.py --idle "$out/idle" --full "$out/full" \
     --top xfb_top --partitions "$POWER_PARTITIONS" --macros "$POWER_MACROS" --limit "$POWER_LIMIT" \
     --idle-workload "$POWER_IDLE_WORKLOAD" --full-workload "$POWER_FULL_WORKLOAD" < /dev/null > "$out/check.log" 2>&1
-  status=$?
-  result=$expected
-  [ "$expected" = UNREAD ] && result=FAIL
-  line=$(awk -v prefix="$result $item:" 'index($0, prefix) == 1' "$out/check.log" | head -n 1)
-  if ! grep -qE '^(PASS|FAIL): ' "$out/check.log"; then
-    miss "no summary line, see $out/check.log"
-  elif [ -z "$line" ]; then
-    miss "no '$result $item' line, see $out/check.log"
-  elif [ -n "$text" ] && ! echo "$line" | grep -qF -- "$text"; then
-    miss "no '$text' in: $line"
-  elif [ "$result" = FAIL ] && [ "$status" -eq 0 ]; then
-    miss "check exited 0: $line"
-  elif [ "$expected" = FAIL ] && echo "$line" | grep -q 'cannot measure'; then
-    miss "the damage was not measured: $line"
-  elif [ "$expected" = UNREAD ] && ! echo "$line" | grep -q 'cannot measure'; then
-    miss "read a file it should refuse: $line"
-  else
-    echo "ok   $name: $line"
-  fi
+  judge "$expected" "$item" "$out/check.log" $? "$text"
 done < "$cases_dir/cases.txt"
 
-echo "$((total - misses)) of $total cases as expected"
-[ "$total" -gt 0 ] && [ "$misses" -eq 0 ]
+cases_end

@@ -6,45 +6,22 @@ set -u
 cases_dir=$(dirname "$0")
 build=${BUILD:-build}
 python=${PYTHON:-python3}
-work=$build/checks/reset/cases
-mkdir -p "$work"
-
-total=0
-misses=0
-miss() {
-  echo "MISS $name: $1"
-  misses=$((misses + 1))
-}
+. "$cases_dir/../lib.sh"
+cases_start "$build/checks/reset/cases"
 
 while read -r name expected patch item; do
   case "$name" in
     ''|\#*) continue ;;
   esac
-  total=$((total + 1))
-  out=$work/$name
-  rm -rf "$out"
-  mkdir -p "$out"
+  new_case "$name"
+  case "$expected" in
+    FAIL|UNREAD) ;;
+    *) miss "expected $expected: every case here is a patched copy that must fail"; continue ;;
+  esac
 
   timeout "${CHECK_TIMEOUT:-300}" $python checks/reset_check.py --simulator "$SIM_RUN" --work "$out/work" \
     --patch "$cases_dir/$patch" $RESET_ARGS < /dev/null > "$out/check.log" 2>&1
-  status=$?
-  result=$expected
-  [ "$expected" = UNREAD ] && result=FAIL
-  line=$(awk -v prefix="$result $item:" 'index($0, prefix) == 1' "$out/check.log" | head -n 1)
-  if ! grep -qE '^(PASS|FAIL): ' "$out/check.log"; then
-    miss "no summary line, see $out/check.log"
-  elif [ -z "$line" ]; then
-    miss "no '$result $item' line, see $out/check.log"
-  elif [ "$status" -eq 0 ]; then
-    miss "check exited 0: $line"
-  elif [ "$expected" = FAIL ] && echo "$line" | grep -q 'cannot measure'; then
-    miss "the damage was not measured: $line"
-  elif [ "$expected" = UNREAD ] && ! echo "$line" | grep -q 'cannot measure'; then
-    miss "read sources it should refuse: $line"
-  else
-    echo "ok   $name: $line"
-  fi
+  judge "$expected" "$item" "$out/check.log" $?
 done < "$cases_dir/cases.txt"
 
-echo "$((total - misses)) of $total cases as expected"
-[ "$total" -gt 0 ] && [ "$misses" -eq 0 ]
+cases_end
