@@ -27,7 +27,7 @@ xfb_packer_b0,power_mw,5.33768
 xfb_packer_b0,setup_slack_ns,0.012917
 xfb_packer_b0,synth_cells,34843
 xfb_packer_b0,timed_endpoints,49132
-xfb_packer_b0,wire_length_um,375610
+xfb_packer_b0,wire_length_um,375598
 xfb_slice,bench_cycles_per_ktri,1000
 xfb_slice,bench_end_to_beat_cycles,12
 xfb_slice,cell_area_um2,2205.55
@@ -42,6 +42,20 @@ xfb_slice,setup_slack_ns,0.044856
 xfb_slice,synth_cells,9097
 xfb_slice,timed_endpoints,14610
 xfb_slice,wire_length_um,194678
+xfb_slice_b0,bench_cycles_per_ktri,1000
+xfb_slice_b0,bench_end_to_beat_cycles,12
+xfb_slice_b0,cell_area_um2,2205.55
+xfb_slice_b0,core_area_um2,11104.8
+xfb_slice_b0,die_area_um2,11566
+xfb_slice_b0,excepted_endpoints,0
+xfb_slice_b0,exceptions,1
+xfb_slice_b0,hold_slack_ns,0.019056
+xfb_slice_b0,period_ns,0.888
+xfb_slice_b0,power_mw,32.4443
+xfb_slice_b0,setup_slack_ns,0.044856
+xfb_slice_b0,synth_cells,9097
+xfb_slice_b0,timed_endpoints,14610
+xfb_slice_b0,wire_length_um,194678
 xfb_top,bench_cycles_per_ktri,1000
 xfb_top,bench_end_to_beat_cycles,12
 xfb_top,cell_area_um2,4935.53
@@ -57,3 +71,18 @@ xfb_top,setup_slack_ns,0.00512
 xfb_top,synth_cells,16708
 xfb_top,timed_endpoints,27436
 xfb_top,wire_length_um,908479
+xfb_top_b0,bench_cycles_per_ktri,1000
+xfb_top_b0,bench_end_to_beat_cycles,12
+xfb_top_b0,cell_area_um2,4935.53
+xfb_top_b0,core_area_um2,99715.1
+xfb_top_b0,die_area_um2,102520
+xfb_top_b0,excepted_endpoints,2058
+xfb_top_b0,exceptions,13
+xfb_top_b0,hold_slack_ns,0.003805
+xfb_top_b0,max_delays_ns,10.888
+xfb_top_b0,period_ns,0.888
+xfb_top_b0,power_mw,143.383
+xfb_top_b0,setup_slack_ns,0.00512
+xfb_top_b0,synth_cells,16703
+xfb_top_b0,timed_endpoints,27438
+xfb_top_b0,wire_length_um,908672
