@@ -456,3 +456,13 @@ One row for each layout run that decided something; records of bench and other r
      - 0
      - 36,749 after routing
      - 4,936 (sign-off)
+   * - r23
+     - all levels from a clean checkout (make signoff, b7e8b89), and B0 with its stubs drawn as chains
+     - GDS, whole sign-off of slice, packer, top, slice B0 and packer B0; B0 top in the working build
+     - +5.1 at sign-off (top, A0 and B0)
+     - not read
+     - +3.8 (sign-off, A0 and B0)
+     - 46 gcells
+     - 0
+     - 36,749 after routing
+     - 4,936 (sign-off)

@@ -6,7 +6,7 @@ Lleida-XFB is the transform-feedback capture unit of a mesh-shading GPU, one per
 
 The top level after detailed placement (run r21): slices 0 and 1 on the north row, 2 and 3 below, the packer as the east column, and the top's own logic in the south strip and the west column, with the write queue's registers under the gap between the south slices.
 
-**Status: not signed off.** Both partitions pass the sign-off command whole with `--record` on their current layouts (`SIGNOFF PASS`, r17): the slice with 28 checks and the packer with 27. Stepping B0's change 1 on that packer is equivalent to the patched RTL, equal to A0 through M1, and passes its own whole sign-off (r19). The top's whole sign-off run (r22 b, commit 2ac7551) passes 26 checks, setup (+5.1 ps) and hold (+3.8 ps) in both modes at SS, TT and FF among them, and routing, DRC, LVS, IR drop and the clocks. It misses on slew, with 11 pins at SS over the limit of 320 ps (worst 354 ps) at the far ends of long nets over the south slices, and on the die-area goal (102,520 against 92,000 um2). The project's own checks find the flat skew at 162.8 ps against 100 ps, one scan input 3.0 ps late in flat timing, partition inputs earlier than the partitions' minimum input delays, and one thin spare region in the packer. The B0 top ECO equals A0 through M1 but leaves one net open for sign-off's extraction (r22). Every miss stands in `signoff/pending` with its figure. See "Open items".
+**Status: not signed off.** Both partitions pass the sign-off command whole with `--record` on their current layouts (`SIGNOFF PASS`, r17): the slice with 28 checks and the packer with 27. On the same layouts both pass it with `--release` too (r23: the slice with 29 checks, the packer with 28). Stepping B0's change 1 on that packer is equivalent to the patched RTL, equal to A0 through M1, and passes its own whole sign-off (r19, and again on b7e8b89 in r23). The top's whole sign-off run (r22 b, commit 2ac7551; 27 checks on the same layout rebuilt from a clean checkout in r23) passes setup (+5.1 ps) and hold (+3.8 ps) in both modes at SS, TT and FF, and routing, DRC, LVS, IR drop and the clocks. It misses on slew, with 11 pins at SS over the limit of 320 ps (worst 354 ps) at the far ends of long nets over the south slices, and on the die-area goal (102,520 against 92,000 um2). The project's own checks find the flat skew at 162.8 ps against 100 ps, one scan input 3.0 ps late in flat timing, partition inputs earlier than the partitions' minimum input delays, and one thin spare region in the packer. The B0 top ECO equals A0 through M1; the net that sign-off's extraction found open in r22 is mended (r23), and the slice passes its whole sign-off again in the B0 copy (`SIGNOFF PASS xfb_slice_b0`, r23). The B0 top's whole run (r23) passes setup and hold and fails only on A0's slew and die area and on a pending row that the mended levels check left with nothing under it (removed since). `make signoff` was run from a clean checkout with an empty build folder (r23, b7e8b89): every level's final DEF came out identical to the working build's. The top's whole run in it is `SIGNOFF OPEN` (27 passed): everything that fails is on the pending list. Every miss stands in `signoff/pending` with its figure. See "Open items".
 
 **RTL freeze.** The RTL is frozen at commit 5097e75 (the select pipeline's simulation-only block merged into its checks; the last change to the synthesized logic is c09d197). From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit. The outlines are in "Outlines".
 
@@ -101,9 +101,9 @@ Every sign-off miss below stands in `signoff/pending` with its figure.
 
 - The top's whole sign-off run misses on slew (r22 b): 11 pins at SS are over the limit of 320 ps (worst 354.2 ps), at the far ends of nets between the row channel and the strip that cross the south slices on M7, where no buffer can stand, and behind `BUFx3` drivers in the strip with no room beside them to grow. The ECO stage sizes drivers up in place and routes nets that take the long way round again near their pins' span (r22); driver resizing with legalization did not route (r21).
 - The top's die is 102,520 um2 against its goal of 92,000 um2: with a 30 um strip (90,952 um2) the whole result bus did not fit where the strip meets the packer's foot (7,712 gcells over, r17).
-- The own checks on r22 b: flat skew is 162.8 ps at SS against 100 ps, because the ECO stage delays the north slices' clocks for setup while the south slices stay early; flat timing misses setup by 3.0 ps on one scan input of slice 0, and 670 partition inputs at SS come earlier than the partition's minimum input delay, though flat hold is met; the packer's spare region r3c3 holds 0.49 of its share. Scan flush, four-state reset, SLVT, idle power (14.84%) and the other spare checks pass.
+- The own checks on r22 b: flat skew is 162.8 ps at SS against 100 ps. The ECO stage delays the north slices' clocks for setup, so their registers come about 95 ps after the south slices'; each slice spreads its registers over about 43 ps; and 24 spare flops at the strip's east end come some 50 ps after the top's other registers (r23 reads the arrivals by scope); flat timing misses setup by 3.0 ps on one scan input of slice 0, and 670 partition inputs at SS come earlier than the partition's minimum input delay, though flat hold is met; the packer's spare region r3c3 holds 0.49 of its share. Scan flush, four-state reset, SLVT, idle power (14.84%) and the other spare checks pass.
 - No path that enters the packer's append loop from outside it keeps the 250 ps reserve (87.7 ps from other registers and 68.4 ps from inputs in r19). Change 1 leaves the paths from registers as they are and takes 7.5 to 13.6 ps from the `rst_n` paths by load (r19, Timing constraints).
-- Stepping B0: every tied spare pin now has a via and a stub of its own in A0 (r19). On the rebuilt packer change 1 is equivalent to the patched RTL, equals A0 through M1 and passes the sign-off command whole (`SIGNOFF PASS xfb_packer_b0: 27 passed`, r19). On the top, change 2 is equivalent to the patched RTL and equals A0 through M1 (r22), but sign-off's extraction finds net `_13143_` open: the routed wire meets a stub that two pins share between its vias, where the DEF reader does not join them. The top's B0 whole sign-off run (r22, without `--record`) passes 25 checks, setup and hold among them, and fails on that net, A0's slew and die area, and the levels check, which reads the slice's report as stale against the patched RTL.
-- `make signoff` has not yet been run end to end from a clean checkout.
+- Stepping B0: every tied spare pin has a via and a stub of its own in A0 (r19). Change 1 on the packer and change 2 on the top are each equivalent to the patched RTL and equal A0 through M1 (r23). The B0 ECO draws each stub once as a chain of segments that ends at every via on it, since overlapping M2 on a stub's track had left two pins of net `_13143_` as an island in sign-off's extraction (r22, r23). The slice is signed off again in the B0 copy, because its bench runs in the top's patched bench (`SIGNOFF PASS xfb_slice_b0: 27 passed`, r23). The B0 packer passes its whole sign-off (`SIGNOFF PASS xfb_packer_b0: 27 passed`, r23). The B0 top's whole run (r23, `--record`) passes setup (+5.1 ps), hold (+3.8 ps), parasitics, frozen, DRC and LVS; it failed on the levels check's pending row, under which nothing failed any more, and that row is removed (`--only levels` passes). It stays open on A0's slew and die area.
+- `make signoff` from a clean checkout (r23): every level to GDS, both B0 ECOs and the whole sign-off runs of the slice (PASS), the packer (PASS), the top (OPEN) and the slice in the B0 copy (PASS) ran in one run on b7e8b89, and every final DEF equals the working build's. The run was stopped before the B0 top's sign-off and the own checks, which ran in the working build on the same layouts. A run that reaches its end in one go is still to be made, and release 1.0 is not declared while the top does not sign off.
 - `make handoff` ran to its end on the current top and its B0 (r22); neither is signed off.
 - The sign-off command does not trace scan chains; `checks/` holds the project's own scan flush, four-state reset, SLVT, spare, power, flat timing and skew, floorplan and stage checks, each seen to fail on the damaged inputs in `tests/cases/`. See `doc/verification.rst` for the bench's known limits and the mutants that survive.
