@@ -91,7 +91,10 @@ ci-checks: check-floorplan-xfb_slice check-floorplan-cases check-flow-cases
 # ECO, a whole sign-off run of each configuration, one at a time, and the own
 # checks. A failed step does not stop the others, but a step whose inputs
 # failed is not started, so that stale results are never judged. A step that
-# has no target yet counts as failed.
+# has no target yet counts as failed. The steps run in two lanes side by side
+# (flow/signoff_steps.sh): the builds and own checks in one, the whole sign-off
+# runs in the other, so that a level's run starts as soon as its layout is
+# built and only one whole run holds the machine's memory at a time.
 LAYOUT_THREADS ?= 8
 
 .PHONY: signoff $(foreach level,$(LEVELS),layout-$(level) signoff-$(level))
@@ -116,40 +119,21 @@ SIGNOFF_NEEDS_b0-signoff-xfb_packer := b0-packer b0-synth-xfb_packer
 SIGNOFF_NEEDS_b0-signoff-xfb_slice := layout-xfb_slice
 SIGNOFF_NEEDS_b0-signoff-xfb_top := b0-top
 $(foreach check,$(filter check-%,$(SIGNOFF_STEPS)),$(eval SIGNOFF_NEEDS_$(check) := $(foreach level,$(LEVELS),layout-$(level))))
+# Steps that only wait for another: the B0 runs read the B0 copy of the
+# sources, which the B0 ECO steps make.
+$(foreach level,$(B0_LEVELS),$(eval SIGNOFF_AFTER_b0-signoff-$(level) := b0-top))
+# Lanes: whole sign-off runs in one, everything else in the other
+signoff_lane = $(if $(filter signoff-% b0-signoff-%,$(1)),runs,builds)
 
-# Each step's output goes to STEP.log beside the summary. Targets are looked
-# up in make's own database, since flat.mk, power.mk and the B0 top are
-# optional.
+# Targets are looked up in make's own database, since flat.mk, power.mk and
+# the B0 top are optional.
 SIGNOFF_STEP_DIR := $(BUILD)/signoff/steps
 signoff:
-	@+mkdir -p $(SIGNOFF_STEP_DIR); rm -f $(SIGNOFF_STEP_DIR)/*; \
-	defined=" $$($(MAKE) --no-print-directory -pnq .DEFAULT 2>/dev/null | \
-	  awk '/^# Not a target/ { getline; next } /^[A-Za-z0-9_-]+:/ { sub(/:.*/, ""); print }' | tr '\n' ' ') "; \
-	failed=" "; \
-	run_step() { \
-	  step=$$1; shift; reason=; \
-	  for need in "$$@"; do case "$$failed" in *" $$need "*) reason="not run, $$need failed";; esac; done; \
-	  case "$$defined" in *" $$step "*) ;; *) reason="no such target";; esac; \
-	  log=$(SIGNOFF_STEP_DIR)/$$step.log; \
-	  if [ -n "$$reason" ]; then \
-	    echo "signoff: $$step: $$reason"; verdict="FAIL ($$reason)"; status=1; \
-	  else \
-	    echo "signoff: $$step"; \
-	    { $(MAKE) --no-print-directory THREADS=$(LAYOUT_THREADS) $$step 2>&1; echo $$? > $$log.status; } | tee $$log; \
-	    status=$$(cat $$log.status); rm -f $$log.status; \
-	    verdict=$$(grep '^SIGNOFF [A-Z]' $$log | tail -n 1 | cut -d ' ' -f 1-2); \
-	    if [ -z "$$verdict" ]; then verdict=$$([ $$status -eq 0 ] && echo pass || echo FAIL); fi; \
-	    $(if $(DRY_RUN),verdict="dry run";) \
-	    if [ $$status -ne 0 ]; then verdict="$$verdict (exit $$status)"; fi; \
-	  fi; \
-	  if [ $$status -ne 0 ]; then failed="$$failed$$step "; fi; \
-	  printf '%-28s %s\n' $$step "$$verdict" >> $(SIGNOFF_STEP_DIR)/summary.txt; \
-	}; \
-	$(foreach step,$(SIGNOFF_STEPS),run_step $(step) $(SIGNOFF_NEEDS_$(step));) \
-	echo; printf '%-28s %s\n' step verdict; cat $(SIGNOFF_STEP_DIR)/summary.txt; \
-	count=$$(echo $$failed | wc -w); \
-	echo "$(words $(SIGNOFF_STEPS)) steps, $$count failed"; \
-	test $$count -eq 0
+	@+defined="$$($(MAKE) --no-print-directory -pnq .DEFAULT 2>/dev/null | \
+	  awk '/^# Not a target/ { getline; next } /^[A-Za-z0-9_-]+:/ { sub(/:.*/, ""); print }' | tr '\n' ' ')"; \
+	printf '%s\n' $(foreach step,$(SIGNOFF_STEPS),\
+	  "$(call signoff_lane,$(step)) $(step) $(SIGNOFF_NEEDS_$(step)) : $(SIGNOFF_AFTER_$(step))") | \
+	MAKE="$(MAKE)" bash flow/signoff_steps.sh $(SIGNOFF_STEP_DIR) "$$defined" "$(DRY_RUN)" THREADS=$(LAYOUT_THREADS)
 
 clean:
 	rm -rf $(BUILD)/*
