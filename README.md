@@ -60,7 +60,7 @@ It runs the testbench, its mutants and coverage at every level as sign-off runs 
 
 | Command | What it does |
 |---|---|
-| `make signoff` | every level to GDS, the B0 ECO, the sign-off command whole on every configuration, and the own checks; ends with a table of verdicts |
+| `make signoff` | every level to GDS, the B0 ECO, the sign-off command whole on every configuration, and the own checks; the builds and own checks run beside the whole sign-off runs, which run one at a time as soon as their layout is built; ends with a table of verdicts with each step's start and end |
 | `make lint` | Verilator lint of the whole RTL |
 | `make synth-LEVEL` | synthesis of `xfb_slice`, `xfb_packer` or `xfb_top` |
 | `make place-LEVEL`, `make final-LEVEL` | layout to detailed placement, or to GDS with LEF and timing views |
