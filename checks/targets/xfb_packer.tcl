@@ -4,11 +4,12 @@ set UTILIZATION_TOLERANCE 3
 set MACROS {}
 
 # PINS
-# The result bus is split between the west edge and the foot; the other
-# ports go where the flow puts them.
+# The whole result bus enters at the foot (the revision of the design
+# review's R9 in r17: split between the west edge and the foot, it overfilled
+# the top's packer channel); the other ports go where the flow puts them.
 set PIN_EDGES {
   {axi_* east}
-  {res_* {west south} each}
+  {res_* south}
   {scan_* south}
 }
 set PIN_OTHERS any
