@@ -331,6 +331,170 @@ detailed_route -output_drc $report_dir/6_eco.drc.rpt -bottom_routing_layer $MIN_
 # REPAIR ON ROUTED WIRES
 # The same step as after the route stage, on extracted wires.
 run_hook routed_repair
+
+# SLOW EDGES ON ROUTED WIRES
+# The routed repair buffers long nets on their estimated length, and in the
+# crowded strip the router then takes many of them round: in r22 b nets of
+# about 90 um between the write queue and slice 3's port registers ran 130
+# to 180 um behind BUFx3 and BUFx4 drivers, and the routed repair's own
+# BUFx12f drivers in the row channel ran 260 to 330 um down to the strip
+# between pins 105 to 115 um apart. On extracted wires, the net of every pin
+# within ECO_SLEW_NEAR of the limit is mended in one of two ways:
+# - a buffer-driven net whose loads stand within 10 um of each other, that
+#   runs at least 100 um and whose loads have ECO_SLEW_SPLIT_SLACK of setup
+#   slack is split by a new buffer in a free gap of a row near the middle
+#   between driver and loads, so that no other cell moves;
+# - else a net that runs ECO_SLEW_HOLD_RATIO times its pins' span is routed
+#   again first, held to 1.2 times the span and 10 um (as above), clock
+#   nets too.
+# Where the loads have less slack, the new buffer's delay cost more than the
+# sharper edge gained: with no slack bound a split path lost 31 ps (r24).
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $pnr_dir/6_eco_routed.spef
+foreach corner $corners {
+  read_spef -corner $corner $pnr_dir/6_eco_routed.spef
+}
+set_max_transition [expr {$ECO_SLEW_LIMIT - $ECO_SLEW_NEAR}] [current_design]
+set near_pins [slew_violators $report_dir/6_eco.slew_near.rpt]
+set_max_transition $ECO_SLEW_LIMIT [current_design]
+
+# Rows of the strip and the row channel, each with the spans that its cells
+# take; a gap keeps a site free on each side.
+set gap_rows {}
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] < $ECO_SLEW_ROWS_BELOW * 1000} {
+    lappend gap_rows $row
+  }
+}
+set taken [dict create]
+proc take_rows {box} {
+  global gap_rows taken
+  foreach row $gap_rows {
+    set row_box [$row getBBox]
+    if {[$box yMax] > [$row_box yMin] && [$box yMin] < [$row_box yMax]
+        && [$box xMax] > [$row_box xMin] && [$box xMin] < [$row_box xMax]} {
+      dict lappend taken [$row getName] [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  take_rows [$inst getBBox]
+}
+proc free_gap {x y width} {
+  global gap_rows taken site_width ECO_SLEW_GAP_REACH
+  set reach [expr {$ECO_SLEW_GAP_REACH * 1000}]
+  set best {}
+  set best_distance $reach
+  foreach row $gap_rows {
+    set row_box [$row getBBox]
+    set dy [expr {abs([$row_box yMin] - $y)}]
+    if {$dy > $reach} {
+      continue
+    }
+    set spans [expr {[dict exists $taken [$row getName]] ? [dict get $taken [$row getName]] : {}}]
+    set start [$row_box xMin]
+    foreach span [concat [lsort -integer -index 0 $spans] [list [list [$row_box xMax] [$row_box xMax]]]] {
+      lassign $span left right
+      set low [expr {$start + $site_width}]
+      set high [expr {$left - $site_width - $width}]
+      if {$high >= $low} {
+        set gx [expr {min(max($x - $width / 2, $low), $high)}]
+        set gx [expr {[$row_box xMin] + (($gx - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
+        set distance [expr {abs($gx + $width / 2 - $x) + $dy}]
+        if {$gx <= $high && $distance < $best_distance} {
+          set best_distance $distance
+          set best [list $gx [$row_box yMin] [$row getOrient]]
+        }
+      }
+      set start [expr {max($start, $right)}]
+    }
+  }
+  return $best
+}
+
+global_route -start_incremental
+set slew_nets {}
+set mended {}
+set split 0
+set held 0
+foreach pin_name $near_pins {
+  set dbnet [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin_name]]]]
+  if {$dbnet eq "NULL" || [$dbnet getWire] eq "NULL" || [$dbnet getSigType] ni {SIGNAL CLOCK}
+      || [$dbnet isDoNotTouch] || [$dbnet getName] in $mended} {
+    continue
+  }
+  lappend mended [$dbnet getName]
+  set span [net_span $dbnet]
+  set length [[$dbnet getWire] getLength]
+  set slack [get_property [get_pins $pin_name] slack_max]
+  set driver {}
+  set loads {}
+  foreach iterm [$dbnet getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set master [expr {$driver eq {} ? {} : [[$driver getInst] getMaster]}]
+  set gap {}
+  if {[$dbnet getSigType] eq "SIGNAL" && ![string match clknet* [$dbnet getName]]
+      && $slack >= $ECO_SLEW_SPLIT_SLACK && $length >= 100000
+      && [llength $loads] > 0 && [llength [$dbnet getBTerms]] == 0 && $master ne {}
+      && [regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]
+      && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= 10000} {
+    lassign [[$driver getInst] getOrigin] driver_x driver_y
+    set mid_x [expr {($driver_x + ([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2) / 2}]
+    set mid_y [expr {($driver_y + ([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2) / 2}]
+    set split_master [[ord::get_db] findMaster ${ECO_SLEW_SPLIT_CELL}_ASAP7_75t_$vt]
+    set gap [free_gap $mid_x $mid_y [$split_master getWidth]]
+  }
+  if {$gap ne {}} {
+    lassign $gap gap_x gap_y orient
+    set load_pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    set buffer [insert_buffer -buffer_cell [$split_master getName] -load_pins $load_pins \
+      -buffer_name slew_split -net_name slew_split]
+    set inst [$block findInst [get_full_name $buffer]]
+    $inst setOrient $orient
+    $inst setLocation $gap_x $gap_y
+    $inst setPlacementStatus PLACED
+    take_rows [$inst getBBox]
+    lappend slew_nets $dbnet
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        lappend slew_nets [$iterm getNet]
+      }
+    }
+    incr split
+    puts [format "Slow edge: %s (%.1f um between pins %.1f um apart, %.1f ps of slack) split by %s at %.3f %.3f" \
+      $pin_name [expr {$length / 1000.0}] [expr {$span / 1000.0}] $slack [$inst getName] \
+      [expr {$gap_x / 1000.0}] [expr {$gap_y / 1000.0}]]
+  } elseif {$span >= 20000 && $length >= $ECO_SLEW_HOLD_RATIO * $span} {
+    set limit [expr {1.2 * $span / 1000.0 + 10}]
+    set_net_routing -max_length $limit [get_nets [$dbnet getName]]
+    lappend slew_nets $dbnet
+    incr held
+    puts [format "Slow edge: %s (%.1f um between pins %.1f um apart) held to %.1f um" \
+      $pin_name [expr {$length / 1000.0}] [expr {$span / 1000.0}] $limit]
+  }
+}
+puts "Slow edges: [llength $near_pins] pins within $ECO_SLEW_NEAR ps of the limit, $split nets split, $held held"
+check_placement -verbose
+foreach net [lsort -unique $slew_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $report_dir/6_eco_slew.drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+  -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
 open_stub_blockages
 
 set antenna_count [check_antennas -report_file $report_dir/6_eco.antenna.rpt]

@@ -118,6 +118,17 @@ set ECO_HOLD_MARGIN 10              ;# ps
 # too early at FF (r12).
 set ECO_HOLD_DELAYS {{u_reset_apb.stage1$_DFF_P_/D} 2}
 set ECO_HOLD_DELAY_CELL BUFx2_ASAP7_75t_R
+# Slow edges on routed wires (r24): pins within ECO_SLEW_NEAR of the limit,
+# which is the libraries' default maximum transition and sign-off's limit.
+# The flow's extraction read slews 15 to 30 ps above sign-off's on the data
+# nets of r22 b.
+set ECO_SLEW_LIMIT 320              ;# ps
+set ECO_SLEW_NEAR 20                ;# ps
+set ECO_SLEW_SPLIT_CELL BUFx4
+set ECO_SLEW_SPLIT_SLACK 40         ;# ps of setup slack at the loads
+set ECO_SLEW_GAP_REACH 30           ;# um from the middle to a free gap
+set ECO_SLEW_ROWS_BELOW 70          ;# um: the strip and the row channel
+set ECO_SLEW_HOLD_RATIO 1.5
 
 # FILL
 set FILL_CELLS {
