@@ -466,3 +466,13 @@ One row for each layout run that decided something; records of bench and other r
      - 0
      - 36,749 after routing
      - 4,936 (sign-off)
+   * - r24
+     - top, slow edges split or held after the ECO stage's routed repair (860f476)
+     - final stage, GDS; sign-off --only parasitics, electrical, slack, corners
+     - -14.5 (extracted, the flow's); +5.5 at sign-off
+     - -29.2
+     - +3.4 (sign-off)
+     - 46 gcells
+     - 0
+     - 36,787 after routing
+     - 4,939 (flow)
