@@ -92,3 +92,7 @@ Own checks on this layout
 -------------------------
 
 ``make check-flat-timing``: hold is met in both modes at SS and FF (3.8 ps at FF). Setup in functional mode at SS misses by 4.8 ps on two scan inputs of the north slices, ``scan_in[3]`` to ``u_slice0/write_data[138]`` (-4.8 ps) and ``scan_in[4]`` to ``u_slice1/write_data[14]`` (-0.3 ps); r22 b missed by 3.0 ps on the first. Partition inputs that come earlier than the partition's minimum input delay: 662 of 2,217 at SS (up to 17.5 ps) and 1,261 at FF (up to 7.0 ps) in functional mode, 667 and 1,265 in shift mode. The pending rows carry these figures.
+
+``make check-flat-skew``: 160.1 ps at SS (709.2 ps at ``u_slice3/spare_36_7`` to 869.3 ps at ``u_slice1/write_data[57]``), against 100 ps, and 86.5 ps at FF, which passes (r22 b: 162.8 and 152.4 ps). In r22 b the spare flops at the strip's east end were latest at both corners (``spare_105_7``, 872.3 ps at SS and 553.6 ps at FF). Their clock path runs through ``clknet_leaf_6_clk``, the clock net that the ECO stage now holds near its span (420 um before, 177 um after). The fast corner's pending row was taken out and the slow corner's carries the new figure; the north slices' delay cells still set it.
+
+``make check-own`` (scan flush, four-state reset, SLVT share, spares) passes on this layout; the top's spares are 3.63% of its instances.
