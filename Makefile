@@ -139,9 +139,13 @@ clean:
 	rm -rf $(BUILD)/*
 
 # PICTURES
-# The layout pictures in doc/images are copies of the flow's, from the last
-# placement or routing of each level.
+# The layout pictures in doc/images are copies of the flow's, from each
+# level's detailed placement (LEVEL.png) and its final layout
+# (LEVEL_final.png).
 .PHONY: pictures
-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/pnr/$(level).png)
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/pnr/$(level).png $(BUILD)/$(level)/pnr/$(level)_final.png)
 	mkdir -p doc/images
-	for level in $(LEVELS); do cp $(BUILD)/$$level/pnr/$$level.png doc/images/$$level.png; done
+	for level in $(LEVELS); do \
+	  cp $(BUILD)/$$level/pnr/$$level.png doc/images/$$level.png; \
+	  cp $(BUILD)/$$level/pnr/$${level}_final.png doc/images/$${level}_final.png; \
+	done

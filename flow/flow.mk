@@ -116,6 +116,14 @@ $(BUILD)/$(1)/pnr/$(1).png: $(BUILD)/$(1)/pnr/4_detail_place.odb $$(call stamp,f
 	PICTURE_LAYERS="$$(if $$(filter undefined,$$(origin PICTURE_LAYERS_$(1))),$(PICTURE_LAYERS),$$(PICTURE_LAYERS_$(1)))" \
 	$(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/$(1)/pnr/logs/picture.log 2>&1
 
+# The same picture of the final layout, with the fill cells left out
+$(BUILD)/$(1)/pnr/$(1)_final.png: $(BUILD)/$(1)/pnr/final.odb $$(call stamp,flow/picture.tcl)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" \
+	DEF=$(BUILD)/$(1)/pnr/final.def PICTURE=$$@ PICTURE_HIDE_FILL=1 \
+	PICTURE_RESOLUTION=$$(or $$(PICTURE_RESOLUTION_$(1)),$(PICTURE_RESOLUTION)) \
+	PICTURE_LAYERS="$$(if $$(filter undefined,$$(origin PICTURE_LAYERS_$(1))),$(PICTURE_LAYERS),$$(PICTURE_LAYERS_$(1)))" \
+	$(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/$(1)/pnr/logs/picture_final.log 2>&1
+
 .PHONY: floorplan-$(1) global-place-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) picture-$(1) clean-pnr-$(1)
 floorplan-$(1): $(BUILD)/$(1)/pnr/2_pdn.odb
 global-place-$(1): $(BUILD)/$(1)/pnr/3_global_place.odb
@@ -123,7 +131,7 @@ place-$(1): $(BUILD)/$(1)/pnr/4_detail_place.odb $(BUILD)/$(1)/pnr/$(1).png
 cts-$(1): $(BUILD)/$(1)/pnr/5_cts.odb
 route-$(1): $(BUILD)/$(1)/pnr/6_route.odb
 eco-$(1): $(BUILD)/$(1)/pnr/6_eco.odb
-picture-$(1): $(BUILD)/$(1)/pnr/$(1).png
+picture-$(1): $(BUILD)/$(1)/pnr/$(1).png $(BUILD)/$(1)/pnr/$(1)_final.png
 clean-pnr-$(1):
 	rm -rf $(BUILD)/$(1)/pnr
 endef

@@ -19,7 +19,11 @@ foreach layer [[ord::get_db_tech] getLayers] {
     lappend options [list Layers/$name false]
   }
 }
-foreach option {Nets/Signal Nets/Clock Misc/Instances/Pins} {
+set hidden {Nets/Signal Nets/Clock Misc/Instances/Pins}
+if {[info exists ::env(PICTURE_HIDE_FILL)]} {
+  lappend hidden {Instances/Physical/Fill cell}
+}
+foreach option $hidden {
   lappend options [list $option false]
 }
 set command [list save_image -resolution $::env(PICTURE_RESOLUTION)]
