@@ -351,7 +351,7 @@ The top's tree is built the same way, without a root gate. The partitions' clock
 
 Inferred clock gates at the top drive 32 register bits at most, so each stands beside its registers, and the select pipeline's registers have the RTL's own gates. Global routes put the top's register clock arrivals 130 to 400 ps later than the tree's estimate (r17). Neither setup nor hold is therefore repaired on the top's global routes, only behind the tree and on extracted wires. The routed tree does not match the estimate either, and it misses most on long nets: in r17 a 637 um clock net with six loads had slews of 320 ps at its far end, and the top's registers came 130 to 190 ps after the partitions' once extracted. Bounding the tree's nets (buffers at most 50 um apart, clusters of 40 um) balanced it better on the same placement, but with the write queue in the strip it gave a tree of 27 levels and 1.3 ns, and a port budget pays the 5% derate on the whole tree of the register behind it. The tree is therefore built without bounds (270 to 722 ps on its estimate in r21).
 
-After routing, a scripted ECO stage sets each partition's clock against the top's. It adds delay cells (``BUFx4_ASAP7_75t_R``) ahead of a partition's clock pin, one at a time, while the worst setup slack through that partition's pins rises, up to twelve. It takes out the AXI outputs' hold buffers that the fast corner's hold margin can spare, repairs hold to a margin of 10 ps and setup to 0 at SS and FF, routes the changed nets again and ends with the same repair on extracted wires as the route stage. Before it routes, it sizes up a buffer that drives a net over the slew limit where its row has room, and it holds nets that take the long way round, on paths that miss setup or over the slew limit, to 1.2 times their pins' span plus 10 um, which also routes them first. Over the south slices the top has M7 alone, and where it is full the router had taken such nets round to more than twice their span (r22). While it routes, M2 round the spares' output stubs is blocked as in the route stage. The margin is there because sign-off's own timing read hold up to 17 ps worse than the flow at SS and found misses at TT, which the flow does not time (r21).
+After routing, a scripted ECO stage sets each partition's clock against the top's. It adds delay cells (``BUFx4_ASAP7_75t_R``) ahead of a partition's clock pin, one at a time, while the worst setup slack through that partition's pins rises, up to twelve. It takes out the AXI outputs' hold buffers that the fast corner's hold margin can spare, repairs hold to a margin of 10 ps and setup to 0 at SS and FF, routes the changed nets again and ends with the same repair on extracted wires as the route stage. Before it routes, it sizes up a buffer that drives a net over the slew limit where its row has room, and it holds nets that take the long way round, on paths that miss setup or over the slew limit, to 1.2 times their pins' span plus 10 um, which also routes them first. Over the south slices the top has M7 alone, and where it is full the router had taken such nets round to more than twice their span (r22). After the repair on extracted wires, it extracts again and mends the net of every pin within 20 ps of the slew limit: a buffer-driven net of at least 100 um whose loads stand together and have 40 ps of setup slack is split by a ``BUFx4`` in a free gap of a strip or row-channel row near its middle, so that no cell moves, and any other such net that runs 1.5 times its pins' span is held as above and routed again. In r24 that split 38 nets and held 18, among them the clock net on the path of the spare flops at the strip's east end, and left no pin over the limit at sign-off. While it routes, M2 round the spares' output stubs is blocked as in the route stage. The margin is there because sign-off's own timing read hold up to 17 ps worse than the flow at SS and found misses at TT, which the flow does not time (r21).
 
 The tree builder clusters sinks by place, and the spare groups are spread evenly, so it gives spare flops that stand apart from other registers leaf buffers of their own (29 of 37 spare flops in the slice in r13, 95 of 145 in the packer in r10). Those leaves are part of the A0 tree, so an ECO that uses one of these flops draws no clock wire. The spare check therefore asks that every spare flop hangs on its clock's tree and reports how many share a leaf with other registers.
 

@@ -96,3 +96,7 @@ Own checks on this layout
 ``make check-flat-skew``: 160.1 ps at SS (709.2 ps at ``u_slice3/spare_36_7`` to 869.3 ps at ``u_slice1/write_data[57]``), against 100 ps, and 86.5 ps at FF, which passes (r22 b: 162.8 and 152.4 ps). In r22 b the spare flops at the strip's east end were latest at both corners (``spare_105_7``, 872.3 ps at SS and 553.6 ps at FF). Their clock path runs through ``clknet_leaf_6_clk``, the clock net that the ECO stage now holds near its span (420 um before, 177 um after). The fast corner's pending row was taken out and the slow corner's carries the new figure; the north slices' delay cells still set it.
 
 ``make check-own`` (scan flush, four-state reset, SLVT share, spares) passes on this layout; the top's spares are 3.63% of its instances.
+
+``make check-power``: idle standard-cell power is 14.78% of full load over all levels (idle 3.488 mW of 23.602 mW at TT), against at most 15% (r22 b: 14.84%).
+
+``make handoff`` built both steppings' folders from this layout, 13 files each; each stepping's two stand-alone SDCs passed their check (5 of 5 items each).
