@@ -476,3 +476,13 @@ One row for each layout run that decided something; records of bench and other r
      - 0
      - 36,787 after routing
      - 4,939 (flow)
+   * - r25
+     - all levels from a clean checkout (make signoff, 980dfb2), end to end in two lanes
+     - GDS, whole sign-off of slice, packer, top, slice B0, packer B0 and top B0, and the own checks
+     - +5.1 at sign-off (top, A0 and B0; r22 b's layout)
+     - not read
+     - +3.8 (sign-off, A0 and B0)
+     - 46 gcells
+     - 0
+     - 36,749 after routing
+     - 4,936 (sign-off)
