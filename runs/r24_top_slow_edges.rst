@@ -100,3 +100,29 @@ Own checks on this layout
 ``make check-power``: idle standard-cell power is 14.78% of full load over all levels (idle 3.488 mW of 23.602 mW at TT), against at most 15% (r22 b: 14.84%).
 
 ``make handoff`` built both steppings' folders from this layout, 13 files each; each stepping's two stand-alone SDCs passed their check (5 of 5 items each).
+
+Whole sign-off run
+------------------
+
+``make signoff-xfb_top SIGNOFF_RECORD=--record`` (``-j 4``) on 860f476's layout, in the working build, from 05:13 to 06:08::
+
+    PASS  electrical   13 of 13 items passed, 913 s
+    PASS  parasitics   3 of 3 items passed, 913 s
+    PASS  slack        36 of 36 items passed, 914 s
+    PASS  corners      11 of 11 items passed, 914 s
+    PASS  clocks       16 of 16 items passed, 1360 s
+    PASS  gatesim      24 of 24 items passed, 1538 s
+    PASS  ir           2 of 2 items passed, 1692 s
+    PASS  routing      6 of 6 items passed, 1836 s
+    PASS  mutants      2 of 2 items passed, 3041 s
+    PASS  drc          3 of 3 items passed, 3309 s
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail xfb_slice: build/signoff/xfb_slice_b0/report.json says PASS, but changed since: rtl/packer/xfb_packer_append.sv, rtl/top/xfb_apb_regs.sv
+    OPEN  goals        1 of 2 items passed, 0 s
+            fail die_area_um2: 1.0252e+05 (at most 92000)
+    figures: ... setup_slack_ns=0.00547 hold_slack_ns=0.003383 ...
+    SIGNOFF FAIL xfb_top (not signed off): 27 passed; failed: levels; open: goals
+
+The other checks (lock, size, structure, design, crossings, RTL, equivalence, bench, placement, grid, coverage, power, LVS, macros, exceptions, constrained, SDC) pass as well. IR drop is 0.86% on VDD and 0.98% on VSS, as in r22 b.
+
+The levels check looks for each partition's run under ``build/signoff``, and in the working build it took the slice's run from the B0 copy (r23), which counts the patched packer and APB RTL among its inputs. In r25's clean build the A0 top's run came before any B0 run and the check passed. The top's configuration now names ``build/signoff/xfb_slice/report.json`` and ``build/signoff/xfb_packer/report.json``, as the B0 top's already named the slice's B0 run, and ``signoff run signoff/xfb_top.toml --only levels`` then passes (2 of 2). With that, the top's only miss is the die-area goal, which stands on the pending list. The run's ``--record`` rows replace r22 b's in ``runs/signoff.csv``.

@@ -76,12 +76,16 @@ name = "xfb_slice"
 lef = "build/xfb_slice/pnr/xfb_slice.lef"
 gds = "build/xfb_slice/pnr/final.gds"
 lib = { slow = "build/xfb_slice/pnr/xfb_slice_slow.lib", typical = "build/xfb_slice/pnr/xfb_slice_typical.lib", fast = "build/xfb_slice/pnr/xfb_slice_fast.lib" }
+# The slice's own A0 run, named, since the B0 copy's run of the same slice
+# (xfb_slice_b0) lies under build/signoff too and reads the patched RTL
+report = "build/signoff/xfb_slice/report.json"
 
 [[macro]]
 name = "xfb_packer"
 lef = "build/xfb_packer/pnr/xfb_packer.lef"
 gds = "build/xfb_packer/pnr/final.gds"
 lib = { slow = "build/xfb_packer/pnr/xfb_packer_slow.lib", typical = "build/xfb_packer/pnr/xfb_packer_typical.lib", fast = "build/xfb_packer/pnr/xfb_packer_fast.lib" }
+report = "build/signoff/xfb_packer/report.json"
 
 # POWER
 # The bench run that gives the activity; the idle comparison passes -D "workload=+test=idle +seed=2".

@@ -2,17 +2,17 @@
 
 Lleida-XFB is the transform-feedback capture unit of a mesh-shading GPU, one per geometry engine. It captures mesh-shader outputs into on-chip staging SRAM, drains them in API order and writes vertex records to up to four memory buffers over AXI4, emulating legacy transform feedback. It is built in ASAP7 at 1.125 GHz as a top level with four slice partitions (six SRAMs each) and one packer partition. Stepping B0 changes the packer's overflow rule and adds an overflow status bit in metal only.
 
-![Top level after placement](doc/images/xfb_top.png)
+![Top level, final layout](doc/images/xfb_top_final.png)
 
-The top level after detailed placement (run r21): slices 0 and 1 on the north row, 2 and 3 below, the packer as the east column, and the top's own logic in the south strip and the west column, with the write queue's registers under the gap between the south slices.
+The top level's final layout (run r24), fill cells left out: slices 0 and 1 on the north row, 2 and 3 below, the packer as the east column, and the top's own logic in the south strip, the row channel and the west column. Each level's picture after detailed placement and after its final stage is in `doc/images`.
 
-**Status: not signed off.** Both partitions pass the sign-off command whole with `--record` on their current layouts (`SIGNOFF PASS`, r17): the slice with 28 checks and the packer with 27. On the same layouts both pass it with `--release` too (r23: the slice with 29 checks, the packer with 28). Stepping B0's change 1 on that packer is equivalent to the patched RTL, equal to A0 through M1, and passes its own whole sign-off (r19, and again on b7e8b89 in r23). The top's whole sign-off run (r22 b, commit 2ac7551; 27 checks on the same layout rebuilt from a clean checkout in r23) passes setup (+5.1 ps) and hold (+3.8 ps) in both modes at SS, TT and FF, and routing, DRC, LVS, IR drop and the clocks. It misses on slew, with 11 pins at SS over the limit of 320 ps (worst 354 ps) at the far ends of long nets over the south slices, and on the die-area goal (102,520 against 92,000 um2). The project's own checks find the flat skew at 162.8 ps against 100 ps, one scan input 3.0 ps late in flat timing, partition inputs earlier than the partitions' minimum input delays, and one thin spare region in the packer. The B0 top ECO equals A0 through M1; the net that sign-off's extraction found open in r22 is mended (r23), and the slice passes its whole sign-off again in the B0 copy (`SIGNOFF PASS xfb_slice_b0`, r23). The B0 top's whole run (r23) passes setup and hold and fails only on A0's slew and die area and on a pending row that the mended levels check left with nothing under it (removed since). `make signoff` was run from a clean checkout with an empty build folder (r23, b7e8b89): every level's final DEF came out identical to the working build's. The top's whole run in it is `SIGNOFF OPEN` (27 passed): everything that fails is on the pending list. Every miss stands in `signoff/pending` with its figure. See "Open items".
+**Status: not signed off; release 1.0 is not declared.** `make signoff` ran from a clean checkout with an empty build folder, end to end, in 3 hours 40 minutes (r25, commit 980dfb2): every level and both B0 ECOs were built, the slice, the packer and both of their B0 configurations give `SIGNOFF PASS` (28, 27, 27 and 27 checks), and both tops give `SIGNOFF OPEN`, which is not a sign-off: they miss only on the listed slew and die area. Of the own checks only the packer's floor plan check failed, on a target that still held a result bus split which r17 had revised; the target now holds the revised plan (a3e51fb). r24 (commit 860f476, after r25's) mends the top's slew in its ECO stage. The top's whole run on that layout (`--record`, r24) passes 27 checks, among them setup (+5.5 ps) and hold (+3.4 ps) in both modes at SS, TT and FF, slew, routing, DRC, LVS and IR drop (0.86% on VDD, 0.98% on VSS). It ended `SIGNOFF FAIL` on its levels check, which in the working build read the slice's run from the B0 copy, whose RTL is patched; the top's configuration now names each partition's own report, and `--only levels` passes (2 of 2). That leaves the top open only on the die-area goal (102,520 against 92,000 um2), which the whole result bus in the strip sets (see "Open items"). On the same layout the B0 top ECO is equivalent to the patched RTL and equal to A0 through M1, and sign-off's parasitics, electrical, slack and corners checks pass on it; its whole run on this layout is in "Open items". The partitions' layouts are r17's and pass `--release` too (r23). The project's own checks on r24's layout find the flat skew at 160.1 ps at SS against 100 ps (86.5 ps at FF), flat setup 4.8 ps short on two scan inputs of the north slices in functional mode, partition inputs earlier than the partitions' minimum input delays, and one thin spare region in the packer. Every miss stands in `signoff/pending` with its figure. See "Open items".
 
 **RTL freeze.** The RTL is frozen at commit 5097e75 (the select pipeline's simulation-only block merged into its checks; the last change to the synthesized logic is c09d197). From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit. The outlines are in "Outlines".
 
 ## Targets and results
 
-Figures come from the run and commit named beside them (records in `runs/`), with `CAPTURE_DWORDS` = 6. Layout figures rest on the SRAMs' typical-only timing view with a 10% derate and are estimates. Top-level figures from r12 are on the old floor plan (412.99 x 275.40 um) and the old partitions; r21's and r22's are on the current one.
+Figures come from the run and commit named beside them (records in `runs/`), with `CAPTURE_DWORDS` = 6. Layout figures rest on the SRAMs' typical-only timing view with a 10% derate and are estimates. Top-level figures from r12 are on the old floor plan (412.99 x 275.40 um) and the old partitions; those of r21 to r25 are on the current one, and r24's layout is the current top.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -20,24 +20,24 @@ Figures come from the run and commit named beside them (records in `runs/`), wit
 | End descriptor to first W beat | at most 16 cycles | 12 (worst of all bench runs) | r17 (packer sign-off bench), 0820b3f |
 | Setup at SS, slice / packer | met | +44.9 / +12.9 ps (sign-off) | r17, 0820b3f |
 | Hold, slice / packer | met | +19.1 / +4.0 ps (sign-off) | r17, 0820b3f |
-| Setup and hold at the top, sign-off | met in both modes at SS, TT and FF | setup +5.1 ps, hold +3.8 ps, worst of both modes and all three corners | r22 b, 2ac7551 |
-| Slew, capacitance and fanout at the top | within the libraries' limits | slew: 11 pins over 320 ps at SS (worst 354.2 ps), 2 at TT and FF; capacitance and fanout met | r22 b, 2ac7551 |
-| Flat timing across the hierarchy | met in both modes at SS and FF | setup -3.0 ps at SS in functional mode (1 end, scan_in[3] into slice 0), met in shift; hold met (+4.1 ps at FF); 670 partition inputs at SS arrive before their minimum input delay | r22 b, 2ac7551 |
+| Setup and hold at the top, sign-off | met in both modes at SS, TT and FF | setup +5.5 ps, hold +3.4 ps, worst of both modes and all three corners | r24, 860f476 |
+| Slew, capacitance and fanout at the top | within the libraries' limits | met in both modes at SS, TT and FF; worst slew 309.4 ps at SS against 320 ps (r22 b: 11 pins over, worst 354.2 ps) | r24, 860f476 |
+| Flat timing across the hierarchy | met in both modes at SS and FF | setup -4.8 ps at SS in functional mode (2 ends, scan_in[3] into slice 0 and scan_in[4] into slice 1), met in shift; hold met (+3.8 ps at FF); 662 partition inputs at SS arrive before their minimum input delay | r24, 860f476 |
 | Append-loop setup slack | at least 250 ps after routing | 261.7 ps on the loop in A0 and 51.5 ps after change 1 in B0; the worst paths entering it keep 87.7 and 68.4 ps | r19 |
-| Fabric skew across the hierarchy | at most 100 ps | 162.8 ps at SS, 152.4 ps at FF (north slices delayed for setup by the ECO stage) | r22 b, 2ac7551 |
-| Static IR drop | top 2.0%, each partition 0.5% | slice 0.34%, packer 0.38% (sign-off, r17); top 0.86% (VDD) and 0.98% (VSS) (sign-off) | r17; r22 b, 2ac7551 |
+| Fabric skew across the hierarchy | at most 100 ps | 160.1 ps at SS (north slices delayed for setup by the ECO stage), 86.5 ps at FF | r24, 860f476 |
+| Static IR drop | top 2.0%, each partition 0.5% | slice 0.34%, packer 0.38% (sign-off, r17); top 0.86% (VDD) and 0.98% (VSS) (sign-off) | r17; r24, 860f476 |
 | Die area, slice | at most 12,300 um2 | 11,566 um2 (115.776 x 99.900 um) | r17, 0820b3f |
 | Die area, packer | 16,500 to 18,300 um2 | 16,552 um2 (78.192 x 211.680 um) | r17, 0820b3f |
 | Die area, top | at most 92,000 um2 | 102,520 um2 (392.256 x 261.360 um); the 90,952 um2 outline with a 30 um strip does not route | r17; r21, b3caebf |
-| DRC and router violations | none | slice and packer 0 (sign-off); top 0 (sign-off routing and DRC checks) | r17; r22 b, 2ac7551 |
-| Cells as placed, all levels | about 105,000 | at placement: 4 x 11,359 + 41,438 + 29,509 = 116,383 (slice 13,859 and packer 49,263 after routing) | r17 |
-| SLVT share per level | at most 25% | slice 0.0%, packer 0.4%, top 0.0% | own check, r22 b |
-| Idle standard-cell power | at most 15% of full load | 14.84% (idle 3.50 mW of full 23.62 mW at TT, all levels) | own check, r22 b |
+| DRC and router violations | none | slice and packer 0 (sign-off); top 0 (sign-off routing and DRC checks) | r17; r24, 860f476 |
+| Cells as placed, all levels | about 105,000 | at placement: 4 x 11,359 + 41,438 + 29,509 = 116,383 (after routing: slice 13,859, packer 49,263, top 36,787 in r24) | r17; r24 |
+| SLVT share per level | at most 25% | slice 0.0%, packer 0.4%, top 0.0% | own check, r24, 860f476 |
+| Idle standard-cell power | at most 15% of full load | 14.78% (idle 3.49 mW of full 23.60 mW at TT, all levels) | own check, r24, 860f476 |
 | Utilization, slice | 52% | 50.9% at placement, 57.6% after routing | r17 |
 | Utilization, packer | 50% | 47.5% at placement, 52.0% after routing | r17 |
 | Channels between partitions | at most 12 um | 11.66 um (packer channel), 11.84 um (row channel), 2.16 um (slice gap) | r17 |
 | Top outline | 3:2, wider than tall | 392.256 x 261.360 um (1.501) | r17 |
-| Spares | 2% of each level's instances, spread evenly | slice 2.19%, packer 2.37%, top 3.63%, every spare flop on a clock leaf and a chain; spread met in the slice and the top, packer region r3c3 at 0.49 of its share (at least 0.5) | own check, r22 b |
+| Spares | 2% of each level's instances, spread evenly | slice 2.19%, packer 2.37%, top 3.63%, every spare flop on a clock leaf and a chain; spread met in the slice and the top, packer region r3c3 at 0.49 of its share (at least 0.5) | own check, r24, 860f476 |
 | Coverage, lines and branches | at least 90% | 100% lines at every level; branches 100% (slice), 99.5% (packer), 99.6% (top) | CI, 49b7b07 |
 
 ## Outlines
@@ -99,11 +99,10 @@ It runs the testbench, its mutants and coverage at every level as sign-off runs 
 
 Every sign-off miss below stands in `signoff/pending` with its figure.
 
-- The top's whole sign-off run misses on slew (r22 b): 11 pins at SS are over the limit of 320 ps (worst 354.2 ps), at the far ends of nets between the row channel and the strip that cross the south slices on M7, where no buffer can stand, and behind `BUFx3` drivers in the strip with no room beside them to grow. The ECO stage sizes drivers up in place and routes nets that take the long way round again near their pins' span (r22); driver resizing with legalization did not route (r21).
-- The top's die is 102,520 um2 against its goal of 92,000 um2: with a 30 um strip (90,952 um2) the whole result bus did not fit where the strip meets the packer's foot (7,712 gcells over, r17).
-- The own checks on r22 b: flat skew is 162.8 ps at SS against 100 ps. The ECO stage delays the north slices' clocks for setup, so their registers come about 95 ps after the south slices'; each slice spreads its registers over about 43 ps; and 24 spare flops at the strip's east end come some 50 ps after the top's other registers (r23 reads the arrivals by scope); flat timing misses setup by 3.0 ps on one scan input of slice 0, and 670 partition inputs at SS come earlier than the partition's minimum input delay, though flat hold is met; the packer's spare region r3c3 holds 0.49 of its share. Scan flush, four-state reset, SLVT, idle power (14.84%) and the other spare checks pass.
+- The top's die is 102,520 um2 against its goal of 92,000 um2, in A0 and B0. At 3:2 the die's height sets its area, and the slices and the row channel leave the strip about 31 um for the goal; the whole result bus (643 bits) runs east in the strip to the packer's foot, and with a 30 um strip (90,952 um2) global routing left 7,712 gcells over where the strip meets the foot (r17, trials k, l and t). Split between the packer channel and the foot, as the plan first had it, the bus overfilled the channel (661 wires on 713 tracks, r17).
+- The own checks on r24's layout: flat skew is 160.1 ps at SS against 100 ps, because the ECO stage delays the north slices' clocks for setup (their registers come about 95 ps after the south slices', r23 reads the arrivals by scope), and without those delay cells setup through their pins missed by 148 and 199 ps; at FF it is 86.5 ps and passes. Flat timing misses setup by 4.8 ps in functional mode on two scan inputs of the north slices, and 662 partition inputs at SS come earlier than the partition's minimum input delay, though flat hold is met. The packer's spare region r3c3 holds 0.49 of its share. Scan flush, four-state reset, SLVT, idle power (14.78%) and the other spare checks pass.
 - No path that enters the packer's append loop from outside it keeps the 250 ps reserve (87.7 ps from other registers and 68.4 ps from inputs in r19). Change 1 leaves the paths from registers as they are and takes 7.5 to 13.6 ps from the `rst_n` paths by load (r19, Timing constraints).
-- Stepping B0: every tied spare pin has a via and a stub of its own in A0 (r19). Change 1 on the packer and change 2 on the top are each equivalent to the patched RTL and equal A0 through M1 (r23). The B0 ECO draws each stub once as a chain of segments that ends at every via on it, since overlapping M2 on a stub's track had left two pins of net `_13143_` as an island in sign-off's extraction (r22, r23). The slice is signed off again in the B0 copy, because its bench runs in the top's patched bench (`SIGNOFF PASS xfb_slice_b0: 27 passed`, r23). The B0 packer passes its whole sign-off (`SIGNOFF PASS xfb_packer_b0: 27 passed`, r23). The B0 top's whole run (r23, `--record`) passes setup (+5.1 ps), hold (+3.8 ps), parasitics, frozen, DRC and LVS; it failed on the levels check's pending row, under which nothing failed any more, and that row is removed (`--only levels` passes). It stays open on A0's slew and die area.
-- `make signoff` from a clean checkout (r23): every level to GDS, both B0 ECOs and the whole sign-off runs of the slice (PASS), the packer (PASS), the top (OPEN) and the slice in the B0 copy (PASS) ran in one run on b7e8b89, and every final DEF equals the working build's. The run was stopped before the B0 top's sign-off and the own checks, which ran in the working build on the same layouts. A run that reaches its end in one go is still to be made, and release 1.0 is not declared while the top does not sign off.
-- `make handoff` ran to its end on the current top and its B0 (r22); neither is signed off.
+- Stepping B0: every tied spare pin has a via and a stub of its own in A0 (r19). Change 1 on the packer and change 2 on the top are each equivalent to the patched RTL and equal A0 through M1 (r23, and the top's again on r24's layout). The B0 packer and the slice in the B0 copy pass their whole sign-off (r25). The B0 top's whole run on r22 b's layout is `SIGNOFF OPEN` on A0's slew and die area only, with frozen, levels, DRC, LVS and timing passing (r25); on r24's layout its parasitics, electrical, slack and corners checks pass, and its whole run had not ended at this commit.
+- `make signoff` (r25) ran end to end on 980dfb2, before r24; the run that release 1.0 needs is one on the final layouts in which every configuration gives `SIGNOFF PASS`, and the top's die area stands in its way.
+- `make handoff` built both steppings' views from r24's top (13 files each, both SDCs of each passing their check); neither top is signed off.
 - The sign-off command does not trace scan chains; `checks/` holds the project's own scan flush, four-state reset, SLVT, spare, power, flat timing and skew, floorplan and stage checks, each seen to fail on the damaged inputs in `tests/cases/`. See `doc/verification.rst` for the bench's known limits and the mutants that survive.
