@@ -468,7 +468,7 @@ One row for each layout run that decided something; records of bench and other r
      - 4,936 (sign-off)
    * - r24
      - top, slow edges split or held after the ECO stage's routed repair (860f476)
-     - final stage, GDS; sign-off --only parasitics, electrical, slack, corners
+     - final stage, GDS, whole sign-off (27 passed; levels read the B0 copy's slice run, passes with the reports named; die area open)
      - -14.5 (extracted, the flow's); +5.5 at sign-off
      - -29.2
      - +3.4 (sign-off)
