@@ -220,7 +220,7 @@ Known limits
 - The top is routed clean on the current floor plan. At sign-off it meets setup (+5.5 ps) and hold (+3.4 ps) in both modes at SS, TT and FF, the slew, capacitance and fanout limits, IR drop (0.86% on VDD and 0.98% on VSS), DRC and LVS (r22 b and r24), but it is not signed off: the die is 102,520 um2 against a goal of 92,000 um2.
 - The project's own checks across the hierarchy find the fabric clock's skew at 160.1 ps at SS against 100 ps (86.5 ps at FF), because the north slices' clocks are delayed for setup; flat setup 4.8 ps short in functional mode on two scan inputs of the north slices (sign-off, which times the slices by their views, meets them); and partition inputs reaching their first cells up to 17.5 ps earlier than the partitions' minimum input delays, while flat hold is met (r24). In the packer, the spare region r3c3 of a 4 x 4 grid holds 36 spares against a share of 73 (0.49 of it, at least 0.5 asked).
 - No path that enters the packer's append loop from outside it keeps the 250 ps reserve that B0 needs (Timing constraints, section Crossings and resets). B0 meets setup on them with 65.9 ps at least (r19).
-- B0's top is made by its ECO on each new A0 top; on the current one (r24) it is equivalent to the patched RTL and equal to A0 through M1, and sign-off's parasitics, electrical, slack and corners checks pass on it. Its last whole sign-off run was on the layout before (r23).
+- B0's top is made by its ECO on each new A0 top; on the current one (r24) it is equivalent to the patched RTL and equal to A0 through M1, and its whole sign-off run misses only the die-area goal (r24).
 - The SRAMs have a typical timing view only, which every corner uses with a 10% derate on their cell delays.
 - The SDC names one reference pin for SS, TT and FF, chosen with all three corners loaded, while sign-off chooses one for each corner. How far the two choices lie apart has not been measured.
 - OpenSTA passes no clock through a clock gate whose test enable is held at 1, so in shift mode it reports the partitions' registers behind their root gates as unconstrained. The sign-off timing times them.

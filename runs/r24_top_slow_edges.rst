@@ -126,3 +126,9 @@ Whole sign-off run
 The other checks (lock, size, structure, design, crossings, RTL, equivalence, bench, placement, grid, coverage, power, LVS, macros, exceptions, constrained, SDC) pass as well. IR drop is 0.86% on VDD and 0.98% on VSS, as in r22 b.
 
 The levels check looks for each partition's run under ``build/signoff``, and in the working build it took the slice's run from the B0 copy (r23), which counts the patched packer and APB RTL among its inputs. In r25's clean build the A0 top's run came before any B0 run and the check passed. The top's configuration now names ``build/signoff/xfb_slice/report.json`` and ``build/signoff/xfb_packer/report.json``, as the B0 top's already named the slice's B0 run, and ``signoff run signoff/xfb_top.toml --only levels`` then passes (2 of 2). With that, the top's only miss is the die-area goal, which stands on the pending list. The run's ``--record`` rows replace r22 b's in ``runs/signoff.csv``.
+
+The B0 top's whole run on the B0 ECO of this layout (``make b0-signoff-xfb_top SIGNOFF_RECORD=--record``, from 06:09 to 06:56) passes frozen (7 of 7), electrical (13 of 13), slack (36 of 36), levels (2 of 2), LVS, DRC, routing, IR, gate-level simulation and mutants, and misses only the die area, which stands on the pending list::
+
+    OPEN  goals        5 of 6 items passed, 0 s
+            fail die_area_um2: 1.0252e+05 (at most 92000)
+    SIGNOFF OPEN xfb_top_b0 (not signed off): 28 passed; open: goals

@@ -6,7 +6,7 @@ Lleida-XFB is the transform-feedback capture unit of a mesh-shading GPU, one per
 
 The top level's final layout (run r24), fill cells left out: slices 0 and 1 on the north row, 2 and 3 below, the packer as the east column, and the top's own logic in the south strip, the row channel and the west column. Each level's picture after detailed placement and after its final stage is in `doc/images`.
 
-**Status: not signed off; release 1.0 is not declared.** `make signoff` ran from a clean checkout with an empty build folder, end to end, in 3 hours 40 minutes (r25, commit 980dfb2): every level and both B0 ECOs were built, the slice, the packer and both of their B0 configurations give `SIGNOFF PASS` (28, 27, 27 and 27 checks), and both tops give `SIGNOFF OPEN`, which is not a sign-off: they miss only on the listed slew and die area. Of the own checks only the packer's floor plan check failed, on a target that still held a result bus split which r17 had revised; the target now holds the revised plan (a3e51fb). r24 (commit 860f476, after r25's) mends the top's slew in its ECO stage. The top's whole run on that layout (`--record`, r24) passes 27 checks, among them setup (+5.5 ps) and hold (+3.4 ps) in both modes at SS, TT and FF, slew, routing, DRC, LVS and IR drop (0.86% on VDD, 0.98% on VSS). It ended `SIGNOFF FAIL` on its levels check, which in the working build read the slice's run from the B0 copy, whose RTL is patched; the top's configuration now names each partition's own report, and `--only levels` passes (2 of 2). That leaves the top open only on the die-area goal (102,520 against 92,000 um2), which the whole result bus in the strip sets (see "Open items"). On the same layout the B0 top ECO is equivalent to the patched RTL and equal to A0 through M1, and sign-off's parasitics, electrical, slack and corners checks pass on it; its whole run on this layout is in "Open items". The partitions' layouts are r17's and pass `--release` too (r23). The project's own checks on r24's layout find the flat skew at 160.1 ps at SS against 100 ps (86.5 ps at FF), flat setup 4.8 ps short on two scan inputs of the north slices in functional mode, partition inputs earlier than the partitions' minimum input delays, and one thin spare region in the packer. Every miss stands in `signoff/pending` with its figure. See "Open items".
+**Status: not signed off; release 1.0 is not declared.** `make signoff` ran from a clean checkout with an empty build folder, end to end, in 3 hours 40 minutes (r25, commit 980dfb2): every level and both B0 ECOs were built, the slice, the packer and both of their B0 configurations give `SIGNOFF PASS` (28, 27, 27 and 27 checks), and both tops give `SIGNOFF OPEN`, which is not a sign-off: they miss only on the listed slew and die area. Of the own checks only the packer's floor plan check failed, on a target that still held a result bus split which r17 had revised; the target now holds the revised plan (a3e51fb). r24 (commit 860f476, after r25's) mends the top's slew in its ECO stage. The top's whole run on that layout (`--record`, r24) passes 27 checks, among them setup (+5.5 ps) and hold (+3.4 ps) in both modes at SS, TT and FF, slew, routing, DRC, LVS and IR drop (0.86% on VDD, 0.98% on VSS). It ended `SIGNOFF FAIL` on its levels check, which in the working build read the slice's run from the B0 copy, whose RTL is patched; the top's configuration now names each partition's own report, and `--only levels` passes (2 of 2). That leaves the top open only on the die-area goal (102,520 against 92,000 um2), which the whole result bus in the strip sets (see "Open items"). On the same layout the B0 top ECO is equivalent to the patched RTL and equal to A0 through M1, and its whole run (`--record`, r24) is `SIGNOFF OPEN` with 28 checks passed, open only on the same die-area goal. The partitions' layouts are r17's and pass `--release` too (r23). The project's own checks on r24's layout find the flat skew at 160.1 ps at SS against 100 ps (86.5 ps at FF), flat setup 4.8 ps short on two scan inputs of the north slices in functional mode, partition inputs earlier than the partitions' minimum input delays, and one thin spare region in the packer. Every miss stands in `signoff/pending` with its figure. See "Open items".
 
 **RTL freeze.** The RTL is frozen at commit 5097e75 (the select pipeline's simulation-only block merged into its checks; the last change to the synthesized logic is c09d197). From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit. The outlines are in "Outlines".
 
@@ -102,7 +102,7 @@ Every sign-off miss below stands in `signoff/pending` with its figure.
 - The top's die is 102,520 um2 against its goal of 92,000 um2, in A0 and B0. At 3:2 the die's height sets its area, and the slices and the row channel leave the strip about 31 um for the goal; the whole result bus (643 bits) runs east in the strip to the packer's foot, and with a 30 um strip (90,952 um2) global routing left 7,712 gcells over where the strip meets the foot (r17, trials k, l and t). Split between the packer channel and the foot, as the plan first had it, the bus overfilled the channel (661 wires on 713 tracks, r17).
 - The own checks on r24's layout: flat skew is 160.1 ps at SS against 100 ps, because the ECO stage delays the north slices' clocks for setup (their registers come about 95 ps after the south slices', r23 reads the arrivals by scope), and without those delay cells setup through their pins missed by 148 and 199 ps; at FF it is 86.5 ps and passes. Flat timing misses setup by 4.8 ps in functional mode on two scan inputs of the north slices, and 662 partition inputs at SS come earlier than the partition's minimum input delay, though flat hold is met. The packer's spare region r3c3 holds 0.49 of its share. Scan flush, four-state reset, SLVT, idle power (14.78%) and the other spare checks pass.
 - No path that enters the packer's append loop from outside it keeps the 250 ps reserve (87.7 ps from other registers and 68.4 ps from inputs in r19). Change 1 leaves the paths from registers as they are and takes 7.5 to 13.6 ps from the `rst_n` paths by load (r19, Timing constraints).
-- Stepping B0: every tied spare pin has a via and a stub of its own in A0 (r19). Change 1 on the packer and change 2 on the top are each equivalent to the patched RTL and equal A0 through M1 (r23, and the top's again on r24's layout). The B0 packer and the slice in the B0 copy pass their whole sign-off (r25). The B0 top's whole run on r22 b's layout is `SIGNOFF OPEN` on A0's slew and die area only, with frozen, levels, DRC, LVS and timing passing (r25); on r24's layout its parasitics, electrical, slack and corners checks pass, and its whole run had not ended at this commit.
+- Stepping B0: every tied spare pin has a via and a stub of its own in A0 (r19). Change 1 on the packer and change 2 on the top are each equivalent to the patched RTL and equal A0 through M1 (r23, and the top's again on r24's layout). The B0 packer and the slice in the B0 copy pass their whole sign-off (r25). The B0 top's whole run on r22 b's layout is `SIGNOFF OPEN` on A0's slew and die area only, with frozen, levels, DRC, LVS and timing passing (r25); on r24's layout its whole run is `SIGNOFF OPEN` with 28 checks passed, frozen, levels, slew and timing among them, and misses only the die area (r24).
 - `make signoff` (r25) ran end to end on 980dfb2, before r24; the run that release 1.0 needs is one on the final layouts in which every configuration gives `SIGNOFF PASS`, and the top's die area stands in its way.
 - `make handoff` built both steppings' views from r24's top (13 files each, both SDCs of each passing their check); neither top is signed off.
 - The sign-off command does not trace scan chains; `checks/` holds the project's own scan flush, four-state reset, SLVT, spare, power, flat timing and skew, floorplan and stage checks, each seen to fail on the damaged inputs in `tests/cases/`. See `doc/verification.rst` for the bench's known limits and the mutants that survive.
