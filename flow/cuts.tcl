@@ -157,6 +157,13 @@ set cut_y [expr {($s2_ly + $s2_uy) / 2}]
 row $report "M7 over $slice2" horizontal {M7} $cut_y $s2_lx $s2_ux $s2_lx $s2_ux
 row $report "M7 over $slice3" horizontal {M7} $cut_y $s3_lx $s3_ux $s3_lx $s3_ux
 
+# Strip: at slice 3's east edge and at the packer's west edge, where every
+# result bit has passed its last pair register and runs on to the packer's
+# foot. Pins on the foot's edge count as inside the band.
+set foot_band [expr {$p_ly + $dbu}]
+row $report "strip, at $slice3's east edge" vertical {M2 M4 M6} $s3_ux [$core yMin] $s2_ly [$die yMin] $foot_band
+row $report "strip, at the packer's west edge" vertical {M2 M4 M6} $p_lx [$core yMin] $s2_ly [$die yMin] $foot_band
+
 # Packer foot: its south edge, wires from the strip to the foot's pins.
 row $report "packer foot" horizontal {M3 M5} $p_ly $p_lx $p_ux $p_lx $p_ux
 close $report

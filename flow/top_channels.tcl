@@ -175,7 +175,77 @@ proc move_pair_registers {} {
     }
   }
   puts "Select pairs: [expr {[llength $pairs] / 2}] pair registers and their merge gates ([llength $moved] cells) moved under the south slices' pins"
+  if {[info exists ::SELECT_RESULT_REGISTERS]} {
+    lappend moved {*}[move_result_registers $pairs $bits]
+  }
   return $moved
+}
+
+# RESULT REGISTERS
+# The packer's input register of each result bit merges the bit of the two
+# pairs, and holds its value while the packer waits. Beside the packer's
+# foot, with its merge gates placed between, each bit crossed the strip
+# east of the slices twice: both pairs' bits going east, or the merged bit
+# going east and the held value coming back (1,247 wires at slice 3's east
+# edge against 1,227 between the slice columns, r24). Beside the east pair's
+# register of the same bit, SELECT_RESULT_DROP um lower, with its merge and
+# hold gates, only its output runs on to the packer (721 wires there in
+# r26's trial a2). Used only where SELECT_RESULT_REGISTERS is set, which the
+# committed floor plan does not do.
+proc move_result_registers {pairs bits} {
+  global SELECT_RESULT_REGISTERS SELECT_RESULT_DROP dbu
+  set block [ord::get_db_block]
+  set east {}
+  foreach {index inst} $pairs {
+    if {$index / $bits == 1} {
+      dict set east [expr {$index % $bits}] $inst
+    }
+  }
+  set moved {}
+  set registers 0
+  foreach inst [$block getInsts] {
+    if {![regexp "^$SELECT_RESULT_REGISTERS\\\[(\\d+)\\\]" [string map {\\ {}} [$inst getName]] -> bit]} {
+      continue
+    }
+    if {![dict exists $east $bit]} {
+      continue
+    }
+    lassign [[dict get $east $bit] getLocation] x y
+    set drop [expr {[info exists SELECT_RESULT_DROP] ? $SELECT_RESULT_DROP : 0.0}]
+    set location [list $x [expr {$y - round($drop * $dbu)}]]
+    $inst setLocation {*}$location
+    lappend moved $inst
+    incr registers
+    set cone [driver_cells $inst]
+    for {set level 0} {$level < 3} {incr level} {
+      set next {}
+      foreach gate $cone {
+        if {([merge_gate $gate] || [single_inverter $gate]) && $gate ni $moved} {
+          $gate setLocation {*}$location
+          lappend moved $gate
+          lappend next {*}[driver_cells $gate]
+        }
+      }
+      set cone $next
+    }
+  }
+  puts "Result registers: $registers registers and their gates ([llength $moved] cells) moved beside the east pair's registers"
+  return $moved
+}
+
+# An inverter with one load, such as the one between a merge gate and the
+# register.
+proc single_inverter {inst} {
+  set master [$inst getMaster]
+  if {![regexp {^INV} [$master getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 2} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # A gate of a pair register's own input cone: combinational, not a repeater
