@@ -120,7 +120,7 @@ Top
 
 The top places slices 0 and 1 on the north row, slices 2 and 3 below them and the packer as the east column. Its own logic sits in a strip along the south edge and in a column along the west edge. The west column holds the ingress logic beside the west ports. The write data run east along the strip, and the north slices' bits go up from it over the south slices on M7 to their port registers in the row channel. The slices are all R0, with their pins on their south edges. A slice lies on the top's M3 and M5 tracks (x on a 0.432 um grid), and the packer also has its M4 and M6 pins on the top's tracks (y on a 0.192 um grid). The figures are from run r17, trial x.
 
-The strip is 45 um tall. It holds the top's own cells and the select pipeline, and the whole result bus runs east in it to the packer's foot. With a 30 um strip (90,952 um2, inside the area goal) global routing left 7,712 gcells over where the strip meets the packer's foot, and detailed routing up to 20,000 violations there (run r17), so the die is 102,520 um2 against the goal of 92,000. The die's height is the slice rows and the strip, and its width follows from the 3:2 outline. The west column takes what is left beside the partitions and channels, 61.13 um.
+The strip is 45 um tall. It holds the top's own cells and the select pipeline, and the whole result bus runs east in it to the packer's foot. With a 30 um strip (90,952 um2, inside the area goal) global routing left 7,712 gcells over where the strip meets the packer's foot, and detailed routing up to 20,000 violations there (run r17), so the die is 102,520 um2 against the goal of 92,000. Run r26 found that each result bit crossed the strip east of the slices twice, since the packer's input register of the bit stood at the foot with its merge and hold gates between it and the pairs. With that register moved beside the east pair's register of its bit (the floor plan's ``SELECT_RESULT_REGISTERS`` setting, not set here) and the write queue's grid 80 x 10 um, a 31 um strip (91,777 um2) routed with no violation, but it did not meet timing after the ECO stage; the run record gives the figures and causes. The die's height is the slice rows and the strip, and its width follows from the 3:2 outline. The west column takes what is left beside the partitions and channels, 61.13 um.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +239,7 @@ The table gives the free tracks and the wires at each cut of the top. Free track
      - 3,801
      - 1,004
 
-M7 over slice 2 is now the fullest cut at 57% of its free tracks: slice 0's results come down over it to the pair registers and its write data go up. The strip cut holds 38% and the packer channel carries almost nothing. These counts take no account of the wires that pass through a cut with pins outside its band, nor of the clock tree or of the buffers that routing adds. Where detailed routing was tight in r17 is in the run record.
+M7 over slice 2 is now the fullest cut at 57% of its free tracks: slice 0's results come down over it to the pair registers and its write data go up. The strip cut holds 38% and the packer channel carries almost nothing. These counts take no account of the wires that pass through a cut with pins outside its band, nor of the clock tree or of the buffers that routing adds. Where detailed routing was tight in r17 is in the run record. The report also counts the strip at slice 3's east edge and at the packer's west edge, where every result bit has left its last pair register; those two cuts were added in r26, and their counts on r24's layout (1,247 and 1,224 wires) and on the 31 um trials are in r26's record.
 
 Power grid
 ----------

@@ -486,3 +486,13 @@ One row for each layout run that decided something; records of bench and other r
      - 0
      - 36,749 after routing
      - 4,936 (sign-off)
+   * - r26
+     - top with a 31 um strip, 91,777 um2 (trial a2 on 0bb0aec's scripts; result registers beside the east pair's)
+     - final stage; not signed off
+     - -91.5 (extracted, the flow's)
+     - -4,992
+     - +5.7 (flow)
+     - 106 gcells
+     - 0
+     - 34,673 after routing
+     - 4,613 (flow)

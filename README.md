@@ -28,7 +28,7 @@ Figures come from the run and commit named beside them (records in `runs/`), wit
 | Static IR drop | top 2.0%, each partition 0.5% | slice 0.34%, packer 0.38% (sign-off, r17); top 0.86% (VDD) and 0.98% (VSS) (sign-off) | r17; r24, 860f476 |
 | Die area, slice | at most 12,300 um2 | 11,566 um2 (115.776 x 99.900 um) | r17, 0820b3f |
 | Die area, packer | 16,500 to 18,300 um2 | 16,552 um2 (78.192 x 211.680 um) | r17, 0820b3f |
-| Die area, top | at most 92,000 um2 | 102,520 um2 (392.256 x 261.360 um); the 90,952 um2 outline with a 30 um strip does not route | r17; r21, b3caebf |
+| Die area, top | at most 92,000 um2 | 102,520 um2 (392.256 x 261.360 um); a 30 um strip did not route (r17), and a 31 um strip (91,777 um2) routes clean but misses setup by 91.5 ps and slew on 49 pins in the flow's own extraction (r26, trial) | r17; r21, b3caebf; r26 |
 | DRC and router violations | none | slice and packer 0 (sign-off); top 0 (sign-off routing and DRC checks) | r17; r24, 860f476 |
 | Cells as placed, all levels | about 105,000 | at placement: 4 x 11,359 + 41,438 + 29,509 = 116,383 (after routing: slice 13,859, packer 49,263, top 36,787 in r24) | r17; r24 |
 | SLVT share per level | at most 25% | slice 0.0%, packer 0.4%, top 0.0% | own check, r24, 860f476 |
@@ -99,7 +99,7 @@ It runs the testbench, its mutants and coverage at every level as sign-off runs 
 
 Every sign-off miss below stands in `signoff/pending` with its figure.
 
-- The top's die is 102,520 um2 against its goal of 92,000 um2, in A0 and B0. At 3:2 the die's height sets its area, and the slices and the row channel leave the strip about 31 um for the goal; the whole result bus (643 bits) runs east in the strip to the packer's foot, and with a 30 um strip (90,952 um2) global routing left 7,712 gcells over where the strip meets the foot (r17, trials k, l and t). Split between the packer channel and the foot, as the plan first had it, the bus overfilled the channel (661 wires on 713 tracks, r17).
+- The top's die is 102,520 um2 against its goal of 92,000 um2, in A0 and B0. At 3:2 the die's height sets its area, and the slices and the row channel leave the strip about 31 um for the goal; the whole result bus (643 bits) runs east in the strip to the packer's foot, and with a 30 um strip (90,952 um2) global routing left 7,712 gcells over where the strip meets the foot (r17, trials k, l and t). Split between the packer channel and the foot, as the plan first had it, the bus overfilled the channel (661 wires on 713 tracks, r17). In r26 each result bit crossed the strip east of the slices twice, since the packer's input register stood at the foot with its merge and hold gates between; with that register beside the east pair's register of its bit and the write queue's grid flatter, a 31 um strip (91,777 um2) routes with no violation, but after the ECO stage the flow reads setup -91.5 ps and 49 pins over the slew limit: a clock branch that runs back west on long wire pads input paths for hold, and the strip's top band leaves the routed repair no room. That arrangement is a trial; the committed floor plan keeps the 45 um strip.
 - The own checks on r24's layout: flat skew is 160.1 ps at SS against 100 ps, because the ECO stage delays the north slices' clocks for setup (their registers come about 95 ps after the south slices', r23 reads the arrivals by scope), and without those delay cells setup through their pins missed by 148 and 199 ps; at FF it is 86.5 ps and passes. Flat timing misses setup by 4.8 ps in functional mode on two scan inputs of the north slices, and 662 partition inputs at SS come earlier than the partition's minimum input delay, though flat hold is met. The packer's spare region r3c3 holds 0.49 of its share. Scan flush, four-state reset, SLVT, idle power (14.78%) and the other spare checks pass.
 - No path that enters the packer's append loop from outside it keeps the 250 ps reserve (87.7 ps from other registers and 68.4 ps from inputs in r19). Change 1 leaves the paths from registers as they are and takes 7.5 to 13.6 ps from the `rst_n` paths by load (r19, Timing constraints).
 - Stepping B0: every tied spare pin has a via and a stub of its own in A0 (r19). Change 1 on the packer and change 2 on the top are each equivalent to the patched RTL and equal A0 through M1 (r23, and the top's again on r24's layout). The B0 packer and the slice in the B0 copy pass their whole sign-off (r25). The B0 top's whole run on r22 b's layout is `SIGNOFF OPEN` on A0's slew and die area only, with frozen, levels, DRC, LVS and timing passing (r25); on r24's layout its whole run is `SIGNOFF OPEN` with 28 checks passed, frozen, levels, slew and timing among them, and misses only the die area (r24).
