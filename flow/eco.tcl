@@ -344,6 +344,11 @@ run_hook routed_repair
 #   runs at least 100 um and whose loads have ECO_SLEW_SPLIT_SLACK of setup
 #   slack is split by a new buffer in a free gap of a row near the middle
 #   between driver and loads, so that no other cell moves;
+# - a register-driven net whose loads have that slack gets a buffer for all
+#   its loads in a free gap near the register: in r26's trial a4 single-width
+#   pair registers drove 70 to 80 um to a merge gate, a repeater and another
+#   pair register's scan input, 20 to 45 ps over the limit, with 236 ps of
+#   slack or more at every load;
 # - else a net that runs ECO_SLEW_HOLD_RATIO times its pins' span is routed
 #   again first, held to 1.2 times the span and 10 um (as above), clock
 #   nets too.
@@ -455,6 +460,12 @@ foreach pin_name $near_pins {
     set mid_y [expr {($driver_y + ([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2) / 2}]
     set split_master [[ord::get_db] findMaster ${ECO_SLEW_SPLIT_CELL}_ASAP7_75t_$vt]
     set gap [free_gap $mid_x $mid_y [$split_master getWidth]]
+  } elseif {[$dbnet getSigType] eq "SIGNAL" && $slack >= $ECO_SLEW_SPLIT_SLACK
+      && [llength $loads] > 0 && [llength [$dbnet getBTerms]] == 0 && $master ne {}
+      && [regexp {^(SDF|DFF)[A-Za-z0-9]*_ASAP7_75t_(R|L|SL)$} [$master getName] -> kind vt]} {
+    lassign [[$driver getInst] getOrigin] driver_x driver_y
+    set split_master [[ord::get_db] findMaster ${ECO_SLEW_SPLIT_CELL}_ASAP7_75t_$vt]
+    set gap [free_gap $driver_x $driver_y [$split_master getWidth]]
   }
   if {$gap ne {}} {
     lassign $gap gap_x gap_y orient

@@ -190,8 +190,7 @@ proc move_pair_registers {} {
 # edge against 1,227 between the slice columns, r24). Beside the east pair's
 # register of the same bit, SELECT_RESULT_DROP um lower, with its merge and
 # hold gates, only its output runs on to the packer (721 wires there in
-# r26's trial a2). Used only where SELECT_RESULT_REGISTERS is set, which the
-# committed floor plan does not do.
+# r26's trial a2). Used where SELECT_RESULT_REGISTERS is set.
 proc move_result_registers {pairs bits} {
   global SELECT_RESULT_REGISTERS SELECT_RESULT_DROP dbu
   set block [ord::get_db_block]

@@ -8,7 +8,7 @@ set DIE_STEP_X 0.432
 set DIE_STEP_Y 0.54
 set OUTLINE_RATIO 1.5               ;# width over height
 set CORE_MARGIN 2.16
-set STRIP_HEIGHT 45.0               ;# the whole result bus runs east in it to the packer's foot (r17)
+set STRIP_HEIGHT 31.0               ;# the result bus runs east in it to the packer's foot, one wire a bit (r26)
 set WEST_COLUMN_MIN 15.0
 set SLICE_GAP 2.16                  ;# between slice columns: no rows, no top wires
 set ROW_CHANNEL 11.88               ;# between slice rows: registers beside the north pair
@@ -17,8 +17,10 @@ set ROW_CHANNEL_WALL 1.0            ;# um of horizontal layers closed at the row
 set ROW_CHANNEL_WALL_ENDS {west}
 set ROW_CHANNEL_WALL_LAYERS {M2 M4 M6}
 set SELECT_PAIR_REGISTERS {u_select\.pair_data}   ;# name pattern, indexed by pair and bit
+set SELECT_RESULT_REGISTERS {u_select\.res_data}   ;# name pattern: the packer's input register of each result bit
+set SELECT_RESULT_DROP 10.0         ;# um below the east pair's register: the rows under the pins were full (r26)
 set QUEUE_REGISTERS {u_ingress\.u_write_queue\.(entry_data|entry_ahead|stored)}   ;# name pattern
-set QUEUE_BOX {40.0 20.0}          ;# um, width and height
+set QUEUE_BOX {80.0 10.0}          ;# um, width and height: 15 um of the strip stay free below it (r26)
 set QUEUE_BOX_GAP 6.0              ;# um below the slices, clear of the pair registers
 set EAST_GAP 3.024                  ;# packer to the die's east edge: AXI wires on M4 and M6
 set MACRO_HALO 1.08
@@ -76,6 +78,12 @@ set SCAN_ENABLE_SETUP shift           ;# timed for setup in shift mode only
 set CTS_BUFFERS {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set CTS_MAX_SKEW 30                 ;# ps, inside the 100 ps across the hierarchy
 set CTS_MAX_SLEW 70                 ;# ps at the slow corner
+# A stage that ran 137 um on one wire came 73 ps before the ports' reference at
+# SS and 95 ps after it at FF, since wire delay falls less from SS to FF than
+# cell delay, and hold repair then padded input paths that missed setup at SS
+# (r26, trial a2). At 60 um the tree grew by 200 ps and its derates took the
+# AXI paths' margin (trial a3).
+set CTS_BUFFER_DISTANCE 100         ;# um on one wire
 # The tree spans the die: on M2 to M4 its long nets added up to 190 ps a
 # level after global routing, against the M5 wires that the tree was built for.
 set CLOCK_ROUTING_LAYERS M5-M7
@@ -94,8 +102,8 @@ set ROUTE_LAYER_ADJUSTMENTS {}
 # behind the tree and on extracted wires after detailed routing instead.
 set ROUTE_REPAIR_SETUP 0
 set ROUTE_REPAIR_HOLD 0
-# With the 45 um strip, 151 gcells stay over by one to five tracks, most of
-# them at the row channel's west wall and at the packer's foot (r17).
+# With the 31 um strip, about 100 gcells stay over by a track or so, at the
+# row channel's west wall (r26; 151 with r17's 45 um strip).
 set ROUTE_MAX_OVERFLOW 200             ;# gcells at partition edges, left to the detailed router
 # Global routes read the top's clock 130 to 400 ps later than the tree does
 # and two runs of one floor plan, at 6 and 8 threads, read -205 and -500 ps
