@@ -159,13 +159,21 @@ if {$select_sources ne [lsort $select_ports]} {
   error "B0 ECO: the STATUS select [$read_select getName] reads $select_sources"
 }
 
+# The read data of bit 12 comes from an inverter whose input is A0's term in
+# complement. Repair on routed wires can fold that inverter into the gate
+# ahead of it (a NAND3 on the A0 top of r26); a spare inverter on A0's read
+# data then gives the complement.
 set read_data [register {u_apb_regs.apb_prdata[12]}]
-set read_inverter [[driver_of [[$read_data findITerm D] getNet]] getInst]
-if {![string match INV* [[$read_inverter getMaster] getName]]} {
-  error "B0 ECO: [$read_inverter getName] ahead of the read data of bit 12 is no inverter"
+set read_data_a0 [[$read_data findITerm D] getNet]
+set read_driver [[driver_of $read_data_a0] getInst]
+if {[string match INV* [[$read_driver getMaster] getName]]} {
+  set read_data_n [[$read_driver findITerm A] getNet]
+  set read_term "[$read_data_n getName] in complement"
+} else {
+  set read_data_n "NULL"
+  set read_term "[$read_data_a0 getName] from [$read_driver getName], complemented by a spare inverter"
 }
-set read_data_n [[$read_inverter findITerm A] getNet]
-note "STATUS logic: reset $reset, clearing write [lmap net $status_write {$net getName}], read select [$read_select getName], read data of bit 12 [$read_data_n getName]"
+note "STATUS logic: reset $reset, clearing write [lmap net $status_write {$net getName}], read select [$read_select getName], read data of bit 12 $read_term"
 
 # SPARES
 # The flop is the spare on a pclk leaf nearest the event and the clear, and
@@ -209,6 +217,9 @@ set keep_gate [take_spare AOI21x1_ASAP7_75t_R [center_of [list $flag]]]
 set keep_inverter [take_spare INVx1_ASAP7_75t_R [center_of [list $flag]]]
 set next_gate [take_spare AOI21x1_ASAP7_75t_R [center_of [list $flag]]]
 set read_gate [take_spare OAI21x1_ASAP7_75t_R [center_of [list $flag]]]
+if {$read_data_n eq "NULL"} {
+  set read_complement [take_spare INVx1_ASAP7_75t_R [center_of [list $read_gate]]]
+}
 set reset_net [lindex [carriers $reset [center_of [list $next_gate]]] 0]
 
 release_spares
@@ -249,6 +260,9 @@ connect [$flag findITerm D] $flag_next
 
 # Bit 12 of the read data ORs the flag under the STATUS select into A0's term,
 # in place of the inverter, which stays without a load.
+if {$read_data_n eq "NULL"} {
+  set read_data_n [wire_gate $read_complement eco_b0_read_data_12_n [list A $read_data_a0]]
+}
 set read_next [wire_gate $read_gate eco_b0_read_data_12 [list A1 $read_select A2 $flag_n B $read_data_n]]
 connect [$read_data findITerm D] $read_next
 
