@@ -58,19 +58,19 @@ xfb_slice_b0,timed_endpoints,14610
 xfb_slice_b0,wire_length_um,194678
 xfb_top,bench_cycles_per_ktri,1000
 xfb_top,bench_end_to_beat_cycles,12
-xfb_top,cell_area_um2,4939.41
-xfb_top,core_area_um2,99715.1
-xfb_top,die_area_um2,102520
+xfb_top,cell_area_um2,4437.31
+xfb_top,core_area_um2,89124.6
+xfb_top,die_area_um2,91777.5
 xfb_top,excepted_endpoints,2058
 xfb_top,exceptions,13
-xfb_top,hold_slack_ns,0.003383
+xfb_top,hold_slack_ns,0.010139
 xfb_top,max_delays_ns,10.888
 xfb_top,period_ns,0.888
-xfb_top,power_mw,143.367
-xfb_top,setup_slack_ns,0.00547
+xfb_top,power_mw,142.773
+xfb_top,setup_slack_ns,-0.029088
 xfb_top,synth_cells,16708
-xfb_top,timed_endpoints,27436
-xfb_top,wire_length_um,906986
+xfb_top,timed_endpoints,27446
+xfb_top,wire_length_um,790781
 xfb_top_b0,bench_cycles_per_ktri,1000
 xfb_top_b0,bench_end_to_beat_cycles,12
 xfb_top_b0,cell_area_um2,4939.41
