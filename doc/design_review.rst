@@ -106,12 +106,12 @@ After the first full pass (r10 to r12) the floor plan, the IR shares and the B0 
      - A 3:2 top around the revised partitions alone leaves a strip of about 20 um: 6,950 um2 for 6,203 um2 of routed top cells, and about 1,044 horizontal tracks for the 967 wires of the strip cut.
      - blocks a target
      - A west column for the ingress logic and a strip of about 30 um. The north slices' write data come along the row channel from the west column.
-     - Top placement and global route with no overflow, the cut table in the floor plan document, the floor plan check (outline, channels); r16 (not met: the top's detailed route did not converge)
+     - Top placement and global route with no overflow, the cut table in the floor plan document, the floor plan check (outline, channels); r16 (not met: the top's detailed route did not converge); r17 (routed with a 45 um strip, over the area goal); r26 (a 31 um strip and a 40 um west column, 91,777 um2, routed clean once each result bit's packer input register stands beside the east pair's register; floor plan check passes; the top's whole sign-off misses setup by 29.1 ps on 11 port endpoints)
    * - R17
      - The top's IR share cannot be met by widening M8 or M7, which are at the deck's widest, and the denser slice raises the drop on the old grid to about 27 mV against 14 mV.
      - blocks a target
      - The drop map was read by layer first (the slices' M6 pins were the limit under sign-off's model). A VDD strap over each slice column's middle, M8 and M9 straps two to three times as dense.
-     - Drop analysis of each grid candidate at 2_pdn and on the placed top (0.72% and 1.22%, r16); ``--only ir`` on the routed top and the whole top run not yet made
+     - Drop analysis of each grid candidate at 2_pdn and on the placed top (0.72% and 1.22%, r16); the top's whole sign-off runs: 0.86% on VDD and 0.98% on VSS (r24), 0.75% and 1.27% on the 31 um strip's outline (r26), against 2.0%
    * - R18
      - A logic band east of a 2 x 2 bank block does not route: 1,024 read bits and about 290 write and address wires cross the east column on M6 alone, 104% to 114% of its free tracks.
      - blocks a target

@@ -118,9 +118,9 @@ The crossbar is bit-sliced along the height: bit *b* of every result dword, lane
 Top
 ---
 
-The top places slices 0 and 1 on the north row, slices 2 and 3 below them and the packer as the east column. Its own logic sits in a strip along the south edge and in a column along the west edge. The west column holds the ingress logic beside the west ports. The write data run east along the strip, and the north slices' bits go up from it over the south slices on M7 to their port registers in the row channel. The slices are all R0, with their pins on their south edges. A slice lies on the top's M3 and M5 tracks (x on a 0.432 um grid), and the packer also has its M4 and M6 pins on the top's tracks (y on a 0.192 um grid). The figures are from run r17, trial x.
+The top places slices 0 and 1 on the north row, slices 2 and 3 below them and the packer as the east column. Its own logic sits in a strip along the south edge and in a column along the west edge. The west column holds the ingress logic beside the west ports. The write data run east along the strip, and the north slices' bits go up from it over the south slices on M7 to their port registers in the row channel. The slices are all R0, with their pins on their south edges. A slice lies on the top's M3 and M5 tracks (x on a 0.432 um grid), and the packer also has its M4 and M6 pins on the top's tracks (y on a 0.192 um grid). The figures are from run r26, trial a5, the committed arrangement.
 
-The strip is 45 um tall. It holds the top's own cells and the select pipeline, and the whole result bus runs east in it to the packer's foot. With a 30 um strip (90,952 um2, inside the area goal) global routing left 7,712 gcells over where the strip meets the packer's foot, and detailed routing up to 20,000 violations there (run r17), so the die is 102,520 um2 against the goal of 92,000. Run r26 found that each result bit crossed the strip east of the slices twice, since the packer's input register of the bit stood at the foot with its merge and hold gates between it and the pairs. With that register moved beside the east pair's register of its bit (the floor plan's ``SELECT_RESULT_REGISTERS`` setting, not set here) and the write queue's grid 80 x 10 um, a 31 um strip (91,777 um2) routed with no violation, but it did not meet timing after the ECO stage; the run record gives the figures and causes. The die's height is the slice rows and the strip, and its width follows from the 3:2 outline. The west column takes what is left beside the partitions and channels, 61.13 um.
+The strip is 31.32 um tall. The die's height is the slice rows and the strip, its width follows from the 3:2 outline, and the west column takes what is left beside the partitions and channels, 40.07 um. The strip holds the top's own cells and the select pipeline, and the result bus runs east in it to the packer's foot. r17 found a 30 um strip too crowded where it meets the packer's foot (7,712 gcells over in global routing) and used 45 um (102,520 um2). Run r26 found why: the packer's input register of each result bit stood at the foot, with its merge and hold gates between it and the pair registers, so each bit crossed the strip east of the slices twice, both pairs' bits or the merged bit and its held value (1,247 wires at slice 3's east edge). Each of those registers now stands 10 um below the east pair's register of its bit, with its gates, and only its output runs on to the packer (748 wires there).
 
 .. list-table::
    :header-rows: 1
@@ -128,13 +128,13 @@ The strip is 45 um tall. It holds the top's own cells and the select pipeline, a
    * - Figure
      - Value
    * - Die
-     - 392.256 x 261.360 um (1.501 : 1), 102,520 um2
+     - 371.088 x 247.320 um (1.500 : 1), 91,777 um2
    * - Core
-     - 387.936 x 257.040 um
+     - 366.768 x 243.000 um
    * - Strip height
-     - 45.36 um
+     - 31.32 um
    * - West column
-     - 61.13 um
+     - 40.07 um
    * - Gap between the slice columns
      - 2.16 um, no rows and no top wires
    * - Row channel, between the slice rows
@@ -144,7 +144,9 @@ The strip is 45 um tall. It holds the top's own cells and the select pipeline, a
    * - Packer to the die's east edge
      - 3.02 um, for the AXI wires and port buffers
    * - Standard cells after detailed placement
-     - 4,409.1 um2, 11.9% of the core minus the partitions
+     - 4,285.7 um2, 28,872 cells (16.3% of the core minus the partitions)
+   * - Standard cells after routing
+     - 4,437.3 um2, 32,447 cells
 
 .. list-table::
    :header-rows: 1
@@ -153,30 +155,30 @@ The strip is 45 um tall. It holds the top's own cells and the select pipeline, a
      - Lower left (um)
      - Orientation
    * - ``u_slice0``
-     - 63.504, 159.168
+     - 42.336, 145.152
      - R0
    * - ``u_slice1``
-     - 181.440, 159.168
+     - 160.272, 145.152
      - R0
    * - ``u_slice2``
-     - 63.504, 47.424
+     - 42.336, 33.408
      - R0
    * - ``u_slice3``
-     - 181.440, 47.424
+     - 160.272, 33.408
      - R0
    * - ``u_packer``
-     - 308.880, 47.424
+     - 287.712, 33.408
      - R0
 
 The placement density is 0.50.
 
-Both channels are closed while the top's logic is placed, so that all of it goes to the strip and the west column. Each partition input's register, together with the buffers and inverters between it and the pin, is then moved just outside the pin that it drives: into the row channel for the north slices and into the strip for the south slices and the packer's foot. Each pair register of the select pipeline, which merges one result bit of a north slice and of the south slice below it, is moved with its two merge gates under the south slice's pin of that bit, so that the north slice's bit comes straight down on M7 and every bit runs east to the packer once. The moved cells then stay fixed while the rest is placed again with the channels open.
+Both channels are closed while the top's logic is placed, so that all of it goes to the strip and the west column. Each partition input's register, together with the buffers and inverters between it and the pin, is then moved just outside the pin that it drives: into the row channel for the north slices and into the strip for the south slices and the packer's foot. Each pair register of the select pipeline, which merges one result bit of a north slice and of the south slice below it, is moved with its two merge gates under the south slice's pin of that bit, so that the north slice's bit comes straight down on M7. The packer's input register of each bit, with its merge and hold gates, is moved 10 um below the east pair's register of that bit (``SELECT_RESULT_REGISTERS``, ``SELECT_RESULT_DROP``), so that each bit runs east to the packer once. The moved cells then stay fixed while the rest is placed again with the channels open.
 
 A wall on M2, M4 and M6, 1 um wide, closes the row channel's west end while the top is placed and routed globally. The write data then reach the north slices' port registers from the strip on M7. Through the open end they came in once for each buffered branch, 611 wires on 691 tracks. Global routing still takes a few wires through the wall as overflow where the way round is crowded, so the wall is taken out before detailed routing, which then has the real tracks there for them. With the wall in place those wires were shorts against it (126 of 137 violations in r17, trial x).
 
-The write queue's 542 registers feed the port registers of all four slices, which stand from the west column's edge to the packer channel. They are placed in a 40 x 20 um grid in the strip, 6 um under the gap between the south slices, before the second placement pass, and the logic around them follows. At the west column's east edge, where the placer had put them, their paths to slice 1's port registers ran about 330 um and missed setup by 183 ps after routing (r21).
+The write queue's 542 registers feed the port registers of all four slices, which stand from the west column's edge to the packer channel. They are placed in an 80 x 10 um grid in the strip, 6 um under the gap between the south slices, before the second placement pass, and the logic around them follows. At the west column's east edge, where the placer had put them, their paths to slice 1's port registers ran about 330 um and missed setup by 183 ps after routing (r21). In the 31 um strip a 40 x 20 um grid took 20 of the strip's 31 um under the gap, where the west pair's 640 bits pass, and detailed routing did not converge there (r26, trial a1); the flatter grid leaves 15 um free below it.
 
-The run record of r17 gives the trials behind this arrangement and what crossed each crowded cut, and that of r21 the trials on the clock tree, the queue and the ECO stage.
+The run record of r17 gives the trials behind this arrangement and what crossed each crowded cut, that of r21 the trials on the clock tree, the queue and the ECO stage, and that of r26 the trials at the die-area goal.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +195,7 @@ The run record of r17 gives the trials behind this arrangement and what crossed 
 Cuts
 ----
 
-The table gives the free tracks and the wires at each cut of the top. Free tracks are the routing tracks of the layers named that cross the cut and are not taken by a supply wire. A wire is a net with pins on both sides of the cut and all its pins within the band that the cut crosses. The counts come from ``make cuts-xfb_top`` (``reports/cuts.rpt``) after detailed placement (run r17, trial x).
+The table gives the free tracks and the wires at each cut of the top. Free tracks are the routing tracks of the layers named that cross the cut and are not taken by a supply wire. A wire is a net with pins on both sides of the cut and all its pins within the band that the cut crosses. The counts come from ``make cuts-xfb_top`` (``reports/cuts.rpt``) after detailed placement (run r26, trial a5).
 
 .. list-table::
    :header-rows: 1
@@ -203,43 +205,51 @@ The table gives the free tracks and the wires at each cut of the top. Free track
      - Total
      - Wires
    * - Strip, between the slice columns
-     - M2 1,010, M4 943, M6 605
-     - 2,558
-     - 980
+     - M2 699, M4 651, M6 416
+     - 1,766
+     - 1,176
    * - Strip, at its west end
-     - M2 1,010, M4 943, M6 605
-     - 2,558
-     - 59
+     - M2 699, M4 651, M6 416
+     - 1,766
+     - 202
    * - West column, beside ``u_slice2``
-     - M3 1,704, M5 1,176, M7 839
-     - 3,719
-     - 351
+     - M3 1,116, M5 769, M7 548
+     - 2,433
+     - 276
    * - Row channel, at its west mouth
-     - M2 271, M4 247, M6 167
-     - 685
-     - 10
+     - M2 271, M4 247, M6 161
+     - 679
+     - 2
    * - Row channel, between the slice columns
-     - M2 271, M4 247, M6 167
-     - 685
-     - 286
+     - M2 271, M4 247, M6 161
+     - 679
+     - 167
    * - Packer channel, level with the row channel
      - M3 324, M5 226, M7 163
      - 713
-     - 3
+     - 9
    * - M7 over ``u_slice2``, at half its height
-     - M7 1,590
-     - 1,590
-     - 908
-   * - M7 over ``u_slice3``, at half its height
      - M7 1,589
      - 1,589
-     - 486
+     - 903
+   * - M7 over ``u_slice3``, at half its height
+     - M7 1,590
+     - 1,590
+     - 536
+   * - Strip, at ``u_slice3``'s east edge
+     - M2 699, M4 651, M6 416
+     - 1,766
+     - 748
+   * - Strip, at the packer's west edge
+     - M2 699, M4 651, M6 416
+     - 1,766
+     - 698
    * - Packer foot
      - M3 2,172, M5 1,629
      - 3,801
-     - 1,004
+     - 803
 
-M7 over slice 2 is now the fullest cut at 57% of its free tracks: slice 0's results come down over it to the pair registers and its write data go up. The strip cut holds 38% and the packer channel carries almost nothing. These counts take no account of the wires that pass through a cut with pins outside its band, nor of the clock tree or of the buffers that routing adds. Where detailed routing was tight in r17 is in the run record. The report also counts the strip at slice 3's east edge and at the packer's west edge, where every result bit has left its last pair register; those two cuts were added in r26, and their counts on r24's layout (1,247 and 1,224 wires) and on the 31 um trials are in r26's record.
+M7 over slice 2 is the fullest cut over a partition at 57% of its free tracks: slice 0's results come down over it to the pair registers and its write data go up. The strip between the slice columns holds 67% (the west pair's 640 bits and the write data for the east slices), and east of slice 3 the strip carries one wire a result bit. These counts take no account of the wires that pass through a cut with pins outside its band, nor of the clock tree or of the buffers that routing adds. Where detailed routing was tight is in the run records of r17 and r26.
 
 Power grid
 ----------
@@ -347,7 +357,7 @@ The slice's figures come from ``make final-xfb_slice`` in run r13 and the packer
 
 The packer's append loop keeps 264.6 ps to the clock at the slow corner on the bounded paths (``record_length`` to ``room``), and the fit decision keeps 268.5 ps to every register. Two paths into the loop registers lie outside the bounds and keep less, from the egress (``aw_loaded`` to ``may_issue``) 101.9 ps and from ``rst_n`` 23.0 ps. Change 1 does not lengthen them (see the constraints document, section on the append loop).
 
-The top's tree is built the same way, without a root gate. The partitions' clock pins are sinks whose insertion delay comes from their timing views, so the tree reaches the packer's pin first and the slices' pins later, by the difference of their insertion delays. The tree's nets are routed on M5 to M7 only, since on lower layers its long nets across the die added up to 190 ps a level. The top routes signals on M2 to M7, and up to 200 gcells over capacity may be left to the detailed router, whose first call is capped at six iterations (46 were left in r17, trial x).
+The top's tree is built the same way, without a root gate. The partitions' clock pins are sinks whose insertion delay comes from their timing views, so the tree reaches the packer's pin first and the slices' pins later, by the difference of their insertion delays. The tree's nets are routed on M5 to M7 only, since on lower layers its long nets across the die added up to 190 ps a level. The top routes signals on M2 to M7, and up to 200 gcells over capacity may be left to the detailed router, whose first call is capped at six iterations (108 were left in r26, trial a5). No stage of the top's tree runs more than 100 um on one wire: a stage of 137 um put its registers before the ports' reference at SS and after it at FF, since wire delay falls less from SS to FF than cell delay, and hold repair then padded input paths that missed setup at SS; a bound of 60 um made the tree 200 ps longer, and its derates took the AXI paths' margin (r26).
 
 Inferred clock gates at the top drive 32 register bits at most, so each stands beside its registers, and the select pipeline's registers have the RTL's own gates. Global routes put the top's register clock arrivals 130 to 400 ps later than the tree's estimate (r17). Neither setup nor hold is therefore repaired on the top's global routes, only behind the tree and on extracted wires. The routed tree does not match the estimate either, and it misses most on long nets: in r17 a 637 um clock net with six loads had slews of 320 ps at its far end, and the top's registers came 130 to 190 ps after the partitions' once extracted. Bounding the tree's nets (buffers at most 50 um apart, clusters of 40 um) balanced it better on the same placement, but with the write queue in the strip it gave a tree of 27 levels and 1.3 ns, and a port budget pays the 5% derate on the whole tree of the register behind it. The tree is therefore built without bounds (270 to 722 ps on its estimate in r21).
 

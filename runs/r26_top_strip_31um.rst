@@ -1,7 +1,7 @@
 r26: the top at the die-area goal, with a 31 um strip
 ======================================================
 
-The top's die is 102,520 um2 (392.256 x 261.360 um) against the goal of at most 92,000 um2. At 3:2 the die's height sets its area, and the slice rows and the row channel leave the strip at most about 31.6 um for the goal. r17 tried a 30 um strip three times (trials k, l and t) and none routed. The floor plan has changed since (the select pipeline's merge gates go with their pair registers, the write queue stands in a grid, the clock tree and the ECO stage are new), so this run tried the 31 um strip again on the current flow, read why it did not route, and changed the placement of the packer's input registers. Each trial ran the flow's stage scripts from the floor plan in a worktree of commit 0bb0aec whose ``flow/xfb_top.tcl`` held the settings below, on the partitions of r17 (the same abstracts and views as r24). The committed floor plan is unchanged: it keeps the 45 um strip of r24.
+The top's die is 102,520 um2 (392.256 x 261.360 um) against the goal of at most 92,000 um2. At 3:2 the die's height sets its area, and the slice rows and the row channel leave the strip at most about 31.6 um for the goal. r17 tried a 30 um strip three times (trials k, l and t) and none routed. The floor plan has changed since (the select pipeline's merge gates go with their pair registers, the write queue stands in a grid, the clock tree and the ECO stage are new), so this run tried the 31 um strip again on the current flow, read why it did not route, and changed the placement of the packer's input registers. Each trial ran the flow's stage scripts from the floor plan in a worktree of commit 0bb0aec whose ``flow/xfb_top.tcl`` (and, from a3 on, the tree builder's options and the ECO stage) held the changes below, on the partitions of r17 (the same abstracts and views as r24). Trial a5's arrangement is committed (1c756a9).
 
 The outline
 -----------
@@ -30,8 +30,20 @@ Trials
      - a1, with the write queue's grid 80 x 10 um in place of 40 x 20 um (the same area, 15 um of the strip free below it) and each result register 4 um below the east pair's register
      - 106 gcells over, at the row channel's west wall
      - 13,796, 1,287, 7, 7, 7, 14 and 0 violations in the first call; 0 after the routed repair and after the ECO stage
+   * - a3
+     - a2, with each result register 10 um below the east pair's register and no stage of the clock tree longer than 60 um of wire (``CTS_BUFFER_DISTANCE``)
+     - 64 gcells over
+     - 13,147, 269, 3, 3, 2, 2 and 0 in the first call; 0 at the end
+   * - a4
+     - a3 with stages of at most 100 um
+     - 108 gcells over
+     - 12,801, 422, 7, 7, 5, 10 and 0 in the first call; 0 at the end
+   * - a5
+     - a4, with the ECO stage's slow-edge step also buffering a register-driven net whose loads have 40 ps of setup slack, in a free gap near the register
+     - as a4 (the stages before the ECO stage are a4's)
+     - 0
 
-Trial st31 ran its global route from the clock tree stage's database by a script of its own at four threads; a1 and a2 ran the flow's stages at eight threads (a1's first three stages at four).
+Trial st31 ran its global route from the clock tree stage's database by a script of its own at four threads; the others ran the flow's stages at eight threads (a1's first three stages at four).
 
 What crosses the strip
 ----------------------
@@ -76,10 +88,10 @@ Traced back through buffers to the cell that drives them, the 1,247 wires at sli
 
 Trial a1 moved those registers into the strip's top band, which the pair registers, their merge gates and the south slices' port registers already filled (85 to 95% of each 5 x 5 um bin under both south slices), and its detailed route failed in the write queue's grid: at 40 x 20 um, 6 um below the slices, the grid took 20 of the strip's 31 um under the gap between the slice columns, where the west pair's 640 bits pass.
 
-Timing of trial a2
-------------------
+Timing of the trials
+--------------------
 
-Trial a2 routes clean at the die-area goal but does not meet timing. The flow's own figures at SS, extracted (these are not sign-off results):
+Trial a2 routes clean at the die-area goal but does not meet timing. The flow's own figures, extracted (these are not sign-off results):
 
 .. list-table::
    :header-rows: 1
@@ -117,11 +129,71 @@ Read on the worst of them:
 - The west pair's bits now run about 118 um from each pair register's output to the merge gates under slice 3; most of the slew misses are on them (``u_select.pair_data[241]`` QN, 379.1 ps).
 - The routed repair found no room for its buffers in the strip's top band and undid every round.
 
-The die-area goal stays open, and the committed floor plan keeps r24's 45 um strip, which signs off on every other check. The move of the result registers is committed as a floor-plan setting (``SELECT_RESULT_REGISTERS`` and ``SELECT_RESULT_DROP`` in ``flow/top_channels.tcl``) that the committed floor plan does not set.
+Trial a3 bounded each stage of the tree at 60 um of wire. The input padding went (no ``sw_*`` path among the misses), but the tree grew: its latest register at 1,125.8 ps against 726.5 ps in a2 at the tree stage, the ports' reference at 1,004.1 ps against 799.9 ps in r24 at SS after routing. With 5% of derate on each side of every clock path, the AXI ports' paths to and from the packer, whose budgets leave a few picoseconds, lost about 70 ps together: ``axi_awready`` into the packer -42.5 ps and ``axi_wdata`` out of it -26.4 ps, where only their sum can move with the packer's clock. Trial a4 bounded the stages at 100 um: the tree's latest register came at 784.6 ps at the tree stage, no clock delay cell was needed ahead of any partition, and setup was -5.9 ps, but 14 pins were over the slew limit, all on nets from single-width pair registers that drive 70 to 80 um to a merge gate, a repeater and another pair register's scan input, each with 236 ps or more of setup slack. Trial a5 buffered such nets in the ECO stage (39 nets split, 3 held).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - a3
+     - a4
+     - a5
+   * - Setup after the route stage's repair
+     - -69.5 ps
+     - -19.0 ps
+     - -19.0 ps
+   * - Clock delay cells of the ECO stage (packer, slices 0 to 3)
+     - 1, 1, 1, 1, 0
+     - 0, 0, 0, 0, 0
+     - 0, 0, 0, 0, 0
+   * - Setup after the ECO stage
+     - -42.5 ps (TNS -441.0 ps)
+     - -5.9 ps (TNS -8.4 ps)
+     - -5.9 ps (TNS -9.9 ps)
+   * - Pins over the 320 ps slew limit
+     - 0
+     - 14 (worst ``rebuffer2380/A``, 365.0 ps)
+     - 0
+   * - Cells after routing
+     - 38,384, of them 6,039 hold buffers
+     - 32,414
+     - 32,447, of them 5,689 hold buffers and 515 clock buffers
+
+Trial a5's arrangement is committed: 6e6db0c (the tree builder's option), 1c756a9 (the floor plan, the tree's bound and the ECO stage's step) and f125552 (the bump feeds of the new outline, regenerated by ``flow/power_sources.py``).
+
+Sign-off of trial a5
+--------------------
+
+The committed flow was run again in the working build from the floor plan (``make final-xfb_top THREADS=8``, commit 57442a6): the final DEF, netlist, SPEF and GDS came out identical to trial a5's (SHA-256 ``8fde27ac...``, ``8055436f...``, ``c5e68647...``, ``380653035fb6...``), so the whole sign-off run made on trial a5's build at that commit stands for it (``signoff run signoff/xfb_top.toml --record``, 43 minutes at ``-j 4``)::
+
+    PASS  electrical   13 of 13 items passed
+            slew/func/SS: 0 pins over; worst rebuffer2113/A 0.2877 ns (at most 0.32)
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.029088 ns (at least 0), scan_in[6] to u_slice1/scan_in[2]; 11 of 13052 endpoints miss, by 0.18 ns in all
+    PASS  ir           2 of 2 items passed
+            drop/VDD: 0.75486 % (at most 2), 5.28 mV at u_slice0 (100.224, 193.029)
+            drop/VSS: 1.2676 % (at most 2), 8.87 mV at u_slice0 (100.224, 195.345)
+    PASS  drc          3 of 3 items passed
+    PASS  goals        2 of 2 items passed
+            die_area_um2: 91777 (at most 92000)
+    SIGNOFF FAIL xfb_top (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+Hold is met (+10.1 ps), and so are LVS, routing, clocks (port skew 16.4 ps at SS against 44.4 ps), levels and the goals. The misses are input ports: ``scan_in[4]`` to ``[6]`` into slice 1 (worst -29.1 ps) and the AXI inputs into the packer (``axi_awready`` -20.7 ps, ``axi_bvalid`` -18.2 ps); the packer's AXI outputs keep 95.8 ps. The flow read -5.9 and +1.1 ps on the worst two. On the ``axi_awready`` path the ports' reference, the register at the mean clock arrival, lies at 762.0 ps at SS in the flow and at 792.3 ps in sign-off, and the packer's clock pin at 305.5 and 314.2 ps: the flow reads the top's 790 ps tree about 30 ps shorter against the partitions' pins than sign-off does.
+
+Trial a6 (a copy of the committed flow, not committed) took the flow's reference pin as the register nearest the slow corner's mean, since with both corners loaded the flow ranks the pins by their worst distance from either mean, while sign-off times one corner at a time. The reference moved by 8 ps (769.8 ps), and the flow read -6.1 ps on the same path after the ECO stage: most of the 30 ps lies in the flow's own reading of the long tree.
+
+The project's own checks on this layout (the working build, commit 57442a6):
+
+- Flat timing (``make check-flat-timing``): setup -15.5 ps on 7 ends at SS in functional mode (``scan_in[6]`` into slice 1, the AXI inputs into the packer, slice 1's ``res_valid`` to a pair register), met in shift mode; hold +10.1 ps at FF; every partition input within its minimum input delay in all four sessions (r24 had 662 early at SS).
+- Flat skew (``make check-flat-skew``): 66.5 ps at SS and 48.2 ps at FF against 100 ps (r24: 160.1 and 86.5 ps). No clock delay cell stands ahead of any partition.
+- Idle power (``make check-power``): 14.57% of full load (3.35 of 23.01 mW at TT).
+- Floor plan (``make check-floorplan``): the outline is 1.5004 : 1, and every target passes.
+- Spares, SLVT, scan flush and reset (``make check-own``): pass, but for the packer's region r3c3, which is not this run's.
+
+The B0 top ECO stopped on this A0: the routed repair had folded the inverter ahead of ``u_apb_regs.apb_prdata[12]`` into a NAND3, and the ECO looked for that inverter. It now complements A0's read data with a spare inverter where the inverter is gone (6a3b4b9); the B0 netlist is proved equivalent to the patched RTL, and B0's GDS equals A0's through M1 (20 layers compared, 0 differ).
 
 What follows
 ------------
 
-- A clock tree for the 31 um top whose stages run on cells rather than long wires, so that registers keep the same side of the ports' reference at SS and FF, then hold repair without the input padding.
-- A buffer stage for the west pair's bits at the gap between the slice columns, and room for repair in the strip's top band (the pair, result and port registers in two rows of bins rather than one).
-- Then the route stage and the ECO stage again, the whole top sign-off, the B0 top ECO and its sign-off.
+- Close the 29 ps at the input ports. The packer's clock can come later by about 25 ps (its AXI outputs keep 95.8 ps); slice 1's cannot until its ``res_valid`` reaches the pair registers sooner (-0.7 ps in flat timing). The flow's ECO stage judges with the flow's reading of the tree, about 30 ps short of sign-off's at these ports, and needs that margin on port paths.
+- Then the whole top sign-off and the B0 top's again, and ``make signoff`` from a clean checkout.

@@ -487,12 +487,12 @@ One row for each layout run that decided something; records of bench and other r
      - 36,749 after routing
      - 4,936 (sign-off)
    * - r26
-     - top with a 31 um strip, 91,777 um2 (trial a2 on 0bb0aec's scripts; result registers beside the east pair's)
-     - final stage; not signed off
-     - -91.5 (extracted, the flow's)
-     - -4,992
-     - +5.7 (flow)
-     - 106 gcells
+     - top with a 31 um strip, 91,777 um2, result registers beside the east pair's, tree stages of at most 100 um (trial a5; 1c756a9, 57442a6)
+     - GDS, whole sign-off (28 passed, setup failed at SS on 11 input-port endpoints, die area met)
+     - -5.9 (extracted, the flow's); -29.1 at sign-off
+     - -9.9 (flow)
+     - +10.1 (sign-off)
+     - 108 gcells
      - 0
-     - 34,673 after routing
-     - 4,613 (flow)
+     - 32,447 after routing
+     - 4,437 (sign-off)
