@@ -866,3 +866,58 @@ proc rule_violations {report} {
   close $file
   return $count
 }
+
+# NEIGHBOURS
+# The router can leave a rule violation between a touched net and a net that
+# it did not route: on the A0 top of r26, a corner spacing and an end-of-line
+# spacing on M2 on each side of a clearing-write net, which sign-off's routing
+# check fails. Such neighbours are routed again with the touched nets, each
+# from its own vias onto M1, and the checks are made again.
+proc violation_neighbours {report} {
+  global touched block
+  if {![file exists $report]} {
+    error "B0 ECO: no rule report $report"
+  }
+  set names [lmap net $touched {$net getName}]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set found {}
+  foreach {line srcs} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $srcs] {
+      lappend nets $name
+    }
+    set inside [lmap name $nets {expr {$name in $names ? $name : [continue]}}]
+    if {$inside eq {}} {
+      continue
+    }
+    foreach name $nets {
+      if {$name ni $names && $name ni {VDD VSS}} {
+        lappend found $name
+      }
+    }
+  }
+  return [lmap name [lsort -unique $found] {$block findNet $name}]
+}
+
+proc route_eco_neighbours {} {
+  global report_dir touched pins_before m1_changes
+  set neighbours [violation_neighbours $report_dir/eco.drc.rpt]
+  if {$neighbours eq {}} {
+    note "no net outside the change is in a rule violation with it"
+    return
+  }
+  note "routed again beside the change, in a rule violation with it: [lmap net $neighbours {$net getName}]"
+  # Only the neighbours are routed, with the change's wires standing.
+  set change $touched
+  set change_m1 $m1_changes
+  set touched {}
+  foreach net $neighbours {
+    remember $net
+  }
+  route_eco
+  check_eco
+  set m1_changes [expr {$change_m1 + $m1_changes}]
+  set touched [lsort -unique [concat $change $touched]]
+}

@@ -273,6 +273,7 @@ foreach inst $used_spares {
 # ROUTING
 route_eco
 check_eco
+route_eco_neighbours
 
 # RESULTS
 write_eco [list $flag u_apb_regs.overflow]
