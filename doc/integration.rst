@@ -3,12 +3,12 @@ Integration notes
 
 The capture unit reaches the chip as one hardened block, ``xfb_top``, with four slices and the packer inside it. Its ports and registers are specified in the Interface document. It is built with ``CAPTURE_DWORDS`` = 6, which software reads from ``PARAMS``. Stepping B0 changes the packer and the top in metal only, so both steppings share one outline, one pin placement and one set of base layers.
 
-Figures from the built views come from run r20, the first hand-off build. The top of that run is not routed clean, so these figures are those of the current floor plan and not of a signed-off top.
+Figures from the built views come from run r26's hand-off build, on the 31 um strip's top. That top is routed clean but not signed off (see Known limits), so these figures are those of the current floor plan and not of a signed-off top.
 
 Outline and pins
 ----------------
 
-The outline is 392.256 x 261.360 um (102,520 um2) in r20. The abstract blocks M1 to M9 over the whole outline, so the chip routes nothing across the unit. The unit routes its own signals on M2 to M7, and its supply grid takes M8 and M9.
+The outline is 371.088 x 247.320 um (91,777 um2) from r26 on. The abstract blocks M1 to M9 over the whole outline, so the chip routes nothing across the unit. The unit routes its own signals on M2 to M7, and its supply grid takes M8 and M9.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +16,7 @@ The outline is 392.256 x 261.360 um (102,520 um2) in r20. The abstract blocks M1
    * - Edge
      - Ports
      - Layers
-   * - West, beside the south slice row (y from 47 to 148 um)
+   * - West, beside the south slice row (y from 33 to 134 um)
      - ``sw_*``, ``wgd_*``, ``clk``, ``rst_n``
      - M4, M6
    * - East
@@ -152,7 +152,7 @@ Each chain has its own ``scan_in`` and ``scan_out`` port. The scan flops have on
 Supply
 ------
 
-``VDD`` and ``VSS`` are pins on M9, 48 straps of each rail, 2 um wide, over the whole height of the core. The straps alternate, with each rail on an 8 um pitch and VSS 4 um from VDD (r20). The unit expects a bump on each rail every 40 um in both directions, each a 16 um pad over its M9 straps, with the VSS bumps offset from the VDD bumps by half a pitch in y. The sign-off drop analysis feeds each rail from five points along the strap under each such pad.
+``VDD`` and ``VSS`` are pins on M9, 46 straps of VDD and 47 of VSS, 2 um wide, over the whole height of the core. The straps alternate, with each rail on an 8 um pitch and VSS 4 um from VDD (r26). The unit expects a bump on each rail every 40 um in both directions, each a 16 um pad over its M9 straps, with the VSS bumps offset from the VDD bumps by half a pitch in y. The sign-off drop analysis feeds each rail from five points along the strap under each such pad.
 
 The static IR drop budget is 2.5% of each rail, counted from the M9 pins down. The top holds 2.0% of it and each partition 0.5%. The drop in the chip's bumps and package is outside it.
 
@@ -217,11 +217,11 @@ Each SDC is the top's constraint file of the project, read on the routed top wit
 Known limits
 ------------
 
-- The top is routed clean on the current floor plan. At sign-off it meets setup (+5.5 ps) and hold (+3.4 ps) in both modes at SS, TT and FF, the slew, capacitance and fanout limits, IR drop (0.86% on VDD and 0.98% on VSS), DRC and LVS (r22 b and r24), but it is not signed off: the die is 102,520 um2 against a goal of 92,000 um2.
-- The project's own checks across the hierarchy find the fabric clock's skew at 160.1 ps at SS against 100 ps (86.5 ps at FF), because the north slices' clocks are delayed for setup; flat setup 4.8 ps short in functional mode on two scan inputs of the north slices (sign-off, which times the slices by their views, meets them); and partition inputs reaching their first cells up to 17.5 ps earlier than the partitions' minimum input delays, while flat hold is met (r24). In the packer, the spare region r3c3 of a 4 x 4 grid holds 36 spares against a share of 73 (0.49 of it, at least 0.5 asked).
+- The top is routed clean on the current floor plan (r26) and meets its die-area goal. At sign-off it meets hold (+10.1 ps), the slew, capacitance and fanout limits, IR drop (0.75% on VDD and 1.27% on VSS), DRC and LVS, but it is not signed off: setup misses by up to 29.1 ps at SS in functional mode on 11 endpoints, from ``scan_in[4]`` to ``scan_in[6]`` into slice 1 and from the AXI inputs ``axi_awready``, ``axi_bvalid`` and others into the packer. Until that is closed, those inputs need about 30 ps more than their budgets give.
+- The project's own checks across the hierarchy find the fabric clock's skew at 66.5 ps at SS and 48.2 ps at FF, within 100 ps, and every partition input within the partitions' minimum input delays; flat setup is 15.5 ps short in functional mode on 7 of the input paths above, and flat hold is met (r26). In the packer, the spare region r3c3 of a 4 x 4 grid holds 36 spares against a share of 73 (0.49 of it, at least 0.5 asked).
 - No path that enters the packer's append loop from outside it keeps the 250 ps reserve that B0 needs (Timing constraints, section Crossings and resets). B0 meets setup on them with 65.9 ps at least (r19).
-- B0's top is made by its ECO on each new A0 top; on the current one (r24) it is equivalent to the patched RTL and equal to A0 through M1, and its whole sign-off run misses only the die-area goal (r24).
+- B0's top is made by its ECO on each new A0 top; on the current one (r26) it is equivalent to the patched RTL and equal to A0 through M1. Its whole sign-off run misses only A0's setup at SS (r26).
 - The SRAMs have a typical timing view only, which every corner uses with a 10% derate on their cell delays.
-- The SDC names one reference pin for SS, TT and FF, chosen with all three corners loaded, while sign-off chooses one for each corner. How far the two choices lie apart has not been measured.
+- The SDC names one reference pin for SS, TT and FF, chosen with all three corners loaded, while sign-off chooses one for each corner. On r26's top the layout flow's choice, with SS and FF loaded, lay 8 ps before the pin nearest the SS mean, and the flow's own extraction put the SS mean another 22 ps before sign-off's.
 - OpenSTA passes no clock through a clock gate whose test enable is held at 1, so in shift mode it reports the partitions' registers behind their root gates as unconstrained. The sign-off timing times them.
 - The scan chain lengths are not given here. They follow from the netlists.

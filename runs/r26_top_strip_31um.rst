@@ -190,7 +190,20 @@ The project's own checks on this layout (the working build, commit 57442a6):
 - Floor plan (``make check-floorplan``): the outline is 1.5004 : 1, and every target passes.
 - Spares, SLVT, scan flush and reset (``make check-own``): pass, but for the packer's region r3c3, which is not this run's.
 
-The B0 top ECO stopped on this A0: the routed repair had folded the inverter ahead of ``u_apb_regs.apb_prdata[12]`` into a NAND3, and the ECO looked for that inverter. It now complements A0's read data with a spare inverter where the inverter is gone (6a3b4b9); the B0 netlist is proved equivalent to the patched RTL, and B0's GDS equals A0's through M1 (20 layers compared, 0 differ).
+The B0 top ECO stopped on this A0: the routed repair had folded the inverter ahead of ``u_apb_regs.apb_prdata[12]`` into a NAND3, and the ECO looked for that inverter. It now complements A0's read data with a spare inverter where the inverter is gone (6a3b4b9); the B0 netlist is proved equivalent to the patched RTL, and B0's GDS equals A0's through M1 (20 layers compared, 0 differ). The B0 top's first whole sign-off run on it failed routing on two markers, a corner spacing and an end-of-line spacing on M2 on each side of a clearing-write net (``_13083_`` against ``_03168_`` and ``net3387`` at 336.553, 14.445 um), which the ECO's own rule check had listed among its 152 markers (the other 148 are dead ends at the stubs, which sign-off does not count); the run was stopped. The ECO now routes such neighbours again from their own vias onto M1, with the change's wires standing (95276d8): the rule check then lists no spacing marker, B0 is still equivalent and still equal to A0 through M1.
+
+The B0 top's whole run on the rebuilt ECO (``make b0-signoff-xfb_top SIGNOFF_RECORD=--record``, commit 95276d8, 52 minutes beside a CI run)::
+
+    PASS  frozen       7 of 7 items passed, 233 s
+    OPEN  slack        35 of 36 items passed, 626 s
+            fail setup/func/SS: -0.029089 ns (at least 0), scan_in[6] to u_slice1/scan_in[2]; 11 of 13053 endpoints miss, by 0.18 ns in all
+    PASS  routing      6 of 6 items passed, 967 s
+    PASS  drc          3 of 3 items passed, 2900 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF OPEN xfb_top_b0 (not signed off): 28 passed; open: slack; not applicable: lock, antenna, rebuilt, faults, record
+
+Its setup miss is A0's, listed for B0 too. ``make handoff`` then built both steppings' views from this top, 13 files each, and both SDCs of each pass their check.
 
 What follows
 ------------
