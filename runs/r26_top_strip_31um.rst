@@ -205,6 +205,12 @@ The B0 top's whole run on the rebuilt ECO (``make b0-signoff-xfb_top SIGNOFF_REC
 
 Its setup miss is A0's, listed for B0 too. ``make handoff`` then built both steppings' views from this top, 13 files each, and both SDCs of each pass their check.
 
+The slice's B0 configuration was then run with the release bars from the B0 copy (``cd build/b0/src && signoff run signoff/xfb_slice_b0.toml --release``, commit 47d3542)::
+
+    SIGNOFF PASS xfb_slice_b0: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The packer's B0 configuration has not had a ``--release`` run. One started from the project's root, not from the B0 copy, read A0's RTL and bench against B0's layout and failed (rtl, gatesim, slack, record); it judged nothing of B0 and is not counted.
+
 What follows
 ------------
 

@@ -103,7 +103,7 @@ Every sign-off miss below stands in `signoff/pending` with its figure.
 - The die-area goal is met by the 31 um strip (91,777 um2, r26). A 30 um strip did not route in r17, where each result bit crossed the strip east of the slices twice; r26 moved each bit's packer input register beside the east pair's register, flattened the write queue's grid, and bounded each clock tree stage at 100 um of wire.
 - The own checks on r26's layout: flat skew 66.5 ps at SS and 48.2 ps at FF, every partition input within its minimum input delay, idle power 14.57%, scan flush, four-state reset, SLVT and spares pass; the packer's spare region r3c3 still holds 0.49 of its share.
 - No path that enters the packer's append loop from outside it keeps the 250 ps reserve (87.7 ps from other registers and 68.4 ps from inputs in r19). Change 1 leaves the paths from registers as they are and takes 7.5 to 13.6 ps from the `rst_n` paths by load (r19, Timing constraints).
-- Stepping B0: every tied spare pin has a via and a stub of its own in A0 (r19). Change 1 on the packer and change 2 on the top are each equivalent to the patched RTL and equal A0 through M1 (r23; the top's again on r26's layout, where the ECO now takes one more spare inverter, 6a3b4b9). The B0 packer and the slice in the B0 copy pass their whole sign-off (r25). The B0 top's whole run on r26's layout is `SIGNOFF OPEN` with 28 checks passed, among them frozen (7 of 7), levels, routing and DRC, and misses only A0's setup at SS (r26); the ECO now also routes again the two nets outside the change that its first routing left in a spacing violation (95276d8).
+- Stepping B0: every tied spare pin has a via and a stub of its own in A0 (r19). Change 1 on the packer and change 2 on the top are each equivalent to the patched RTL and equal A0 through M1 (r23; the top's again on r26's layout, where the ECO now takes one more spare inverter, 6a3b4b9). The B0 packer and the slice in the B0 copy pass their whole sign-off (r25), and the slice's B0 configuration passes `--release` from the B0 copy (r26); the B0 packer's `--release` run is not made. The B0 top's whole run on r26's layout is `SIGNOFF OPEN` with 28 checks passed, among them frozen (7 of 7), levels, routing and DRC, and misses only A0's setup at SS (r26); the ECO now also routes again the two nets outside the change that its first routing left in a spacing violation (95276d8).
 - `make signoff` (r25) ran end to end on 980dfb2, before r24 and r26; the run that release 1.0 needs is one on the final layouts in which every configuration gives `SIGNOFF PASS`, and the top's setup miss stands in its way.
 - `make handoff` built both steppings' views from r26's top (13 files each, both SDCs of each passing their check); neither top is signed off.
 - The sign-off command does not trace scan chains; `checks/` holds the project's own scan flush, four-state reset, SLVT, spare, power, flat timing and skew, floorplan and stage checks, each seen to fail on the damaged inputs in `tests/cases/`. See `doc/verification.rst` for the bench's known limits and the mutants that survive.
