@@ -1,13 +1,13 @@
 # TIMING VIEW OF ONE CORNER
 # A session holds one corner only, or the view would take the slow corner's
-# clock-to-output. The constraints leave the input drivers out, which would be
-# counted into every arc.
+# clock-to-output. The constraints are read once, with the view's flag set
+# before that read, so that they leave the input drivers out: the chip's own
+# drivers would otherwise be counted into every input arc.
 source $::env(FLOW_DIR)/load.tcl
 read_db $pnr_dir/final.odb
-source $flow_dir/session.tcl
 set ::clock_tree_built 1
 set ::timing_view 1
-read_sdc $::env(SDC)
+source $flow_dir/session.tcl
 read_spef $pnr_dir/final.spef
 
 set corner [lindex $corners 0]
