@@ -29,12 +29,14 @@ module xfb_packer_queue
 
   localparam int DEPTH = 6;
 
-  // Hold rises at the edge where three entries come to be in use. The select
-  // pipeline sees it through the top's two registers and freezes in the second cycle
-  // after that edge, so fresh results still arrive in the edge's cycle and the two
-  // after it: 3 + 3 = 6 entries. While frozen, the pipeline's last register repeats
-  // its result in the following cycle, and such a repeat is not taken.
-  localparam int HOLD_LEVEL = 3;
+  // A hold value takes effect at the queue's input three cycles after it is
+  // registered, as the select pipeline sees it through the top's two registers.
+  // Hold is raised when the entries in use, plus one result for each of the last
+  // three hold values that was 0, could fill the queue. In steady flow that is
+  // three entries in use, and hold falls as soon as an entry frees, so the queue
+  // does not run dry while the pipeline still holds results for it. While frozen,
+  // the pipeline's last register repeats its result in the following cycle, and
+  // such a repeat is not taken.
 
   logic [DEPTH-1:0][RES_BITS-1:0] entry_data;
   logic [DEPTH-1:0]                entry_last;
@@ -49,6 +51,8 @@ module xfb_packer_queue
   logic       accept;
   logic [2:0] used_next;
   logic [2:0] waiting_next;
+  logic [1:0] admitted;      // results that hold values now in flight still let in
+  logic [3:0] claimed;
 
   // ACCEPT
   assign accept = res_valid && !hold_delay[2];
@@ -97,12 +101,15 @@ module xfb_packer_queue
   end
 
   // HOLD
+  assign admitted = {1'b0, !hold} + {1'b0, !hold_delay[0]} + {1'b0, !hold_delay[1]};
+  assign claimed = {1'b0, used_next} + {2'b00, admitted};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold <= 1'b0;
       hold_delay <= '0;
     end else begin
-      hold <= (used_next >= 3'(HOLD_LEVEL));
+      hold <= (claimed >= 4'(DEPTH));
       hold_delay <= {hold_delay[1:0], hold};
     end
   end
