@@ -71,6 +71,7 @@ module xfb_packer_egress
   logic       aw_allowed;
   logic       w_allowed;
   logic       aw_bypass;
+  logic       aw_room;      // one more write may be presented without the response count wrapping
   logic       w_bypass;
   logic       first_filled;
   logic [2:0] occupied;
@@ -136,8 +137,8 @@ module xfb_packer_egress
   // while W holds a beat. Otherwise W could still be passing over entries without
   // strobes, and the write would start alone from idle channels.
   assign aw_ahead = (aw_held != w_held);
-  assign aw_allowed = !aw_ahead || w_valid;
-  assign w_allowed = aw_ahead || aw_take;
+  assign aw_allowed = (!aw_ahead || w_valid) && aw_room;
+  assign w_allowed = aw_ahead || (aw_take && aw_room);
 
   // A channel with nothing queued takes a new write straight from the beat stage.
   // Its queue slot is still written, for the other channel.
@@ -241,6 +242,20 @@ module xfb_packer_egress
   logic       b_done;
   logic       b_error;
   logic [9:0] outstanding;
+  logic [9:0] in_flight;
+
+  // The count holds at most 1,023 writes. The writes in flight grow by at
+  // most one a cycle, so a new write is presented only while they stood at
+  // 1,021 or fewer in the cycle before.
+  assign in_flight = outstanding + {9'd0, aw_done} + {9'd0, aw_valid};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_room <= 1'b1;
+    end else begin
+      aw_room <= (in_flight <= 10'd1021);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -300,6 +315,7 @@ module xfb_packer_egress
       assert (({1'b0, occupied} + {2'b00, write_count}) <= 4'(DEPTH));
       assert (aw_held <= w_held);
       assert (!(b_done && !aw_done && (outstanding == 10'd0)));
+      assert (!(aw_done && !b_done && (outstanding == 10'd1023)));
     end
   end
 `endif
