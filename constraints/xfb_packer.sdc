@@ -34,7 +34,7 @@ if {![info exists ::timing_view] || !$::timing_view} {
 set_load 4 [all_outputs]
 
 # PORT GROUPS
-set control_in {rst_n clk_en cmd_start cmd_restart cmd_stop}
+set control_in {rst_n clk_en cmd_start cmd_restart cmd_stop cmd_reselect}
 set config_in {cfg_base cfg_size cfg_stride cfg_active cfg_comp_en cfg_comp_buf cfg_comp_off}
 set result_in {res_valid res_last res_empty res_data}
 set status_out {hold capturing drained busy axi_error stopped ovf_pulse tri_generated tri_written}

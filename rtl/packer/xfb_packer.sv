@@ -27,6 +27,7 @@ module xfb_packer
   input  logic                               cmd_start,
   input  logic                               cmd_restart,
   input  logic                               cmd_stop,
+  input  logic                               cmd_reselect,
 
   output logic                               capturing,
   output logic                               drained,
@@ -116,6 +117,7 @@ module xfb_packer
     .res_last      (res_last),
     .res_empty     (res_empty),
     .res_data      (res_data),
+    .reselect      (cmd_reselect),
     .issue         (issue),
     .release_count (release_count),
     .read_select   (pass_entry),

@@ -10,6 +10,7 @@ module xfb_packer_queue
   input  logic                res_last,
   input  logic                res_empty,
   input  logic [RES_BITS-1:0] res_data,
+  input  logic                reselect,       // start that changes COMP_SEL: the entries are not written
 
   input  logic                issue,          // head taken by the append stage
   input  logic [1:0]          release_count,  // oldest entries no longer read
@@ -75,7 +76,9 @@ module xfb_packer_queue
       for (int i = 0; i < DEPTH; i++) begin
         if (accept && (write_ptr == 3'(i))) begin
           entry_last[i] <= res_last;
-          entry_empty[i] <= res_empty;
+          entry_empty[i] <= res_empty || reselect;
+        end else if (reselect) begin
+          entry_empty[i] <= 1'b1;
         end
       end
     end

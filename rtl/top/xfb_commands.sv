@@ -33,6 +33,7 @@ module xfb_commands
   output logic                           cmd_start,
   output logic                           cmd_restart,
   output logic                           cmd_stop,
+  output logic                           cmd_reselect,      // with cmd_start: the start changes COMP_SEL
   output logic                           command_active,
 
   output logic                           snapshot_take,
@@ -136,6 +137,21 @@ module xfb_commands
       comp_sel_fabric <= comp_sel_pclk;
     end
   end
+
+  // A start that changes COMP_SEL makes the results already selected with the
+  // old one neither written nor counted. The packer and the select pipeline
+  // mark them with cmd_start, when the start has stopped the packer's issue.
+  logic comp_sel_changed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      comp_sel_changed <= 1'b0;
+    end else if (start_now) begin
+      comp_sel_changed <= (comp_sel_pclk != comp_sel_fabric);
+    end
+  end
+
+  assign cmd_reselect = cmd_start && comp_sel_changed;
 
   // COMMAND PULSES
   // Start and stop go first, and a restart that meets one of them waits a cycle.

@@ -15,6 +15,8 @@ module xfb_select
   input  logic [3:0]                    slice_last,
   input  logic [3:0]                    slice_empty,
   input  logic [3:0][RES_BITS-1:0]      slice_data,
+  input  logic [3:0]                    slice_stale,      // slice's COMP_SEL copy predates the capture's
+  input  logic                          reselect,         // start that changes COMP_SEL, with the packer's cmd_start
 
   output logic                          res_valid,
   output logic                          res_last,
@@ -50,8 +52,10 @@ module xfb_select
   end
 
   // PAIR REGISTERS
-  // Slices drive 0 while not valid, and the AND with valid keeps a stale or
-  // unknown bus out of the OR.
+  // Slices drive 0 while not valid, and the AND with valid keeps an old or
+  // unknown bus out of the OR. A result selected with a COMP_SEL other than
+  // the capture's is passed on as empty, so that it is neither written nor
+  // counted, and a start that changes COMP_SEL marks the results in flight.
   logic [1:0]                pair_valid;
   logic [1:0]                pair_last;
   logic [1:0]                pair_empty;
@@ -92,7 +96,10 @@ module xfb_select
       end else if (load) begin
         pair_valid[p] <= arrive;
         pair_last[p] <= (slice_valid[A] && slice_last[A]) || (slice_valid[B] && slice_last[B]);
-        pair_empty[p] <= (slice_valid[A] && slice_empty[A]) || (slice_valid[B] && slice_empty[B]);
+        pair_empty[p] <= (slice_valid[A] && (slice_empty[A] || slice_stale[A]))
+                         || (slice_valid[B] && (slice_empty[B] || slice_stale[B])) || reselect;
+      end else if (reselect) begin
+        pair_empty[p] <= 1'b1;
       end
     end
 
@@ -121,7 +128,9 @@ module xfb_select
     end else if (load_last) begin
       res_valid <= arrive_last;
       res_last <= (pair_valid[0] && pair_last[0]) || (pair_valid[1] && pair_last[1]);
-      res_empty <= (pair_valid[0] && pair_empty[0]) || (pair_valid[1] && pair_empty[1]);
+      res_empty <= (pair_valid[0] && pair_empty[0]) || (pair_valid[1] && pair_empty[1]) || reselect;
+    end else if (reselect) begin
+      res_empty <= 1'b1;
     end
   end
 

@@ -18,6 +18,7 @@ module xfb_slice_port
 
   input  logic                        comp_sel_load,
   input  logic [3*CAPTURE_DWORDS-1:0] comp_sel_fabric,
+  input  logic                        reselect,
 
   output logic                        wr_valid,
   output logic [1:0]                  wr_kind,
@@ -26,7 +27,8 @@ module xfb_slice_port
   output logic [8:0]                  arm_count,
   output logic                        arm,
   output logic                        go,
-  output logic [3*CAPTURE_DWORDS-1:0] comp_sel
+  output logic [3*CAPTURE_DWORDS-1:0] comp_sel,
+  output logic                        comp_sel_stale     // copy differs from the capture's COMP_SEL
 );
 
   // WRITE
@@ -77,6 +79,18 @@ module xfb_slice_port
       end
     end else if (comp_sel_load) begin
       comp_sel <= comp_sel_fabric;
+    end
+  end
+
+  // A slice that keeps its copy through a start that changes COMP_SEL
+  // presents results that must not be written.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      comp_sel_stale <= 1'b0;
+    end else if (comp_sel_load) begin
+      comp_sel_stale <= 1'b0;
+    end else if (reselect) begin
+      comp_sel_stale <= 1'b1;
     end
   end
 

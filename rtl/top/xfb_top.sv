@@ -194,6 +194,8 @@ module xfb_top
   logic [3:0]                        slice_arm;
   logic [3:0]                        slice_go;
   logic [3:0][SELECT_BITS-1:0]       slice_comp_sel;
+  logic [3:0]                        slice_comp_sel_stale;
+  logic                              cmd_reselect;
   logic [3:0]                        slice_res_valid;
   logic [3:0]                        slice_res_last;
   logic [3:0]                        slice_res_empty;
@@ -214,6 +216,7 @@ module xfb_top
       .go_set          (go_set[s]),
       .comp_sel_load   (comp_sel_open[s]),
       .comp_sel_fabric (comp_sel_fabric),
+      .reselect        (cmd_reselect),
       .wr_valid        (slice_wr_valid[s]),
       .wr_kind         (slice_wr_kind[s]),
       .wr_index        (slice_wr_index[s]),
@@ -221,7 +224,8 @@ module xfb_top
       .arm_count       (slice_arm_count[s]),
       .arm             (slice_arm[s]),
       .go              (slice_go[s]),
-      .comp_sel        (slice_comp_sel[s])
+      .comp_sel        (slice_comp_sel[s]),
+      .comp_sel_stale  (slice_comp_sel_stale[s])
     );
   end
 
@@ -337,6 +341,8 @@ module xfb_top
     .slice_last        (slice_res_last),
     .slice_empty       (slice_res_empty),
     .slice_data        (slice_res_data),
+    .slice_stale       (slice_comp_sel_stale),
+    .reselect          (cmd_reselect),
     .res_valid         (res_valid),
     .res_last          (res_last),
     .res_empty         (res_empty),
@@ -443,6 +449,7 @@ module xfb_top
     .cmd_start       (cmd_start),
     .cmd_restart     (cmd_restart),
     .cmd_stop        (cmd_stop),
+    .cmd_reselect    (cmd_reselect),
     .command_active  (command_active),
     .snapshot_take   (snapshot_take),
     .counters_clear  (counters_clear),
@@ -528,6 +535,7 @@ module xfb_top
     .cmd_start     (cmd_start),
     .cmd_restart   (cmd_restart),
     .cmd_stop      (cmd_stop),
+    .cmd_reselect  (cmd_reselect),
     .capturing     (capturing),
     .drained       (drained),
     .busy          (packer_busy),
