@@ -380,5 +380,4 @@ The files were read in OpenSTA on the synthesized netlists of all three levels, 
 
 - In ``shift``, OpenSTA passes no clock through a clock gate whose test enable is held at 1, so the partitions' registers behind the root gate are reported unconstrained there (3,102 endpoints in the slice). The sign-off timing times them, but our own OpenSTA check of the partitions' shift mode is incomplete.
 - Synthesis ties the test enable of the clock gates that it infers to 0, and scan stitching connects every one to ``scan_en`` (the scan flush check counts them).
-- The sign-off configurations of the slice and the packer still give their data inputs a minimum of at most 0 (``input_ns``), so the sign-off command's constraint check will reject the positive budgets until those figures follow this note. That check was not run on the new files.
 - The budgets rest on the skew limit across the hierarchy and on the top placing its boundary registers beside the partitions. Flat timing of the routed unit (r11) misses both at the top's port registers beside slice 1: skew 231 ps at SS, setup -106.6 ps.

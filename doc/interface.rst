@@ -153,7 +153,7 @@ The front end numbers its slices round robin, but the unit takes the slice from 
 Capture
 -------
 
-Capture is on from the start command until the stop command, or until ``rst_n``. While capture is on, every triangle that is drained counts as generated, and is written to the buffers that its components are mapped to. While it is off, slices fill and drain as usual and their triangles are discarded without being counted.
+Capture is on from the start command until the stop command, or until ``rst_n``. While capture is on, every triangle that is drained counts as generated, and is written to the buffers that its components are mapped to (with one exception at a start, see Configuration). While it is off, slices fill and drain as usual and their triangles are discarded without being counted.
 
 Records
 ~~~~~~~
@@ -184,21 +184,21 @@ Dwords are collected in one partial beat for each buffer. A beat is written once
 - the last result of a workgroup has been placed;
 - capture starts, restarts or stops.
 
-Writes are issued in the order in which their dwords were placed. Within one triangle, buffer 0 comes first, then 1, 2 and 3, and the beats of one buffer go in address order. At the end of a workgroup, the writes of its last triangle come first, then the partial beats of the other buffers in buffer order. Each byte is written exactly once for each time a triangle places it.
+Writes are issued in the order in which their dwords were placed. Within one triangle, buffer 0 comes first, then 1, 2 and 3, and the beats of one buffer go in address order. At the end of a workgroup, the writes of its last triangle come first, buffer by buffer with each buffer's partial beat after its complete beats, then the partial beats of the buffers that it did not reach, in buffer order. Each byte is written exactly once for each time a triangle places it.
 
-AW and W of a write are presented in the same cycle when both channels are idle. Each channel drops its valid when its own ready has been seen, so an AW may be accepted before its W and the next AW may be presented before the previous W is accepted. A W is never presented before its AW. ``axi_bready`` is 1 outside reset. A response other than OKAY sets ``STATUS.AXI_ERROR``. Writes that were issued are counted until their responses return. ``STATUS.DRAINED`` is 1 when the packer holds no data and every issued write has its response.
+AW and W of a write are presented in the same cycle when no earlier write waits on either channel. Otherwise AW may lead W. Each channel drops its valid when its own ready has been seen, so an AW may be accepted before its W and the next AW may be presented before the previous W is accepted. A W is never presented before its AW. ``axi_bready`` is 1 outside reset. A response other than OKAY sets ``STATUS.AXI_ERROR``. Writes that were issued are counted until their responses return. At most 1,023 writes await their responses, and while that many do, the packer holds AW back. ``STATUS.DRAINED`` is 1 when the packer holds no data and every issued write has its response.
 
 Throughput
 ~~~~~~~~~~
 
-A triangle takes one cycle when its three vertices are in different banks and exactly one buffer receives it with a stride of at most 5 dwords. Otherwise a slice spends one more cycle for each bank conflict (two vertices in one bank, even the same vertex, cost one extra cycle, three cost two) and the packer spends one cycle for each beat that a triangle's records touch in each buffer. Slices drain back to back, with no idle cycle between two workgroups of 4 or more triangles.
+A triangle takes one cycle when its three vertices are in different banks and exactly one buffer receives it with a stride of at most 5 dwords. Otherwise a slice spends one more cycle for each bank conflict (two vertices in one bank, even the same vertex, cost one extra cycle, three cost two) and the packer spends one cycle for each 16 dwords, or part of them, of the 3 x stride dwords that the triangle takes in each buffer that receives it (a stride of 10 costs 2 cycles). Slices drain back to back, with no idle cycle between two workgroups of 4 or more triangles.
 
 With the slice at the head of the API order, the packer empty and ``axi_awready`` and ``axi_wready`` both 1, the first W beat of a workgroup is presented at most 16 cycles after its end descriptor was accepted.
 
 Registers
 ---------
 
-The APB port has no wait states, except as stated for ``CMD`` and ``CTRL``. Registers are 32 bits wide, ``apb_paddr[1:0]`` is ignored, and addresses that the table does not list read 0 and ignore writes, without error. Bits not listed read 0.
+The APB port has no wait states, except as stated for ``CMD`` and ``CTRL``. Registers are 32 bits wide, ``apb_paddr[1:0]`` is ignored, and addresses that the table does not list read 0 and ignore writes, without error. Bits not listed read 0. Writes to RO registers and RO bits are ignored, without error.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +219,7 @@ The APB port has no wait states, except as stated for ``CMD`` and ``CTRL``. Regi
    * - 0x008
      - ``STATUS``
      - RO, W1C
-     - ``[0] CAPTURING``, ``[1] DRAINED``, ``[2] AXI_ERROR``, ``[3] FABRIC_RESET``, ``[4] ABORTED`` (W1C), ``[5] BUSY``, ``[11:8] STOPPED`` (one bit per buffer), ``[12] OVERFLOW`` (W1C), set by each overflow event in B0 and 0 in A0 (Specification, section Stepping B0)
+     - ``[0] CAPTURING``, ``[1] DRAINED``, ``[2] AXI_ERROR``, ``[3] FABRIC_RESET``, ``[4] ABORTED`` (W1C), set while ``FABRIC_RESET`` is 1, ``[5] BUSY``, ``[11:8] STOPPED`` (one bit per buffer), ``[12] OVERFLOW`` (W1C), set by each overflow event in B0 and 0 in A0 (Specification, section Stepping B0)
    * - 0x00C
      - ``PARAMS``
      - RO
@@ -270,7 +270,7 @@ All registers reset to 0 on ``presetn``, apart from ``COMP_SEL``. ``STATUS`` bit
 Configuration
 ~~~~~~~~~~~~~
 
-``COMP_SEL``, ``BUF_*`` and ``COMP_MAP`` can be written only while ``CTRL.ENABLE`` is 0. A write to them while it is 1 completes with ``apb_pslverr`` 1 and changes nothing. The fabric copies them into its own registers when it starts capture. A slice that is armed or draining at that moment keeps the ``COMP_SEL`` it had, and takes the new one for its next workgroup.
+``COMP_SEL``, ``BUF_*`` and ``COMP_MAP`` can be written only while ``CTRL.ENABLE`` is 0. A write to them while it is 1 completes with ``apb_pslverr`` 1 and changes nothing. The fabric copies them into its own registers when it starts capture. A start copies ``COMP_SEL`` into every slice that is free, filling or full. A slice that is armed or draining at that moment keeps its copy until its workgroup ends. Each triangle that it selects with a ``COMP_SEL`` other than the one that the start copied is neither written nor counted, like a triangle drained while capture is off. Triangles selected with the same ``COMP_SEL`` are written as usual.
 
 Commands
 ~~~~~~~~
@@ -280,14 +280,14 @@ Commands
 - Restart: ``CMD.RESTART`` while capture is on. A command is in flight from its write until the fabric has taken it, which ``STATUS.BUSY`` shows. The fabric flushes its partial beats, sets offsets and remaining space as at start and clears ``STOPPED``. The configuration and counters are kept. Restart while capture is off does nothing.
 - Snapshot: ``CMD.SNAPSHOT``. Both query counters are copied, as they stand at one instant, into ``GEN_*`` and ``WRITTEN_*``. ``STATUS.BUSY`` is 1 from the write until the new values can be read.
 
-Start, stop and restart take effect in the packer between two results. A result is never split: it is either wholly before the command or wholly after it. When a command meets a workgroup in mid-drain, the workgroup's remaining triangles follow the new state, and the first triangle that a buffer receives after a start or restart is treated as the first of a workgroup.
+Start, stop and restart take effect in the packer between two results. A result is never split: it is either wholly before the command or wholly after it. When a command meets a workgroup in mid-drain, the workgroup's remaining triangles follow the new state (for a start, with the ``COMP_SEL`` exception under Configuration), and the first triangle that a buffer receives after a start or restart is treated as the first of a workgroup.
 
-Commands are carried to the fabric by toggles, in the order in which they were written. Two commands of one kind written before the first takes effect act once or twice, never more.
+Commands are carried to the fabric by toggles, in the order in which they were written. Two commands of one kind written before the first takes effect act once or twice, never more. Written together in one ``CMD`` write, ``RESTART`` and ``SNAPSHOT`` act in either order. A snapshot holds the counts after every start, stop or restart written before it.
 
 Query counters
 ~~~~~~~~~~~~~~
 
-Primitives generated counts each triangle drained while capture is on, whether or not it is written. Primitives written counts each triangle written (see Overflow). A snapshot taken while the counters count returns their values at one cycle, which lies between the write to ``CMD`` and ``STATUS.BUSY`` falling. The two counts of one triangle may rise in different cycles, so a snapshot can hold one but not yet the other.
+Primitives generated counts each triangle drained while capture is on, whether or not it is written, apart from those that a start leaves uncounted (see Configuration). Primitives written counts each triangle written (see Overflow). A snapshot taken while the counters count returns their values at one cycle, which lies between the write to ``CMD`` and ``STATUS.BUSY`` falling. The two counts of one triangle may rise in different cycles, so a snapshot can hold one but not yet the other.
 
 Resets
 ------
@@ -303,7 +303,7 @@ Resets
      - Fabric state returns to idle: slices free, ingress and packer empty, capture off, counters, ``STOPPED`` and ``AXI_ERROR`` 0, outstanding writes forgotten. A write accepted in the cycles before ``sw_ready`` falls may or may not reach its SRAM row. ``sw_ready``, ``wgd_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are 0 from the fourth rising ``clk`` edge after ``rst_n`` falls until at least 2 cycles after it rises, and the readies rise within 8 cycles after it ends. APB registers keep their values. ``STATUS.FABRIC_RESET`` is 1 and ``STATUS.ABORTED`` is set. A snapshot in flight ends with ``BUSY`` 0 and its registers unchanged. After reset capture stays off until ``CTRL.ENABLE`` is written from 0 to 1.
    * - ``presetn``
      - 3 ``pclk`` cycles and 4 ``clk`` cycles, whichever is longer
-     - APB registers reset. Capture goes on unchanged with the fabric's copy of the configuration. The fabric ignores the enable and the command toggles while the APB side is in reset, and sees no edge from the reset itself. After ``presetn`` alone, ``CTRL.ENABLE`` reads 0 while ``STATUS.CAPTURING`` may read 1; writing ``ENABLE`` 1 starts capture afresh.
+     - APB registers reset. A snapshot in flight is abandoned. Capture goes on unchanged with the fabric's copy of the configuration. The fabric ignores the enable and the command toggles while the APB side is in reset, and sees no edge from the reset itself. After ``presetn`` alone, ``CTRL.ENABLE`` reads 0 while ``STATUS.CAPTURING`` may read 1; writing ``ENABLE`` 1 starts capture afresh.
 
 ``rst_n`` also resets the AXI interface, as AXI has one reset for both ends: a write that was issued but not answered is abandoned at both ends. The resets may be asserted asynchronously. Both are released synchronously to their own clocks inside the unit.
 

@@ -86,7 +86,7 @@ Slice ports
      - A write to this slice, one per cycle at most
    * - ``comp_sel[3*CAPTURE_DWORDS-1:0]``
      - in
-     - Captured dword selects, static while the slice drains
+     - Captured dword selects, the top's copy for this slice, which follows the fabric's configuration copy while the slice is free, filling or full and is kept while it is armed or draining
    * - ``arm``, ``arm_count[8:0]``
      - in
      - One-cycle pulse: the slice is full with ``arm_count`` triangles and may prefetch
@@ -124,7 +124,7 @@ Packer ports
      - Results from the select pipeline's last register
    * - ``hold``
      - out
-     - Input queue nearly full (registered)
+     - Input queue full with the results still on their way (registered)
    * - ``cfg_base[4*34-1:0]``, ``cfg_size[4*30-1:0]``, ``cfg_stride[4*6-1:0]``, ``cfg_active[3:0]``
      - in
      - Buffer b: base address bits 39 to 6, size in dwords, stride in dwords, active; from the top's fabric copy
@@ -161,7 +161,7 @@ Slices hand over without a gap. A draining slice raises ``res_tail`` exactly ``T
 Hold
 ~~~~
 
-The packer raises ``hold`` from its input queue's fill level. The top registers it twice, and places a copy of the second register beside each slice, beside each of the select pipeline's pair registers (slices 0 and 2, slices 1 and 3) and beside the last select register and the sequencer's hand-over registers, so that all of them see the same value in the same cycle. A cycle with ``hold`` at 1 is frozen for every slice's drain, the hand-over and the select pipeline: no register there changes apart from the write path, which never stalls, and SRAMs keep their read address and chip enable so that their outputs stay valid. Counted in cycles without hold, all timing above is exact. The packer's queue takes every result in flight when the hold takes effect (two cycles after the packer decides).
+The packer's input queue has six entries, and the select pipeline sees ``hold`` three cycles late. The packer therefore raises ``hold`` when the entries in use, plus the results that the select pipeline may still deliver before its last ``hold`` value reaches it, would fill the six entries. ``hold`` falls as soon as an entry frees, and the queue does not run dry while the select pipeline holds results for it. The top registers ``hold`` twice, and places a copy of the second register beside each slice, beside each of the select pipeline's pair registers (slices 0 and 2, slices 1 and 3) and beside the last select register and the sequencer's hand-over registers, so that all of them see the same value in the same cycle. A cycle with ``hold`` at 1 is frozen for every slice's drain, the hand-over and the select pipeline: no register there changes apart from the write path, which never stalls, and SRAMs keep their read address and chip enable so that their outputs stay valid. Counted in cycles without hold, all timing above is exact.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -224,7 +224,7 @@ Change 1 adds about 20 gates and a flop to the append loop from spare cells. The
 Overflow rule
 ~~~~~~~~~~~~~
 
-Change 1 places a triangle only if it fits in every buffer that receives it, with the fit test of each buffer as in A0 (Interface, section Overflow (A0)). The first triangle that does not fit is placed in no buffer, not even in the buffers that it fits. Each buffer that it does not fit stops on that triangle and sets its ``STATUS.STOPPED`` bit. The buffers that it fits keep their offsets, and their ``STOPPED`` bits stay 0.
+Change 1 places a triangle only if it fits in every buffer that receives it, with the fit test of each buffer as in A0 (Interface, section Overflow (A0)). The first triangle that does not fit is placed in no buffer, not even in the buffers that it fits. Each buffer that it does not fit stops on that triangle and sets its ``STATUS.STOPPED`` bit. The buffers that it fits keep their offsets, and their ``STOPPED`` bits stay 0. As in A0, a triangle counts as written if it is placed in at least one buffer.
 
 From that triangle on, nothing is placed and no triangle counts as written until capture starts (``CTRL.ENABLE`` written from 0 to 1) or restarts (``CMD.RESTART``). Triangles drained while capture is on still count as generated, the misfit included. Dwords placed before the misfit are written as in A0, at the end of their workgroup or at the next command. ``rst_n`` also ends the halt, but capture then stays off until the next start.
 

@@ -37,7 +37,7 @@ Runs
    * - ``+test=random +seed=11``
      - All of the above mixed.
 
-Every check that the bench adds was seen to fail on a wrong input. The sign-off command's figures from the current tree are 1,000 cycles per 1,000 triangles and a largest end-to-first-beat latency of 15 cycles (latency and conflicts runs).
+Every check that the bench adds was seen to fail on a wrong input. The sign-off command's drain rate and end-to-first-beat latency from these runs, with the run that gave them, are in the README's table of targets and results.
 
 Mutants
 -------
