@@ -134,6 +134,9 @@ Packer ports
    * - ``cmd_start``, ``cmd_restart``, ``cmd_stop``
      - in
      - One-cycle command pulses, at most one in a cycle
+   * - ``cmd_reselect``
+     - in
+     - With ``cmd_start``: the start changes ``COMP_SEL``, so the queued results are not written
    * - ``capturing``, ``drained``, ``busy``, ``axi_error``, ``stopped[3:0]``
      - out
      - Registered state. ``busy`` is 1 while the packer holds data or writes are outstanding.
