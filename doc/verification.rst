@@ -36,6 +36,12 @@ Runs
      - Register map, reserved bits and unlisted addresses, errors while enabled, the write-one-to-clear bit, test mode's reset bypass.
    * - ``+test=random +seed=11``
      - All of the above mixed.
+   * - ``+test=rate +seed=13``
+     - Packer rate outside the fast case, with the L2 always ready: 256 conflict-free triangles in one buffer of each stride from 6 to 10 must take at most 512 cycles from the first to the last W beat, and 64 in two buffers of strides 1 to 5 at most 129.
+   * - ``+test=outstanding +seed=14``
+     - 1,026 single-beat writes with two responses given and the others held back. No more than 1,023 writes may wait for a response, ``STATUS.DRAINED`` must read 0 until the last response arrives, and every write must arrive once the responses flow again.
+   * - ``+test=reselect +seed=15``
+     - Starts that land while one slice drains and the next is armed, with ``COMP_SEL`` new since their copies (from reset, and through a stop, a write and a start) and with it written unchanged. Triangles selected with another ``COMP_SEL`` than the capture's must be neither written nor counted, and the rest written as usual.
 
 Every check that the bench adds was seen to fail on a wrong input. The sign-off command's figures from the current tree are 1,000 cycles per 1,000 triangles and a largest end-to-first-beat latency of 15 cycles (latency and conflicts runs).
 

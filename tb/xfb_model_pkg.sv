@@ -63,6 +63,12 @@ package xfb_model_pkg;
     longint t_bound;
   } command_t;
 
+  // The fabric's copy of COMP_SEL as a start set it
+  typedef struct packed {
+    bit [3*CD-1:0] value;
+    longint t_copy;                      // made by this cycle
+  } selection_t;
+
   typedef struct packed {
     longint unsigned generated;
     longint unsigned written;
@@ -328,6 +334,10 @@ package xfb_model_pkg;
     int wg_last_beat [NB];
     bit wg_disturbed;
 
+    // COMP_SEL of the slice being drained, and the fabric's copies so far
+    bit [3*CD-1:0] wg_sel;
+    selection_t copies [$];
+
     // checker position
     int consumed [NB];
     int commands_applied;
@@ -356,6 +366,13 @@ package xfb_model_pkg;
         consumed[b] = 0;
       end
       wg_disturbed = 0;
+      wg_sel = cfg.comp_sel;
+      begin
+        selection_t reset_copy;
+        reset_copy.value = cfg.comp_sel;
+        reset_copy.t_copy = -1;
+        copies.push_back(reset_copy);
+      end
       commands_applied = 0;
       snapshots_applied = 0;
       death = "";
@@ -380,6 +397,8 @@ package xfb_model_pkg;
       other.wg_first_beat = wg_first_beat;
       other.wg_last_beat = wg_last_beat;
       other.wg_disturbed = wg_disturbed;
+      other.wg_sel = wg_sel;
+      other.copies = copies;
       other.consumed = consumed;
       other.commands_applied = commands_applied;
       other.snapshots_applied = snapshots_applied;
@@ -405,6 +424,7 @@ package xfb_model_pkg;
         for (int k = 0; k < 8; k++)
           h = mix(h, partial_data[b][64*k +: 64]);
       end
+      h = mix(h, {32'(copies.size()), 32'(wg_sel)});
       return h;
     endfunction
 
@@ -486,6 +506,32 @@ package xfb_model_pkg;
           end
         end
       endcase
+    endfunction
+
+    function void note_copy(bit [3*CD-1:0] value, longint t_copy);
+      selection_t entry;
+      entry.value = value;
+      entry.t_copy = t_copy;
+      copies.push_back(entry);
+      if (copies.size() > 8)
+        void'(copies.pop_front());
+    endfunction
+
+    // A slice keeps the fabric's copy from its arm, which follows its end descriptor. Every copy
+    // that may have been made after the end is a possible selection, back to the last one that
+    // was surely made before it.
+    function void selection_options(longint end_cycle, ref bit [3*CD-1:0] options[$]);
+      options.delete();
+      for (int i = copies.size() - 1; i >= 0; i--) begin
+        bit seen = 0;
+        foreach (options[j])
+          if (options[j] == copies[i].value)
+            seen = 1;
+        if (!seen)
+          options.push_back(copies[i].value);
+        if (end_cycle >= copies[i].t_copy)
+          break;
+      end
     endfunction
 
     function void place_buffer(input result_t r, int b, int tag, ref beat_t out[$]);
@@ -867,8 +913,8 @@ package xfb_model_pkg;
       o.data = data;
       o.strb = strb;
       o.cycle = cycle;
-      o.buffer = zone - 1;
-      if (zone < 1 || zone > NB) begin
+      o.buffer = zone == 0 ? 0 : zone - 1;
+      if (zone > NB) begin
         fail($sformatf("AXI write to 0x%010h, outside every buffer region", addr));
         return;
       end
@@ -1012,6 +1058,8 @@ package xfb_model_pkg;
           beat_t out [$];
           xfb_config cfg = cmd.config_id >= 0 ? configs[cmd.config_id] : null;
           applied.apply_command(cmd.kind, cfg, 2 * p, out);
+          if (cmd.kind == CMD_START)
+            applied.note_copy(cfg.comp_sel, cmd.t_bound);
           applied.commands_applied++;
           if (match_writes(applied, out, mode))
             work.push_back(applied);
@@ -1071,14 +1119,41 @@ package xfb_model_pkg;
       end
     endfunction
 
+    // Each candidate takes one selection for a workgroup at its first result
+    function void select_workgroup(int p);
+      xfb_packer_state forked [$];
+      bit [3*CD-1:0] options [$];
+      if (results[p].triangle != 0)
+        return;
+      foreach (candidates[i]) begin
+        xfb_packer_state c = candidates[i];
+        c.selection_options(wgs[results[p].wg].end_cycle, options);
+        if (results[p].empty)
+          options = options[0:0];
+        for (int j = 1; j < options.size(); j++) begin
+          xfb_packer_state other = c.clone();
+          other.wg_sel = options[j];
+          forked.push_back(other);
+        end
+        c.wg_sel = options[0];
+      end
+      foreach (forked[i])
+        candidates.push_back(forked[i]);
+    endfunction
+
     function void process_result(int p, int mode);
       xfb_packer_state kept [$];
+      select_workgroup(p);
       foreach (candidates[i]) begin
         xfb_packer_state c = candidates[i];
         beat_t out [$];
         bit counted;
         longint unsigned written_before = c.written;
-        if (c.place(results[p], 2 * p + 1, out, counted))
+        result_t r = results[p];
+        // selected with another COMP_SEL than the capture copied: dropped as if capture were off
+        if (c.wg_sel != c.cfg.comp_sel)
+          r.empty = 1;
+        if (c.place(r, 2 * p + 1, out, counted))
           beat_bound_violations++;
         // a snapshot may fall between the two counter increments of one triangle
         if (counted && c.snapshots_applied < snapshots.size()) begin

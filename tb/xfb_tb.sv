@@ -305,6 +305,9 @@ module xfb_tb;
       case (test_name)
         "idle": limit_ns = 20.0e3;
         "workload": limit_ns = 60.0e3;
+        "rate": limit_ns = 50.0e3;
+        "outstanding": limit_ns = 15.0e3;
+        "reselect": limit_ns = 25.0e3;
         "crossings", "apb", "random": limit_ns = 400.0e3;
         default: limit_ns = 200.0e3;
       endcase
@@ -654,7 +657,8 @@ module xfb_tb;
     return u_fe.push_workgroup(spec);
   endfunction
 
-  // Buffer b lives in its own 8 GB zone of the address space, so a write names its buffer
+  // Buffer b lives in its own 8 GB zone of the address space, so a write names its buffer.
+  // Buffer 0 may also use the lowest zone.
   function automatic bit [39:0] buffer_base(int b);
     bit [39:0] base;
     base[39:32] = 8'((b + 1) * 32 + env.rng.range(0, 29));
@@ -1964,6 +1968,231 @@ module xfb_tb;
     end
   endtask
 
+  // RATE: packer cycles of triangles outside the fast case
+
+  function automatic xfb_wg workgroup_of(int fe);
+    foreach (env.wgs[i])
+      if (env.wgs[i].fe_number == fe && env.wgs[i].segment == env.segment)
+        return env.wgs[i];
+    return null;
+  endfunction
+
+  // One workgroup of conflict-free triangles from a quiet point, with the L2 always ready
+  task automatic rate_case(xfb_config cfg, int count, int bound, string label);
+    xfb_wg wg;
+    int fe;
+    longint cycles;
+    start_capture(cfg);
+    fe = send_workgroup(count);
+    checkpoint();
+    wg = workgroup_of(fe);
+    if (wg == null || wg.first_write < 0) begin
+      env.fail($sformatf("rate, %s: the workgroup wrote nothing", label));
+      return;
+    end
+    cycles = wg.last_write - wg.first_write;
+    $display("rate, %s: %0d triangles, W beats from cycle %0d to %0d, %0d cycles (at most %0d)",
+             label, count, wg.first_write, wg.last_write, cycles, bound);
+    if (cycles > longint'(bound))
+      env.fail($sformatf("rate, %s: %0d triangles took %0d cycles from the first to the last W beat, at most %0d",
+                         label, count, cycles, bound));
+  endtask
+
+  task automatic test_rate();
+    int pairs [4][2] = '{'{5, 5}, '{1, 5}, '{4, 2}, '{3, 3}};
+    power_up(60.0, 50.0);
+    set_ready(u_axi.READY_ALWAYS);
+    u_axi.b_delay_min = 1;
+    u_axi.b_delay_max = 4;
+    gen.vertices = 256;
+    gen.conflicts = CONFLICT_NONE;
+
+    // one buffer, every vertex dword and both primitive dwords over the first six dwords
+    for (int stride = 6; stride <= 10; stride++) begin
+      xfb_config cfg = new();
+      int offsets [NC] = '{0, 1, 2, 3, 4, 5, 0, 1};
+      cfg.base[0] = 40'h00_0100_0000;
+      cfg.size[0] = 32'hffff_ff00;
+      cfg.stride[0] = 6'(stride);
+      cfg.active[0] = 1;
+      for (int c = 0; c < NC; c++) begin
+        cfg.comp_en[c] = 1;
+        cfg.comp_off[c] = 5'(offsets[c]);
+      end
+      rate_case(cfg, 256, 2 * 256, $sformatf("one buffer of stride %0d", stride));
+    end
+
+    // two buffers, one cycle each
+    foreach (pairs[i]) begin
+      xfb_config cfg = new();
+      for (int b = 0; b < 2; b++) begin
+        cfg.base[b] = buffer_base(b);
+        cfg.size[b] = 32'hffff_ff00;
+        cfg.stride[b] = 6'(pairs[i][b]);
+        cfg.active[b] = 1;
+      end
+      for (int c = 0; c < NC; c++) begin
+        cfg.comp_en[c] = 1;
+        cfg.comp_buf[c] = 2'(c % 2);
+        cfg.comp_off[c] = 5'((c / 2) % pairs[i][c % 2]);
+      end
+      rate_case(cfg, 64, 2 * 64 + 1, $sformatf("buffers of strides %0d and %0d", pairs[i][0], pairs[i][1]));
+    end
+  endtask
+
+  // OUTSTANDING: responses held back past the packer's limit of unanswered writes
+
+  task automatic test_outstanding();
+    xfb_config cfg = new();
+    bit [31:0] status;
+    int polls = 0;
+    int waited = 0;
+    int total = 3 * (256 + 86);
+    power_up(60.0, 50.0);
+    cfg.base[0] = buffer_base(0);
+    cfg.size[0] = 32'hffff_ff00;
+    cfg.stride[0] = 16;
+    cfg.active[0] = 1;
+    cfg.comp_en[0] = 1;
+    start_capture(cfg);
+    set_ready(u_axi.READY_ALWAYS);
+    gen.vertices = 64;
+    gen.conflicts = CONFLICT_NONE;
+
+    // each vertex is one single-beat write; two responses, then none
+    u_axi.b_budget = 2;
+    void'(send_workgroup(256));
+    void'(send_workgroup(86));
+    while (u_axi.aw_count - u_axi.b_count < 1000) begin
+      @(posedge clk);
+      if (++waited > 20000) begin
+        env.fail($sformatf("only %0d writes issued, %0d answered", u_axi.aw_count, u_axi.b_count));
+        return;
+      end
+    end
+
+    // DRAINED stays 0 while the packer fills its limit and after it has stopped
+    while (!u_fe.idle() || cycle < env.drain_estimate || u_axi.cycle - u_axi.last_activity < 400) begin
+      reg_read(REG_STATUS, status);
+      polls++;
+      if (status[1])
+        env.fail($sformatf("STATUS.DRAINED 1 with %0d of %0d writes answered", u_axi.b_count, total));
+    end
+    note($sformatf("%0d reads of STATUS while responses were held", polls));
+    if (u_axi.aw_count != u_axi.b_count + u_axi.MAX_UNANSWERED || u_axi.w_count != u_axi.aw_count)
+      env.fail($sformatf("with responses held: AW %0d, W %0d, B %0d; expected %0d issued and unanswered",
+                         u_axi.aw_count, u_axi.w_count, u_axi.b_count, u_axi.MAX_UNANSWERED));
+
+    // every response taken, DRAINED only after the last
+    u_axi.b_budget = -1;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+      if (status[1] && u_axi.b_count < total)
+        env.fail($sformatf("STATUS.DRAINED 1 with %0d of %0d writes answered", u_axi.b_count, total));
+    end while (!status[1] && polls < 200);
+    if (!status[1])
+      env.fail($sformatf("STATUS.DRAINED still 0 after the responses were released (B %0d of %0d)",
+                         u_axi.b_count, total));
+    checkpoint();
+    if (u_axi.aw_count != total || u_axi.b_count != total)
+      env.fail($sformatf("AW %0d and B %0d, expected %0d writes", u_axi.aw_count, u_axi.b_count, total));
+  endtask
+
+  // RESELECT: COMP_SEL at a start while a slice drains or waits armed
+
+  task automatic expect_snapshot(longint unsigned generated, longint unsigned written, string when);
+    bit done;
+    snapshot(done);
+    if (!done || snap_generated != generated || snap_written != written)
+      env.fail($sformatf("%s: snapshot generated %0d written %0d, expected %0d and %0d",
+                         when, snap_generated, snap_written, generated, written));
+  endtask
+
+  // A start that lands in the drain of fe's workgroup, of 256 triangles at three cycles each
+  task automatic start_in_drain(int fe, string when);
+    longint end_cycle = u_fe.end_accepted[fe];
+    set_enable(1);
+    if (cycle - end_cycle > 600)
+      env.fail($sformatf("%s: capture on %0d cycles after the end, past the drain", when, cycle - end_cycle));
+  endtask
+
+  task automatic test_reselect();
+    xfb_config cfg = new();
+    int fe;
+    int aw_before;
+    bit done;
+    power_up(60.0, 50.0);
+    set_ready(u_axi.READY_ALWAYS);
+    cfg.base[0] = buffer_base(0);
+    cfg.size[0] = 32'hffff_ff00;
+    cfg.stride[0] = 8;
+    cfg.active[0] = 1;
+    for (int c = 0; c < NC; c++) begin
+      cfg.comp_en[c] = 1;
+      cfg.comp_off[c] = 5'(c);
+    end
+    // captured dword k is vertex dword 7 - k
+    cfg.comp_sel = 18'h1_3977;
+    program_config(cfg);
+    gen.vertices = 64;
+
+    // the slice armed with the reset selection, capture starts in its drain
+    gen.conflicts = CONFLICT_ALL;
+    aw_before = u_axi.aw_count;
+    fe = send_workgroup(256);
+    wait_end_of(fe);
+    clocks(200);
+    start_in_drain(fe, "start in the drain");
+    checkpoint();
+    if (u_axi.aw_count != aw_before)
+      env.fail($sformatf("%0d writes from a slice armed before the start with another COMP_SEL",
+                         u_axi.aw_count - aw_before));
+    expect_snapshot(0, 0, "after a drain with another COMP_SEL");
+    gen.conflicts = CONFLICT_NONE;
+    void'(send_workgroup(40));
+    checkpoint();
+    expect_snapshot(40, 40, "after a workgroup armed under the capture");
+
+    // stop, a new COMP_SEL and a start while one slice drains and the next waits armed
+    gen.conflicts = CONFLICT_ALL;
+    fe = send_workgroup(256);
+    wait_end_of(send_workgroup(48));
+    clocks(20);
+    set_enable(0);
+    for (int k = 0; k < CD; k++)
+      cfg.comp_sel[3*k +: 3] = 3'(k + 2);
+    program_config(cfg);
+    aw_before = u_axi.aw_count;
+    start_in_drain(fe, "new COMP_SEL");
+    checkpoint();
+    if (u_axi.aw_count != aw_before)
+      env.fail($sformatf("%0d writes after a start with a new COMP_SEL from slices armed or draining before it",
+                         u_axi.aw_count - aw_before));
+    expect_snapshot(0, 0, "after a new COMP_SEL in mid-drain");
+    gen.conflicts = CONFLICT_NONE;
+    void'(send_workgroup(40));
+    checkpoint();
+    expect_snapshot(40, 40, "after a workgroup armed under the new COMP_SEL");
+
+    // the same COMP_SEL written again: the drain goes on as usual
+    gen.conflicts = CONFLICT_ALL;
+    fe = send_workgroup(256);
+    wait_end_of(send_workgroup(48));
+    clocks(20);
+    set_enable(0);
+    config_write(REG_COMP_SEL, 32'(cfg.comp_sel));
+    aw_before = u_axi.aw_count;
+    start_in_drain(fe, "same COMP_SEL");
+    checkpoint();
+    snapshot(done);
+    if (u_axi.aw_count == aw_before || snap_generated != snap_written || snap_written <= 48)
+      env.fail($sformatf("after a start with an unchanged COMP_SEL in mid-drain: %0d writes, generated %0d, written %0d",
+                         u_axi.aw_count - aw_before, snap_generated, snap_written));
+    checkpoint();
+  endtask
+
   // MAIN
   // Each test is its own process, which keeps the simulator's code for each one apart
 
@@ -1976,7 +2205,7 @@ module xfb_tb;
     min_preset_ns = 4.0 * period_ns > 30.0 ? 4.0 * period_ns + 0.013 : 30.013;
     $display("test %s seed %0d clk %0.3f ns", test_name, seed, period_ns);
     if (!(test_name inside {"workload", "idle", "latency", "conflicts", "multibuf", "axi", "overflow", "resets",
-                            "crossings", "apb", "random"})) begin
+                            "crossings", "apb", "random", "rate", "outstanding", "reselect"})) begin
       env.fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2067,6 +2296,30 @@ module xfb_tb;
     wait (started);
     if (test_name == "random") begin
       test_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "rate") begin
+      test_rate();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "outstanding") begin
+      test_outstanding();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reselect") begin
+      test_reselect();
       finish_run();
     end
   end

@@ -36,6 +36,8 @@ module xfb_tb_axi (
   localparam int READY_W_STALL = 6;      // AW always ready, W in bursts
   localparam int READY_TOGETHER = 7;     // both ready every other cycle
 
+  localparam int MAX_UNANSWERED = 1023;  // writes the packer may have issued without a response
+
   xfb_env env;
   xfb_random rng;                       // own stream, so that stimulus does not depend on process order
 
@@ -48,6 +50,7 @@ module xfb_tb_axi (
   int b_delay_max;
   int error_percent;
   bit b_hold;
+  int b_budget;                          // responses still given before bvalid stays 0; negative for no limit
 
   // state
   longint cycle;
@@ -85,6 +88,7 @@ module xfb_tb_axi (
   int skewed_presentations;
   bit error_seen;
   longint last_activity;
+  int unanswered_max;
 
   assign awready = aw_ready_q && rst_n;
   assign wready = w_ready_q && rst_n;
@@ -101,6 +105,7 @@ module xfb_tb_axi (
     b_delay_max = 0;
     error_percent = 0;
     b_hold = 0;
+    b_budget = -1;
     cycle = 0;
     reset_seen = 1;
     aw_ready_q = 0;
@@ -127,6 +132,7 @@ module xfb_tb_axi (
     skewed_presentations = 0;
     error_seen = 0;
     last_activity = 0;
+    unanswered_max = 0;
   end
 
   // The L2 shares rst_n: everything in flight is abandoned at once
@@ -295,6 +301,12 @@ module xfb_tb_axi (
       end
       while (aw_pending.size() > 0 && w_pending_data.size() > 0)
         complete_write();
+      if (aw_count - b_count > unanswered_max) begin
+        unanswered_max = aw_count - b_count;
+        if (unanswered_max == MAX_UNANSWERED + 1)
+          env.fail($sformatf("%0d AW handshakes without a response, at most %0d are allowed",
+                             unanswered_max, MAX_UNANSWERED));
+      end
 
       begin
         bit b_next;
@@ -310,9 +322,11 @@ module xfb_tb_axi (
           b_next = 0;
           last_activity = cycle;
         end
-        if (!b_next && !b_hold && b_due.size() > 0 && b_due[0] <= cycle) begin
+        if (!b_next && !b_hold && b_budget != 0 && b_due.size() > 0 && b_due[0] <= cycle) begin
           b_next = 1;
           b_resp_q <= b_code[0];
+          if (b_budget > 0)
+            b_budget--;
         end
         b_valid_q <= b_next;
       end
