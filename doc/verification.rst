@@ -58,7 +58,7 @@ The sign-off command draws 30 mutants over all modules and 20 in control logic a
 Coverage
 --------
 
-The sign-off command measures line and branch coverage over all twelve runs together. A module's instances count once, and both arms of every ``if`` and ``?:`` and every case item count as branches. The bar is 90% of lines and 90% of branches at every level. The runs listed above reach it at all three levels, so no stimulus was added for coverage.
+The sign-off command measures line and branch coverage over all fifteen runs together. A module's instances count once, and both arms of every ``if`` and ``?:`` and every case item count as branches. The bar is 90% of lines and 90% of branches at every level. The runs listed above reach it at all three levels, so no stimulus was added for coverage.
 
 The figures below come from ``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants,coverage -j 4``, run once per level on the current RTL and bench.
 
@@ -99,7 +99,7 @@ The proof passes in about 20 seconds. With the W register allowed to load ahead 
 Stepping B0
 -----------
 
-The B0 bench is the A0 bench with the bench patch of the ECO applied in the B0 copy of the sources (``make b0-source``). Its model places a triangle only where it fits every buffer that receives it, stops every buffer that the misfit does not fit, and remembers whether a stop happened since ``STATUS`` was last read, so that every run compares ``STATUS.OVERFLOW`` at each quiet point as it compares ``STOPPED``. ``make THREADS=4 b0-bench`` runs the sign-off command's bench group on the copy, with the twelve runs above. To change the bench, ``make b0-tb-edit`` copies the patched bench to ``build/b0/tb_edit``, and ``make b0-tb-patch`` writes the patch back from that copy.
+The B0 bench is the A0 bench with the bench patch of the ECO applied in the B0 copy of the sources (``make b0-source``). Its model places a triangle only where it fits every buffer that receives it, stops every buffer that the misfit does not fit, and remembers whether a stop happened since ``STATUS`` was last read, so that every run compares ``STATUS.OVERFLOW`` at each quiet point as it compares ``STOPPED``. ``make THREADS=4 b0-bench`` runs the sign-off command's bench group on the copy, with the fifteen runs above. To change the bench, ``make b0-tb-edit`` copies the patched bench to ``build/b0/tb_edit``, and ``make b0-tb-patch`` writes the patch back from that copy.
 
 The overflow run carries the B0 cases. Besides the model, they read ``STATUS`` and both counters directly, so they hold where the model's candidates disagree. Each capture is started with the flag cleared, so that every stop is seen on its own. The rules are those of the Specification, section Stepping B0.
 
