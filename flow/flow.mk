@@ -17,7 +17,7 @@ PNR_DETAIL_PLACE := flow/detail_place.tcl flow/report.tcl
 PNR_CTS := flow/cts.tcl flow/report.tcl flow/clock_report.tcl $(wildcard $(PNR_HOOKS)/pnr_cts_options.tcl)
 PNR_ROUTE := flow/route.tcl flow/spare_stubs.tcl flow/stub_blockages.tcl flow/report.tcl flow/clock_report.tcl $(wildcard $(PNR_HOOKS)/pnr_routed_repair.tcl)
 PNR_FINAL := flow/final.tcl flow/report.tcl flow/clock_report.tcl flow/final_checks.tcl
-PNR_ECO := flow/eco.tcl flow/stub_blockages.tcl
+PNR_ECO := flow/eco.tcl flow/stub_blockages.tcl $(wildcard $(PNR_HOOKS)/pnr_eco_repair_options.tcl $(PNR_HOOKS)/pnr_routed_repair.tcl)
 
 # Levels whose routed database gets a scripted ECO before the final stage
 ECO_LEVELS := xfb_top
