@@ -67,10 +67,7 @@
       "+test=resets +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
       "+test=crossings +seed=9",
       "+test=apb +seed=10",
-      "+test=random +seed=11",
-      "+test=rate +seed=13",
-      "+test=outstanding +seed=14",
-      "+test=reselect +seed=15"
+      "+test=random +seed=11"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

@@ -19,11 +19,11 @@ Runs
    * - ``+test=latency +seed=3``
      - Strides of 1, 2 and 4 dwords with one to four buffers, zero- and one-triangle workgroups, first triangles with 0 to 2 bank conflicts, ends straight after the last write. Both west readies must stay high from a quiet point.
    * - ``+test=conflicts +seed=4``
-     - Bank conflicts at every workgroup boundary under hold, a stale conflicting index row, begin n+4 during the drain of slice n and ends while all slices are busy.
+     - Bank conflicts at every workgroup boundary under hold, a stale conflicting index row, begin n+4 during the drain of slice n and ends while all slices are busy. Then starts that land while one slice drains and the next is armed, with ``COMP_SEL`` new since their copies (from reset, and through a stop, a write and a start) and with it written unchanged. Triangles selected with a ``COMP_SEL`` other than the capture's must be neither written nor counted, and the rest written as usual.
    * - ``+test=multibuf +seed=5``
-     - Ten buffer layouts: one to four buffers, strides 1 to 32, colliding and out-of-stride offsets, invalid strides, beats without strobes, and the bound on writes per workgroup.
+     - Ten buffer layouts: one to four buffers, strides 1 to 32, colliding and out-of-stride offsets, invalid strides, beats without strobes, and the bound on writes per workgroup. Then packer rate outside the fast case, with the L2 always ready: 256 conflict-free triangles in one buffer of each stride from 6 to 10 must take at most 512 cycles from the first to the last W beat, and 64 in two buffers of strides 1 to 5 at most 129.
    * - ``+test=axi +seed=6``
-     - Random, alternating and bursty L2 ready, AW-only and W-only stalls, 3,000 cycles of back-pressure, late responses, SLVERR and DECERR. AW, W and B counts must agree.
+     - Random, alternating and bursty L2 ready, AW-only and W-only stalls, 3,000 cycles of back-pressure, late responses, SLVERR and DECERR. AW, W and B counts must agree. Then 1,026 single-beat writes with two responses given and the others held back. No more than 1,023 writes may wait for a response, ``STATUS.DRAINED`` must read 0 until the last response arrives, and every write must arrive once the responses flow again.
    * - ``+test=overflow +seed=7``
      - Overflow per buffer, three buffers stopping on one triangle, restart and stop in mid-workgroup with two of four buffers dirty, double restart, snapshots while counting.
    * - ``+test=resets +seed=8``
@@ -36,12 +36,6 @@ Runs
      - Register map, reserved bits and unlisted addresses, errors while enabled, the write-one-to-clear bit, test mode's reset bypass.
    * - ``+test=random +seed=11``
      - All of the above mixed.
-   * - ``+test=rate +seed=13``
-     - Packer rate outside the fast case, with the L2 always ready: 256 conflict-free triangles in one buffer of each stride from 6 to 10 must take at most 512 cycles from the first to the last W beat, and 64 in two buffers of strides 1 to 5 at most 129.
-   * - ``+test=outstanding +seed=14``
-     - 1,026 single-beat writes with two responses given and the others held back. No more than 1,023 writes may wait for a response, ``STATUS.DRAINED`` must read 0 until the last response arrives, and every write must arrive once the responses flow again.
-   * - ``+test=reselect +seed=15``
-     - Starts that land while one slice drains and the next is armed, with ``COMP_SEL`` new since their copies (from reset, and through a stop, a write and a start) and with it written unchanged. Triangles selected with another ``COMP_SEL`` than the capture's must be neither written nor counted, and the rest written as usual.
 
 Every check that the bench adds was seen to fail on a wrong input. The sign-off command's drain rate and end-to-first-beat latency from these runs, with the run that gave them, are in the README's table of targets and results.
 
@@ -58,7 +52,7 @@ The sign-off command draws 30 mutants over all modules and 20 in control logic a
 Coverage
 --------
 
-The sign-off command measures line and branch coverage over all fifteen runs together. A module's instances count once, and both arms of every ``if`` and ``?:`` and every case item count as branches. The bar is 90% of lines and 90% of branches at every level. The runs listed above reach it at all three levels, so no stimulus was added for coverage.
+The sign-off command measures line and branch coverage over all twelve runs together. A module's instances count once, and both arms of every ``if`` and ``?:`` and every case item count as branches. The bar is 90% of lines and 90% of branches at every level. The runs listed above reach it at all three levels, so no stimulus was added for coverage.
 
 The figures below come from ``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants,coverage -j 4``, run once per level on the current RTL and bench.
 
@@ -99,7 +93,7 @@ The proof passes in about 20 seconds. With the W register allowed to load ahead 
 Stepping B0
 -----------
 
-The B0 bench is the A0 bench with the bench patch of the ECO applied in the B0 copy of the sources (``make b0-source``). Its model places a triangle only where it fits every buffer that receives it, stops every buffer that the misfit does not fit, and remembers whether a stop happened since ``STATUS`` was last read, so that every run compares ``STATUS.OVERFLOW`` at each quiet point as it compares ``STOPPED``. ``make THREADS=4 b0-bench`` runs the sign-off command's bench group on the copy, with the fifteen runs above. To change the bench, ``make b0-tb-edit`` copies the patched bench to ``build/b0/tb_edit``, and ``make b0-tb-patch`` writes the patch back from that copy.
+The B0 bench is the A0 bench with the bench patch of the ECO applied in the B0 copy of the sources (``make b0-source``). Its model places a triangle only where it fits every buffer that receives it, stops every buffer that the misfit does not fit, and remembers whether a stop happened since ``STATUS`` was last read, so that every run compares ``STATUS.OVERFLOW`` at each quiet point as it compares ``STOPPED``. ``make THREADS=4 b0-bench`` runs the sign-off command's bench group on the copy, with the twelve runs above. To change the bench, ``make b0-tb-edit`` copies the patched bench to ``build/b0/tb_edit``, and ``make b0-tb-patch`` writes the patch back from that copy.
 
 The overflow run carries the B0 cases. Besides the model, they read ``STATUS`` and both counters directly, so they hold where the model's candidates disagree. Each capture is started with the flag cleared, so that every stop is seen on its own. The rules are those of the Specification, section Stepping B0.
 

@@ -206,6 +206,7 @@ module xfb_tb;
   bit wgd_ready_seen;
   real min_rst_ns;
   real min_preset_ns;
+  bit  powered_up;     // a test of this run has released the resets
   longint command_bound;
   bit ready_watch;                           // readies must stay 1
 
@@ -305,9 +306,6 @@ module xfb_tb;
       case (test_name)
         "idle": limit_ns = 20.0e3;
         "workload": limit_ns = 60.0e3;
-        "rate": limit_ns = 50.0e3;
-        "outstanding": limit_ns = 15.0e3;
-        "reselect": limit_ns = 25.0e3;
         "crossings", "apb", "random": limit_ns = 400.0e3;
         default: limit_ns = 200.0e3;
       endcase
@@ -400,6 +398,7 @@ module xfb_tb;
 
   // Both resets from time 0 at the given lengths
   task automatic do_power_up(real rst_ns, real preset_ns);
+    powered_up = 1;
     rst_fall_cycle = 0;
     aborted = 0;
     fork
@@ -825,6 +824,20 @@ module xfb_tb;
 
   task automatic power_up(real rst_ns, real preset_ns);
     call(OP_POWER_UP, 0, 0, rst_ns, preset_ns);
+  endtask
+
+  // A test that follows another in one run starts from both resets
+  task automatic fresh_start();
+    if (!powered_up) begin
+      power_up(60.0, 50.0);
+    end else begin
+      set_ready(u_axi.READY_ALWAYS);
+      wait_quiet();
+      pulse_apb_reset(min_preset_ns);
+      pulse_fabric_reset(min_rst_ns);
+      pclocks(6);
+      clear_aborted();
+    end
   endtask
 
   task automatic pulse_fabric_reset(real length_ns);
@@ -2000,7 +2013,7 @@ module xfb_tb;
 
   task automatic test_rate();
     int pairs [4][2] = '{'{5, 5}, '{1, 5}, '{4, 2}, '{3, 3}};
-    power_up(60.0, 50.0);
+    fresh_start();
     set_ready(u_axi.READY_ALWAYS);
     u_axi.b_delay_min = 1;
     u_axi.b_delay_max = 4;
@@ -2048,7 +2061,7 @@ module xfb_tb;
     int polls = 0;
     int waited = 0;
     int total = 3 * (256 + 86);
-    power_up(60.0, 50.0);
+    fresh_start();
     cfg.base[0] = buffer_base(0);
     cfg.size[0] = 32'hffff_ff00;
     cfg.stride[0] = 16;
@@ -2123,7 +2136,7 @@ module xfb_tb;
     int fe;
     int aw_before;
     bit done;
-    power_up(60.0, 50.0);
+    fresh_start();
     set_ready(u_axi.READY_ALWAYS);
     cfg.base[0] = buffer_base(0);
     cfg.size[0] = 32'hffff_ff00;
@@ -2205,7 +2218,7 @@ module xfb_tb;
     min_preset_ns = 4.0 * period_ns > 30.0 ? 4.0 * period_ns + 0.013 : 30.013;
     $display("test %s seed %0d clk %0.3f ns", test_name, seed, period_ns);
     if (!(test_name inside {"workload", "idle", "latency", "conflicts", "multibuf", "axi", "overflow", "resets",
-                            "crossings", "apb", "random", "rate", "outstanding", "reselect"})) begin
+                            "crossings", "apb", "random"})) begin
       env.fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2240,6 +2253,7 @@ module xfb_tb;
     wait (started);
     if (test_name == "conflicts") begin
       test_conflicts();
+      test_reselect();
       finish_run();
     end
   end
@@ -2248,6 +2262,7 @@ module xfb_tb;
     wait (started);
     if (test_name == "multibuf") begin
       test_multibuf();
+      test_rate();
       finish_run();
     end
   end
@@ -2256,6 +2271,7 @@ module xfb_tb;
     wait (started);
     if (test_name == "axi") begin
       test_axi();
+      test_outstanding();
       finish_run();
     end
   end
@@ -2296,30 +2312,6 @@ module xfb_tb;
     wait (started);
     if (test_name == "random") begin
       test_random();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "rate") begin
-      test_rate();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "outstanding") begin
-      test_outstanding();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "reselect") begin
-      test_reselect();
       finish_run();
     end
   end
