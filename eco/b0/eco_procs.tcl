@@ -169,16 +169,17 @@ foreach inst [$block getInsts] {
 }
 
 # SPARES
-# The nearest free spare of a master, free while its inputs other than clock
-# and scan are tied. Where clock_of is given, it is a proc that names the clock
-# of a cell, and only a spare on clock is taken.
+# The nearest free spare of a master, or of any master of a list, free while
+# its inputs other than clock and scan are tied. Where clock_of is given, it
+# is a proc that names the clock of a cell, and only a spare on clock is
+# taken.
 set used_spares {}
-proc take_spare {master near {clock_of {}} {clock {}}} {
+proc take_spare {masters near {clock_of {}} {clock {}}} {
   global used_spares block
   lassign $near x y
   set candidates {}
   foreach inst [$block getInsts] {
-    if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $master || $inst in $used_spares} {
+    if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ni $masters || $inst in $used_spares} {
       continue
     }
     set free 1
@@ -205,10 +206,10 @@ proc take_spare {master near {clock_of {}} {clock {}}} {
     lappend passed [$inst getName]
   }
   if {$best eq "NULL"} {
-    error "B0 ECO: no free spare $master"
+    error "B0 ECO: no free spare [join $masters { or }]"
   }
   lappend used_spares $best
-  note [format "spare %s (%s) at %.2f %.2f um, %.1f um from the point it was sought at" [$best getName] $master \
+  note [format "spare %s (%s) at %.2f %.2f um, %.1f um from the point it was sought at" [$best getName] [[$best getMaster] getName] \
     [microns [lindex [$best getLocation] 0]] [microns [lindex [$best getLocation] 1]] [microns $distance]]
   if {$passed ne {}} {
     note "  nearer spares passed over for cramped inputs: $passed"
