@@ -47,6 +47,48 @@ source $flow_dir/stub_blockages.tcl
 remove_fillers
 global_route -start_incremental
 
+# BUFFERS ON OUTPUT PORTS
+# Hold repair padded the partition's outputs for the earlier clock, and slew
+# repair put buffers wherever rows were free, which took axi_wdata[38] 100 um
+# round the packer's foot to a port 5 um from its pin (r27). Behind each
+# output port, the buffers of a chain with one load each are taken out while
+# the path keeps its hold margin at the fast corner, each counted at its
+# delay there.
+set port_buffers {}
+foreach port [get_ports $ECO_PORTS_REPADDED] {
+  if {[get_property $port direction] ne "output"} {
+    continue
+  }
+  set path [lindex [find_timing_paths -to $port -path_delay min -corner fast] 0]
+  if {$path eq ""} {
+    continue
+  }
+  set spare [expr {[get_property $path slack] - $HOLD_MARGIN}]
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+  while {[llength $driver] == 1} {
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} {
+      break
+    }
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+    if {[llength $loads] + [llength [get_ports -quiet -of_objects [get_nets -of_objects $driver]]] != 1} {
+      break
+    }
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set delay [expr {[get_property $driver arrival_min_fall] - [get_property $input arrival_min_fall]}]
+    if {$delay > $spare} {
+      break
+    }
+    set spare [expr {$spare - $delay}]
+    lappend port_buffers [get_full_name $cell]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+  }
+}
+puts "Buffers taken out behind output ports: [llength $port_buffers]"
+if {[llength $port_buffers] > 0} {
+  remove_buffers {*}$port_buffers
+}
+
 # BLOCK CLOCK DELAYS
 # The tree is balanced on estimated wires. On extracted ones the top's
 # registers came 130 to 190 ps after the partitions' (r17 trial x), and
@@ -60,12 +102,16 @@ proc block_setup_slack {instance} {
 }
 foreach instance [lsort [concat {*}[lmap lef $BLOCK_LEFS {instances_of [file rootname [file tail $lef]]}]]] {
   set pin [get_pins $instance/clk]
+  set delay_cell $ECO_CLOCK_DELAY_CELL
+  if {[dict exists $ECO_CLOCK_DELAY_CELLS $instance]} {
+    set delay_cell [dict get $ECO_CLOCK_DELAY_CELLS $instance]
+  }
   set start [get_property $pin arrival_max_rise]
   set slack [block_setup_slack $instance]
   set start_slack $slack
   set count 0
   while {$count < $ECO_CLOCK_DELAY_LIMIT} {
-    set buffer [insert_buffer -buffer_cell $ECO_CLOCK_DELAY_CELL -load_pins $pin \
+    set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $pin \
       -buffer_name eco_clock_delay -net_name eco_clock_delay]
     set new_slack [block_setup_slack $instance]
     if {$new_slack <= $slack} {
@@ -90,43 +136,6 @@ foreach {pin count} $ECO_HOLD_DELAYS {
       -buffer_name eco_hold_delay -net_name eco_hold_delay]
     set_dont_touch $buffer
   }
-}
-
-# HOLD BUFFERS ON OUTPUT PORTS
-# Hold repair padded the partition's outputs for the earlier clock. Behind
-# each output port, hold buffers are taken out while the path keeps its hold
-# margin at the fast corner, each counted at its delay there.
-set hold_buffers {}
-foreach port [get_ports $ECO_PORTS_REPADDED] {
-  if {[get_property $port direction] ne "output"} {
-    continue
-  }
-  set path [lindex [find_timing_paths -to $port -path_delay min -corner fast] 0]
-  if {$path eq ""} {
-    continue
-  }
-  set spare [expr {[get_property $path slack] - $HOLD_MARGIN}]
-  set driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
-  while {[llength $driver] == 1} {
-    set cell [get_cells -of_objects $driver]
-    if {![string match BUF* [get_property $cell ref_name]]} {
-      break
-    }
-    set input [get_pins -of_objects $cell -filter "direction == input"]
-    if {[string match hold* [get_full_name $cell]]} {
-      set delay [expr {[get_property $driver arrival_min_fall] - [get_property $input arrival_min_fall]}]
-      if {$delay > $spare} {
-        break
-      }
-      set spare [expr {$spare - $delay}]
-      lappend hold_buffers [get_full_name $cell]
-    }
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
-  }
-}
-puts "Hold buffers taken out behind output ports: [llength $hold_buffers]"
-if {[llength $hold_buffers] > 0} {
-  remove_buffers {*}$hold_buffers
 }
 
 # REPAIR
@@ -497,7 +506,28 @@ foreach pin_name $near_pins {
   }
 }
 puts "Slow edges: [llength $near_pins] pins within $ECO_SLEW_NEAR ps of the limit, $split nets split, $held held"
-check_placement -verbose
+
+# Two split buffers overlapped once (r27 b), so the placement is legalized
+# where it fails its check, and the nets of every cell that moves are routed
+# again.
+if {[catch {check_placement -verbose}]} {
+  set origins [dict create]
+  foreach inst [$block getInsts] {
+    dict set origins [$inst getName] [$inst getOrigin]
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[dict get $origins [$inst getName]] ne [$inst getOrigin]} {
+      puts "Legalized: [$inst getName] from [dict get $origins [$inst getName]] to [$inst getOrigin]"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+          lappend slew_nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  check_placement -verbose
+}
 foreach net [lsort -unique $slew_nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
