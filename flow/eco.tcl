@@ -102,16 +102,16 @@ proc block_setup_slack {instance} {
 }
 foreach instance [lsort [concat {*}[lmap lef $BLOCK_LEFS {instances_of [file rootname [file tail $lef]]}]]] {
   set pin [get_pins $instance/clk]
-  set delay_cell $ECO_CLOCK_DELAY_CELL
-  if {[dict exists $ECO_CLOCK_DELAY_CELLS $instance]} {
-    set delay_cell [dict get $ECO_CLOCK_DELAY_CELLS $instance]
+  set limit $ECO_CLOCK_DELAY_LIMIT
+  if {[dict exists $ECO_CLOCK_DELAY_LIMITS $instance]} {
+    set limit [dict get $ECO_CLOCK_DELAY_LIMITS $instance]
   }
   set start [get_property $pin arrival_max_rise]
   set slack [block_setup_slack $instance]
   set start_slack $slack
   set count 0
-  while {$count < $ECO_CLOCK_DELAY_LIMIT} {
-    set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+  while {$count < $limit} {
+    set buffer [insert_buffer -buffer_cell $ECO_CLOCK_DELAY_CELL -load_pins $pin \
       -buffer_name eco_clock_delay -net_name eco_clock_delay]
     set new_slack [block_setup_slack $instance]
     if {$new_slack <= $slack} {
@@ -124,6 +124,38 @@ foreach instance [lsort [concat {*}[lmap lef $BLOCK_LEFS {instances_of [file roo
   }
   puts [format "Clock delay cells ahead of %s: %d, pin arrival %.1f to %.1f ps, worst setup slack through its pins %.1f to %.1f ps" \
     $instance/clk $count $start [get_property $pin arrival_max_rise] $start_slack $slack]
+}
+
+# SPARE FLOP CLOCKS
+# A spare flop on a leaf buffer of its own can hang high in the tree: two came
+# 38 ps before every functional register of the top in r27 and set the fabric
+# skew. Such a flop gets delay cells ahead of its clock pin until it is no
+# earlier than the functional registers.
+set spare_clock_pins {}
+set functional_earliest {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || [get_property [get_cells -of_objects $pin] ref_name] in {xfb_slice xfb_packer}} {
+    continue
+  }
+  if {[regexp {^spare_[0-9]+_[0-9]+/} [get_full_name $pin]]} {
+    lappend spare_clock_pins $pin
+  } elseif {$functional_earliest eq {} || $arrival < $functional_earliest} {
+    set functional_earliest $arrival
+  }
+}
+foreach pin $spare_clock_pins {
+  set count 0
+  while {[get_property $pin arrival_max_rise] < $functional_earliest && $count < 4} {
+    set buffer [insert_buffer -buffer_cell $ECO_SPARE_CLOCK_CELL -load_pins $pin \
+      -buffer_name eco_spare_clock -net_name eco_spare_clock]
+    set_dont_touch $buffer
+    incr count
+  }
+  if {$count > 0} {
+    puts [format "Spare clock delay cells ahead of %s: %d, arrival now %.1f ps, functional registers from %.1f ps" \
+      [get_full_name $pin] $count [get_property $pin arrival_max_rise] $functional_earliest]
+  }
 }
 
 # HOLD DELAYS

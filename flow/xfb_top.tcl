@@ -120,7 +120,11 @@ set ROUTE_END_ITER 6
 # worst setup slack through its pins.
 set ECO_CLOCK_DELAY_LIMIT 12
 set ECO_CLOCK_DELAY_CELL BUFx4_ASAP7_75t_R   ;# a BUFx2 left 108 ps of slew at a slice's clock pin
-set ECO_CLOCK_DELAY_CELLS {u_packer BUFx2_ASAP7_75t_R}   ;# 35 ps a BUFx4 at the packer's gate
+# The packer's registers are the latest of the fabric clock (up to 765 ps at SS
+# against the top's earliest 698 ps in r27), so a delay ahead of its clock pin
+# breaks the 100 ps skew limit and the packer's minimum input delays.
+set ECO_CLOCK_DELAY_LIMITS {u_packer 0}
+set ECO_SPARE_CLOCK_CELL BUFx2_ASAP7_75t_R
 set ECO_PORTS_REPADDED {axi_*}
 set ECO_HOLD_MARGIN 10              ;# ps
 # In scan shift presetn reaches the first stage of its synchronizer 8.5 ps
