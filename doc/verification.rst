@@ -42,9 +42,9 @@ Every check that the bench adds was seen to fail on a wrong input. The sign-off 
 Mutants
 -------
 
-The sign-off command draws 30 mutants over all modules and 20 in control logic at each level. The scores from the runs named under Coverage are in the table there. The survivors that remain change no port behaviour that the Interface document fixes:
+The sign-off command draws 30 mutants over all modules and 20 in control logic at each level. The scores from the runs named under Coverage are in the table there. The top's draw on r27's RTL catches 25 of 30, one short of the bar, and stands in the pending list. The survivors that remain change no port behaviour that the Interface document fixes:
 
-- clock enables kept on for more cycles (top: the packer's run request, the results-in-flight flag, the command linger count, a slice's enable in reset; packer: the queue's activity flag; both levels: the clock gate's test pin held at 1), since an idle partition's state and outputs do not change;
+- clock enables kept on for more cycles (top: the packer's run request, the results-in-flight flag, the command linger count, a slice's enable in reset; packer: the queue's activity flag; every level: the clock gate's test pin held at 1), since an idle partition's state and outputs do not change;
 - the slice's held-result load ignoring the freeze, which reloads the value that the next unfrozen edge loads;
 - lost resets of the vertex read flag and of the AW-done flag, which reload from reset state within two cycles, well inside the minimum reset length;
 - extra index reads while the slice is idle, which no result uses.
@@ -54,7 +54,7 @@ Coverage
 
 The sign-off command measures line and branch coverage over all twelve runs together. A module's instances count once, and both arms of every ``if`` and ``?:`` and every case item count as branches. The bar is 90% of lines and 90% of branches at every level. The runs listed above reach it at all three levels, so no stimulus was added for coverage.
 
-The figures below come from ``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants,coverage -j 4``, run once per level on the current RTL and bench.
+The figures below come from the whole sign-off run of each level in r27, on the current RTL and bench.
 
 .. list-table::
    :header-rows: 1
@@ -70,25 +70,25 @@ The figures below come from ``signoff run signoff/LEVEL.toml --only lock,design,
      - 12 of 12
      - 28 of 30, 20 of 20
    * - Packer
-     - 560 of 560 (100%)
-     - 197 of 198 (99.5%)
+     - 568 of 568 (100%)
+     - 200 of 201 (99.5%)
      - 12 of 12
      - 29 of 30, 18 of 20
    * - Top
-     - 1,224 of 1,224 (100%)
-     - 498 of 500 (99.6%)
+     - 1,249 of 1,249 (100%)
+     - 510 of 512 (99.6%)
      - 12 of 12
-     - 26 of 30, 18 of 20
+     - 25 of 30, 18 of 20
 
-The figures are those of CI on commit 49b7b07. Two branches are not reached. The first is the ``else`` of the configuration copy in ``xfb_commands`` (top level only): the copy's registers have their own clock gate, which opens only in reset and in the cycle of a start, so the registers never see an edge in which neither holds. The second is the first arm of the write queue's occupancy in the packer's egress, ``(aw_held > w_held) ? aw_held : w_held``, which counts at the packer and top levels. The W register takes a queue entry only with or after the AW register, so AW never holds more entries than W and the arm cannot be taken. The egress asserts this (``aw_held <= w_held``) beside the bound on the queue, and both assertions hold in every run.
+Two branches are not reached. The first is the ``else`` of the configuration copy in ``xfb_commands`` (top level only): the copy's registers have their own clock gate, which opens only in reset and in the cycle of a start, so the registers never see an edge in which neither holds. The second is the first arm of the write queue's occupancy in the packer's egress, ``(aw_held > w_held) ? aw_held : w_held``, which counts at the packer and top levels. The W register takes a queue entry only with or after the AW register, so AW never holds more entries than W and the arm cannot be taken. The egress asserts this (``aw_held <= w_held``) beside the bound on the queue, and both assertions hold in every run.
 
-We also proved both assertions on the packer with free inputs at every port, using SymbiYosys and its PDR engine:
+We also proved both assertions, and the bound on the response count, on the packer with free inputs at every port, using SymbiYosys and its PDR engine:
 
 .. code-block:: sh
 
    sby -f tb/formal/xfb_packer.sby -d build/formal/xfb_packer
 
-The proof passes in about 20 seconds. With the W register allowed to load ahead of AW, the same script fails on ``aw_held <= w_held`` at its 19th step. The other assertions of the packer rely on the slices' result protocol or on AXI responses that follow a write, and are not part of the proof. The arm is left in the count rather than excluded.
+The proof passes in about 20 seconds. With the W register allowed to load ahead of AW, the same script fails on ``aw_held <= w_held`` at its 19th step. The proof also holds the bound on writes awaiting responses (the count never passes 1,023). With the egress's room check taken out and the count reset to 1,020, a bounded run of the same script fails that assertion at its 25th step. The other assertions of the packer rely on the slices' result protocol or on AXI responses that follow a write, and are not part of the proof. The arm is left in the count rather than excluded.
 
 Stepping B0
 -----------
