@@ -47,48 +47,6 @@ source $flow_dir/stub_blockages.tcl
 remove_fillers
 global_route -start_incremental
 
-# BUFFERS ON OUTPUT PORTS
-# Hold repair padded the partition's outputs for the earlier clock, and slew
-# repair put buffers wherever rows were free, which took axi_wdata[38] 100 um
-# round the packer's foot to a port 5 um from its pin (r27). Behind each
-# output port, the buffers of a chain with one load each are taken out while
-# the path keeps its hold margin at the fast corner, each counted at its
-# delay there.
-set port_buffers {}
-foreach port [get_ports $ECO_PORTS_REPADDED] {
-  if {[get_property $port direction] ne "output"} {
-    continue
-  }
-  set path [lindex [find_timing_paths -to $port -path_delay min -corner fast] 0]
-  if {$path eq ""} {
-    continue
-  }
-  set spare [expr {[get_property $path slack] - $HOLD_MARGIN}]
-  set driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
-  while {[llength $driver] == 1} {
-    set cell [get_cells -of_objects $driver]
-    if {![string match BUF* [get_property $cell ref_name]]} {
-      break
-    }
-    set loads [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
-    if {[llength $loads] + [llength [get_ports -quiet -of_objects [get_nets -of_objects $driver]]] != 1} {
-      break
-    }
-    set input [get_pins -of_objects $cell -filter "direction == input"]
-    set delay [expr {[get_property $driver arrival_min_fall] - [get_property $input arrival_min_fall]}]
-    if {$delay > $spare} {
-      break
-    }
-    set spare [expr {$spare - $delay}]
-    lappend port_buffers [get_full_name $cell]
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
-  }
-}
-puts "Buffers taken out behind output ports: [llength $port_buffers]"
-if {[llength $port_buffers] > 0} {
-  remove_buffers {*}$port_buffers
-}
-
 # BLOCK CLOCK DELAYS
 # The tree is balanced on estimated wires. On extracted ones the top's
 # registers came 130 to 190 ps after the partitions' (r17 trial x), and
@@ -168,6 +126,43 @@ foreach {pin count} $ECO_HOLD_DELAYS {
       -buffer_name eco_hold_delay -net_name eco_hold_delay]
     set_dont_touch $buffer
   }
+}
+
+# HOLD BUFFERS ON OUTPUT PORTS
+# Hold repair padded the partition's outputs for the earlier clock. Behind
+# each output port, hold buffers are taken out while the path keeps its hold
+# margin at the fast corner, each counted at its delay there.
+set hold_buffers {}
+foreach port [get_ports $ECO_PORTS_REPADDED] {
+  if {[get_property $port direction] ne "output"} {
+    continue
+  }
+  set path [lindex [find_timing_paths -to $port -path_delay min -corner fast] 0]
+  if {$path eq ""} {
+    continue
+  }
+  set spare [expr {[get_property $path slack] - $HOLD_MARGIN}]
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+  while {[llength $driver] == 1} {
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} {
+      break
+    }
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    if {[string match hold* [get_full_name $cell]]} {
+      set delay [expr {[get_property $driver arrival_min_fall] - [get_property $input arrival_min_fall]}]
+      if {$delay > $spare} {
+        break
+      }
+      set spare [expr {$spare - $delay}]
+      lappend hold_buffers [get_full_name $cell]
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+  }
+}
+puts "Hold buffers taken out behind output ports: [llength $hold_buffers]"
+if {[llength $hold_buffers] > 0} {
+  remove_buffers {*}$hold_buffers
 }
 
 # REPAIR
@@ -460,6 +455,70 @@ proc free_gap {x y width} {
 
 global_route -start_incremental
 set slew_nets {}
+
+# STATIC NETS
+# test_mode is a constant in both modes, so the repairs see no slew on the
+# nets that carry it, while sign-off does. In r27 its INVx1 drove 179 um to
+# three loads at 570 to 630 ps at SS. Each net of such a port's tree, through
+# inverters and buffers, that is longer than ECO_STATIC_LENGTH gets a buffer
+# beside its driver for all its loads.
+set static_nets {}
+foreach port $ECO_STATIC_PORTS {
+  lappend static_nets [[$block findBTerm $port] getNet]
+}
+for {set index 0} {$index < [llength $static_nets]} {incr index} {
+  foreach iterm [[lindex $static_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(INV|BUF)x} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend static_nets [$output getNet]
+        }
+      }
+    }
+  }
+}
+foreach dbnet $static_nets {
+  if {[$dbnet getWire] eq "NULL" || [[$dbnet getWire] getLength] < $ECO_STATIC_LENGTH * 1000} {
+    continue
+  }
+  set loads {}
+  set driver_xy {}
+  foreach iterm [$dbnet getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_xy [[$iterm getInst] getOrigin]
+    } else {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  foreach bterm [$dbnet getBTerms] {
+    set box [$bterm getBBox]
+    set driver_xy [list [$box xMin] [$box yMin]]
+  }
+  set master [[ord::get_db] findMaster $ECO_STATIC_CELL]
+  set gap [free_gap {*}$driver_xy [$master getWidth]]
+  if {$gap eq {}} {
+    error "ECO: no free gap beside the driver of [$dbnet getName]"
+  }
+  lassign $gap gap_x gap_y orient
+  set length [[$dbnet getWire] getLength]
+  set buffer [insert_buffer -buffer_cell $ECO_STATIC_CELL -load_pins [get_pins $loads] \
+    -buffer_name static_buffer -net_name static_buffer]
+  set inst [$block findInst [get_full_name $buffer]]
+  $inst setOrient $orient
+  $inst setLocation $gap_x $gap_y
+  $inst setPlacementStatus PLACED
+  take_rows [$inst getBBox]
+  lappend slew_nets $dbnet
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      lappend slew_nets [$iterm getNet]
+    }
+  }
+  puts [format "Static net %s (%.1f um, %d loads): %s at %.3f %.3f" [$dbnet getName] [expr {$length / 1000.0}] \
+    [llength $loads] [$inst getName] [expr {$gap_x / 1000.0}] [expr {$gap_y / 1000.0}]]
+}
+
 set mended {}
 set split 0
 set held 0

@@ -134,14 +134,18 @@ set ECO_HOLD_DELAY_CELL BUFx2_ASAP7_75t_R
 # Slow edges on routed wires (r24): pins within ECO_SLEW_NEAR of the limit,
 # which is the libraries' default maximum transition and sign-off's limit.
 # The flow's extraction read slews 15 to 30 ps above sign-off's on the data
-# nets of r22 b.
+# nets of r22 b, but under 300 ps on a pin that sign-off read at 321.4 ps
+# in r27.
 set ECO_SLEW_LIMIT 320              ;# ps
-set ECO_SLEW_NEAR 20                ;# ps
+set ECO_SLEW_NEAR 30                ;# ps
 set ECO_SLEW_SPLIT_CELL BUFx4
 set ECO_SLEW_SPLIT_SLACK 40         ;# ps of setup slack at the loads
 set ECO_SLEW_GAP_REACH 30           ;# um from the middle to a free gap
 set ECO_SLEW_ROWS_BELOW 70          ;# um: the strip and the row channel
 set ECO_SLEW_HOLD_RATIO 1.5
+set ECO_STATIC_PORTS {test_mode}     ;# constant in both modes
+set ECO_STATIC_LENGTH 100          ;# um
+set ECO_STATIC_CELL BUFx6f_ASAP7_75t_R
 
 # FILL
 set FILL_CELLS {
