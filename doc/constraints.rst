@@ -357,7 +357,7 @@ Paths that enter the loop registers from outside the loop are not bounded, and n
 
 The path from ``seq_data_mask`` keeps its slack within 0.6 ps, since change 1 neither gates nor loads it. Every ``rst_n`` path loses slack in B0, by load and not by logic: 4.8 ps in r14, 6.9 ps in r18 and 13.6 ps to ``room[103]`` in r19. In r19 the AND gate of ``rst_n`` and no reposition drives one more input (19.5 to 23.5 fF), its output slew rises from 83 to 100 ps, and that gate and the AND2x6 behind it take 13.4 ps more. The worst ``rst_n`` path into the loop loses 7.5 ps. On the r19 packer the worst entering paths are now ``u_egress.w_loaded`` to ``may_issue`` (87.7 ps in A0, 87.9 ps in B0) and the input ``res_valid`` to ``may_place`` (68.4 and 68.6 ps). Every entering path keeps positive slack in B0, the least being 65.9 ps in r19 and 72.6 ps in r27, but giving them the reserve needs a bound on them and a new layout, which is still open.
 
-On the r27 packer the loop keeps 271.4 ps in A0. Change 1, whose terms synthesis now builds differently, leaves it 4.3 ps in the ECO's own timing and 17.0 ps at sign-off, so it took about 250 ps of the reserve, more than the 150 to 200 ps foreseen above.
+On the r27 packer the loop keeps 271.4 ps in A0. Change 1, whose terms synthesis now builds differently, leaves it 4.3 ps in the ECO's own timing, so it took about 265 ps of the reserve; at sign-off the B0 packer's worst setup path, from the placing decision to the input queue's hold register, keeps 14.4 ps, more than the 150 to 200 ps foreseen above.
 
 We measured both groups against the clock alone after placement, with ideal clocks and placement parasitics, once before the bounds (the placement of this file without them) and once with them (``make place-xfb_packer``, 42,651 cells, 50.1% of the core).
 

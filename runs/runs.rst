@@ -496,3 +496,13 @@ One row for each layout run that decided something; records of bench and other r
      - 0
      - 32,447 after routing
      - 4,437 (sign-off)
+   * - r27
+     - all levels on the repaired RTL (packer rate, response count bound, COMP_SEL at a start, views without input drivers); top ECO stage trials a to e (419dc9d)
+     - GDS, whole sign-off of slice (PASS, 28), packer (PASS, 27) and top, B0 ECOs, own checks, hand-off
+     - top -30.9 (extracted, the flow's); -21.0 at sign-off
+     - -216.1 (flow)
+     - +11.2 (sign-off)
+     - 63 gcells
+     - 0
+     - 32,187 after routing
+     - 4,425 (top, flow)

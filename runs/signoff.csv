@@ -1,33 +1,33 @@
 name,figure,value
 xfb_packer,bench_cycles_per_ktri,1000
 xfb_packer,bench_end_to_beat_cycles,12
-xfb_packer,cell_area_um2,8281.32
+xfb_packer,cell_area_um2,8292.74
 xfb_packer,core_area_um2,15930.2
 xfb_packer,die_area_um2,16551.7
-xfb_packer,excepted_endpoints,1177
+xfb_packer,excepted_endpoints,1166
 xfb_packer,exceptions,3
-xfb_packer,hold_slack_ns,0.004018
+xfb_packer,hold_slack_ns,0.011
 xfb_packer,max_delays_ns,0.638
 xfb_packer,period_ns,0.888
-xfb_packer,power_mw,5.33762
-xfb_packer,setup_slack_ns,0.012906
-xfb_packer,synth_cells,35339
-xfb_packer,timed_endpoints,49130
-xfb_packer,wire_length_um,375528
+xfb_packer,power_mw,5.51283
+xfb_packer,setup_slack_ns,0.019139
+xfb_packer,synth_cells,35606
+xfb_packer,timed_endpoints,49132
+xfb_packer,wire_length_um,377648
 xfb_packer_b0,bench_cycles_per_ktri,1000
 xfb_packer_b0,bench_end_to_beat_cycles,12
-xfb_packer_b0,cell_area_um2,8281.32
+xfb_packer_b0,cell_area_um2,8292.74
 xfb_packer_b0,core_area_um2,15930.2
 xfb_packer_b0,die_area_um2,16551.7
 xfb_packer_b0,excepted_endpoints,0
 xfb_packer_b0,exceptions,1
-xfb_packer_b0,hold_slack_ns,0.004145
+xfb_packer_b0,hold_slack_ns,0.01114
 xfb_packer_b0,period_ns,0.888
-xfb_packer_b0,power_mw,5.33768
-xfb_packer_b0,setup_slack_ns,0.012917
-xfb_packer_b0,synth_cells,34843
-xfb_packer_b0,timed_endpoints,49132
-xfb_packer_b0,wire_length_um,375598
+xfb_packer_b0,power_mw,5.51301
+xfb_packer_b0,setup_slack_ns,0.014414
+xfb_packer_b0,synth_cells,34793
+xfb_packer_b0,timed_endpoints,49134
+xfb_packer_b0,wire_length_um,377945
 xfb_slice,bench_cycles_per_ktri,1000
 xfb_slice,bench_end_to_beat_cycles,12
 xfb_slice,cell_area_um2,2205.55
@@ -58,19 +58,19 @@ xfb_slice_b0,timed_endpoints,14610
 xfb_slice_b0,wire_length_um,194678
 xfb_top,bench_cycles_per_ktri,1000
 xfb_top,bench_end_to_beat_cycles,12
-xfb_top,cell_area_um2,4437.31
+xfb_top,cell_area_um2,4425.26
 xfb_top,core_area_um2,89124.6
 xfb_top,die_area_um2,91777.5
-xfb_top,excepted_endpoints,2058
+xfb_top,excepted_endpoints,2064
 xfb_top,exceptions,13
-xfb_top,hold_slack_ns,0.010139
+xfb_top,hold_slack_ns,0.011184
 xfb_top,max_delays_ns,10.888
 xfb_top,period_ns,0.888
-xfb_top,power_mw,142.773
-xfb_top,setup_slack_ns,-0.029088
-xfb_top,synth_cells,16708
-xfb_top,timed_endpoints,27446
-xfb_top,wire_length_um,790781
+xfb_top,power_mw,142.903
+xfb_top,setup_slack_ns,-0.020975
+xfb_top,synth_cells,16735
+xfb_top,timed_endpoints,27447
+xfb_top,wire_length_um,806791
 xfb_top_b0,bench_cycles_per_ktri,1000
 xfb_top_b0,bench_end_to_beat_cycles,12
 xfb_top_b0,cell_area_um2,4437.31

@@ -4,41 +4,41 @@ Lleida-XFB is the transform-feedback capture unit of a mesh-shading GPU, one per
 
 ![Top level, final layout](doc/images/xfb_top_final.png)
 
-The top level's final layout (run r26), fill cells left out: slices 0 and 1 on the north row, 2 and 3 below, the packer as the east column, and the top's own logic in the south strip, the row channel and the west column. Each level's picture after detailed placement and after its final stage is in `doc/images`.
+The top level's final layout (run r27), fill cells left out: slices 0 and 1 on the north row, 2 and 3 below, the packer as the east column, and the top's own logic in the south strip, the row channel and the west column. Each level's picture after detailed placement and after its final stage is in `doc/images`.
 
-**Status: not signed off; release 1.0 is not declared.** The top now meets its die-area goal: with a 31 um strip its die is 371.088 x 247.320 um (91,777 um2, at most 92,000), once each result bit's packer input register stands beside the east pair's register so that the bit crosses the strip east of the slices once (r26, commits 1c756a9 and 57442a6). It routes with no violation, and its whole sign-off run (`--record`, r26) passes 28 checks, among them hold (+10.1 ps), slew, IR drop (0.75% on VDD, 1.27% on VSS), DRC, LVS, levels and the goals, but ends `SIGNOFF FAIL` on setup: 11 endpoints at SS in functional mode, the scan inputs into slice 1 and the AXI inputs into the packer, miss by up to 29.1 ps, where the flow's own extraction read -5.9 ps. That miss stands in `signoff/pending` with its figure. On the same layout the B0 top ECO is equivalent to the patched RTL and equal to A0 through M1, and its whole run (`--record`, r26) is `SIGNOFF OPEN` with 28 checks passed, frozen, levels, routing, DRC and the goals among them, open only on the same setup miss. On this layout the project's own checks find flat skew at 66.5 ps at SS (48.2 ps at FF) and every partition input within its minimum input delay, both met now, flat setup 15.5 ps short on 7 of the same port paths, idle power at 14.57%, and the packer's one thin spare region. The slice and the packer are r17's layouts and unchanged: they and their B0 configurations gave `SIGNOFF PASS` in the last `make signoff` from a clean checkout (r25, commit 980dfb2, 3 hours 40 minutes), which ran before this top. See "Open items".
+**Status: not signed off; release 1.0 is not declared.** Run r27 laid every level out again after four repairs: the packer's rate when a triangle takes two cycles, the bound on writes awaiting responses, the `COMP_SEL` that a start gives a draining workgroup, and the timing views' input drivers (commits a76697b, 2b8f2d5, 84d4826 and 10493f6, with the bench's tests in 076217a). The slice and the packer are signed off on the repaired sources (`SIGNOFF PASS`, 28 and 27 checks, `--record`, r27). The top keeps its outline (371.088 x 247.320 um, 91,777 um2), routes with no violation, and its whole sign-off run (`--record`, r27) is `SIGNOFF OPEN` with 27 checks passed, among them hold, slew, IR drop, DRC, LVS, levels and the goals. It misses setup by up to 21.0 ps on 29 endpoints at SS in functional mode (`scan_in[6]` into slice 1, the AXI inputs into the packer and the port write-data register of bit 115 beside slice 1; r26 missed by 29.1 ps), and its mutant draw on the repaired RTL catches 25 of 30 against at least 26. Both misses stand in `signoff/pending` with their figures. The B0 ECOs were made again on the new A0 databases, and each is equivalent to the patched RTL and equal to A0 through M1. The project's own checks on r27 find flat skew at 78.1 ps at SS (58.9 ps at FF), flat hold met, idle power at 14.17%, and scan, reset, SLVT, spares and floor plans passing; flat setup misses by 30.9 ps and three packer inputs come up to 12.1 ps before their minimum input delays at FF. See "Open items".
 
-**RTL freeze.** The RTL is frozen at commit 5097e75 (the select pipeline's simulation-only block merged into its checks; the last change to the synthesized logic is c09d197). From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit. The outlines are in "Outlines".
+**RTL freeze.** The RTL is frozen at commit 5097e75 (the select pipeline's simulation-only block merged into its checks; the last change to the synthesized logic is c09d197). From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit; the repairs of r27 are such changes. The outlines are in "Outlines".
 
 ## Targets and results
 
-Figures come from the run and commit named beside them (records in `runs/`), with `CAPTURE_DWORDS` = 6. Layout figures rest on the SRAMs' typical-only timing view with a 10% derate and are estimates. Top-level figures from r12 are on the old floor plan (412.99 x 275.40 um) and the old partitions; those of r21 to r25 are on the 45 um strip's floor plan (392.256 x 261.360 um), and r26's layout (371.088 x 247.320 um) is the current top.
+Figures come from the run and commit named beside them (records in `runs/`), with `CAPTURE_DWORDS` = 6. Layout figures rest on the SRAMs' typical-only timing view with a 10% derate and are estimates. Top-level figures from r12 are on the old floor plan (412.99 x 275.40 um) and the old partitions; those of r21 to r25 are on the 45 um strip's floor plan (392.256 x 261.360 um), r26's and r27's on the 31 um strip's (371.088 x 247.320 um), and r27's layouts are the current ones at every level.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Drain rate, workload run | at most 1,005 cycles per 1,000 triangles | 1,000 | r17 (packer sign-off bench), 0820b3f |
-| End descriptor to first W beat | at most 16 cycles | 12 (worst of all bench runs) | r17 (packer sign-off bench), 0820b3f |
-| Setup at SS, slice / packer | met | +44.9 / +12.9 ps (sign-off) | r17, 0820b3f |
-| Hold, slice / packer | met | +19.1 / +4.0 ps (sign-off) | r17, 0820b3f |
-| Setup and hold at the top, sign-off | met in both modes at SS, TT and FF | hold +10.1 ps; setup met in shift mode and at TT and FF, but -29.1 ps at SS in functional mode on 11 input-port endpoints (r24, on the 45 um strip: setup +5.5 ps, hold +3.4 ps) | r26, 57442a6 |
-| Slew, capacitance and fanout at the top | within the libraries' limits | met in both modes at SS, TT and FF; worst slew 287.7 ps at SS against 320 ps | r26, 57442a6 |
-| Flat timing across the hierarchy | met in both modes at SS and FF | setup -15.5 ps at SS in functional mode (7 ends: scan_in[6] into slice 1, the AXI inputs into the packer), met in shift; hold met (+10.1 ps at FF); every partition input within its minimum input delay | own check, r26, 57442a6 |
-| Append-loop setup slack | at least 250 ps after routing | 261.7 ps on the loop in A0 and 51.5 ps after change 1 in B0; the worst paths entering it keep 87.7 and 68.4 ps | r19 |
-| Fabric skew across the hierarchy | at most 100 ps | 66.5 ps at SS, 48.2 ps at FF (r24: 160.1 ps at SS) | own check, r26, 57442a6 |
-| Static IR drop | top 2.0%, each partition 0.5% | slice 0.34%, packer 0.38% (sign-off, r17); top 0.75% (VDD) and 1.27% (VSS) (sign-off) | r17; r26, 57442a6 |
+| Drain rate, workload run | at most 1,005 cycles per 1,000 triangles | 1,000; two cycles a triangle outside the fast case: 511 cycles for 256 triangles (multibuf run) | r27 (sign-off benches), 076217a |
+| End descriptor to first W beat | at most 16 cycles | 12 (worst of all bench runs) | r27 (sign-off benches), 076217a |
+| Setup at SS, slice / packer | met | +44.9 / +19.1 ps (sign-off) | r27 |
+| Hold, slice / packer | met | +19.1 / +11.0 ps (sign-off) | r27 |
+| Setup and hold at the top, sign-off | met in both modes at SS, TT and FF | hold +11.2 ps; setup met in shift mode and at TT and FF, but -21.0 ps at SS in functional mode on 29 of 13,053 endpoints (r26: -29.1 ps on 11) | r27, 419dc9d |
+| Slew, capacitance and fanout at the top | within the libraries' limits | met in both modes at SS, TT and FF; worst slew 315.3 ps at SS against 320 ps | r27, 419dc9d |
+| Flat timing across the hierarchy | met in both modes at SS and FF | setup -30.9 ps at SS in functional mode (16 ends: the port write-data register of bit 115, the slices' `res_valid` into the pair registers, `scan_in[6]`), met in shift; hold met (+13.0 ps at FF); 3 packer inputs up to 12.1 ps before their minimum input delays at FF | own check, r27, 419dc9d |
+| Append-loop setup slack | at least 250 ps after routing | 271.4 ps on the loop in A0 and 4.3 ps after change 1 in B0 (flow's extraction); the worst paths entering it keep 91.9 and 79.1 ps | r27 |
+| Fabric skew across the hierarchy | at most 100 ps | 78.1 ps at SS, 58.9 ps at FF | own check, r27, 419dc9d |
+| Static IR drop | top 2.0%, each partition 0.5% | slice 0.34%, packer 0.44% (sign-off); top 0.75% (VDD) and 1.27% (VSS) (sign-off) | r27 |
 | Die area, slice | at most 12,300 um2 | 11,566 um2 (115.776 x 99.900 um) | r17, 0820b3f |
 | Die area, packer | 16,500 to 18,300 um2 | 16,552 um2 (78.192 x 211.680 um) | r17, 0820b3f |
-| Die area, top | at most 92,000 um2 | 91,777 um2 (371.088 x 247.320 um), a 31 um strip (r24: 102,520 um2 with a 45 um strip) | r26, 57442a6 |
-| DRC and router violations | none | slice and packer 0 (sign-off); top 0 (sign-off routing and DRC checks) | r17; r26, 57442a6 |
-| Cells as placed, all levels | about 105,000 | at placement: 4 x 11,359 + 41,438 + 28,872 = 115,746 (after routing: slice 13,859, packer 49,263, top 32,447) | r17; r26 |
-| SLVT share per level | at most 25% | slice 0.0%, packer 0.4%, top 0.0% | own check, r26, 57442a6 |
-| Idle standard-cell power | at most 15% of full load | 14.57% (idle 3.35 mW of full 23.01 mW at TT, all levels) | own check, r26, 57442a6 |
+| Die area, top | at most 92,000 um2 | 91,777 um2 (371.088 x 247.320 um), a 31 um strip (r24: 102,520 um2 with a 45 um strip) | r26, r27 |
+| DRC and router violations | none | slice, packer and top 0 (sign-off routing and DRC checks) | r27 |
+| Cells as placed, all levels | about 105,000 | at placement: 4 x 11,359 + 41,787 + 28,821 = 116,044 (after routing: slice 13,859, packer 49,220, top 32,187) | r27 |
+| SLVT share per level | at most 25% | slice 0.0%, packer 0.2%, top 0.0% | own check, r27, 419dc9d |
+| Idle standard-cell power | at most 15% of full load | 14.17% (idle 3.28 mW of full 23.14 mW at TT, all levels) | own check, r27, 419dc9d |
 | Utilization, slice | 52% | 50.9% at placement, 57.6% after routing | r17 |
-| Utilization, packer | 50% | 47.5% at placement, 52.0% after routing | r17 |
+| Utilization, packer | 50% | 47.5% at placement, 52.1% after routing | r27 |
 | Channels between partitions | at most 12 um | 11.66 um (packer channel), 11.84 um (row channel), 2.16 um (slice gap) | r17 |
-| Top outline | 3:2, wider than tall | 371.088 x 247.320 um (1.500) | r26 |
-| Spares | 2% of each level's instances, spread evenly | slice 2.19%, packer 2.37%, top 4.24%, every spare flop on a clock leaf and a chain; spread met in the slice and the top, packer region r3c3 at 0.49 of its share (at least 0.5) | own check, r26, 57442a6 |
-| Coverage, lines and branches | at least 90% | 100% lines at every level; branches 100% (slice), 99.5% (packer), 99.6% (top) | CI, 49b7b07 |
+| Top outline | 3:2, wider than tall | 371.088 x 247.320 um (1.500) | r27 |
+| Spares | 2% of each level's instances, spread evenly | slice 2.19%, packer 2.39%, top 4.00%, every spare flop on a clock leaf and a chain; spread met at every level | own check, r27, 419dc9d |
+| Coverage, lines and branches | at least 90% | 100% lines at every level; branches 100% (slice), 99.5% (packer), 99.6% (top) | r27 (sign-off) |
 
 ## Outlines
 
@@ -99,11 +99,10 @@ It runs the testbench, its mutants and coverage at every level as sign-off runs 
 
 Every sign-off miss below stands in `signoff/pending` with its figure.
 
-- The top misses setup by 29.1 ps at SS in functional mode on 11 input-port endpoints: `scan_in[4]` to `[6]` into slice 1 and the AXI inputs into the packer (r26). The flow's own extraction reads the top's 790 ps clock tree about 30 ps shorter against the partitions' clock pins than sign-off does, so its ECO stage saw -5.9 ps there and added no clock delay cell. The packer's AXI outputs keep 95.8 ps, so its clock can come later; slice 1's outputs to the pair registers keep nothing (-0.7 ps in flat timing), so its clock cannot until they do. Flat timing misses by 15.5 ps on 7 of the same paths.
-- The die-area goal is met by the 31 um strip (91,777 um2, r26). A 30 um strip did not route in r17, where each result bit crossed the strip east of the slices twice; r26 moved each bit's packer input register beside the east pair's register, flattened the write queue's grid, and bounded each clock tree stage at 100 um of wire.
-- The own checks on r26's layout: flat skew 66.5 ps at SS and 48.2 ps at FF, every partition input within its minimum input delay, idle power 14.57%, scan flush, four-state reset, SLVT and spares pass; the packer's spare region r3c3 still holds 0.49 of its share.
-- No path that enters the packer's append loop from outside it keeps the 250 ps reserve (87.7 ps from other registers and 68.4 ps from inputs in r19). Change 1 leaves the paths from registers as they are and takes 7.5 to 13.6 ps from the `rst_n` paths by load (r19, Timing constraints).
-- Stepping B0: every tied spare pin has a via and a stub of its own in A0 (r19). Change 1 on the packer and change 2 on the top are each equivalent to the patched RTL and equal A0 through M1 (r23; the top's again on r26's layout, where the ECO now takes one more spare inverter, 6a3b4b9). The B0 packer and the slice in the B0 copy pass their whole sign-off (r25), and the slice's B0 configuration passes `--release` from the B0 copy (r26); the B0 packer's `--release` run is not made. The B0 top's whole run on r26's layout is `SIGNOFF OPEN` with 28 checks passed, among them frozen (7 of 7), levels, routing and DRC, and misses only A0's setup at SS (r26); the ECO now also routes again the two nets outside the change that its first routing left in a spacing violation (95276d8).
-- `make signoff` (r25) ran end to end on 980dfb2, before r24 and r26; the run that release 1.0 needs is one on the final layouts in which every configuration gives `SIGNOFF PASS`, and the top's setup miss stands in its way.
-- `make handoff` built both steppings' views from r26's top (13 files each, both SDCs of each passing their check); neither top is signed off.
+- The top misses setup by 21.0 ps at SS in functional mode on 29 of 13,053 endpoints (r27): `scan_in[6]` into slice 1, the AXI inputs into the packer, the port write-data register of bit 115 beside slice 1 and the slices' `res_valid` into the pair registers. The packer's clock cannot come later: two delay cells ahead of it met the AXI inputs (r27 trial b) but took the fabric skew to 163.3 ps against 100 ps and put 342 packer inputs before their minimum input delays. Slice 1's clock is held on one side by `scan_in[6]`, whose port and pin lie on one line across slice 3, and on the other by its `res_valid` paths. Flat timing misses by 30.9 ps on 16 ends, the write-data register of bit 115 and the `res_valid` paths.
+- Three packer inputs (`cmd_restart`, `res_valid`, `cmd_stop`) reach the packer up to 12.1 ps before its minimum input delay of 25 ps at FF, in both modes (r27). Flat hold is met (+13.0 ps at FF), so the packer's own sign-off holds with less margin than its budget gives on those three pins.
+- No path that enters the packer's append loop from outside it keeps the 250 ps reserve (91.9 ps from other registers and 79.1 ps from inputs in r27). On r27's packer change 1 leaves the loop 4.3 ps in the flow's timing, where it took 150 to 200 ps before (Timing constraints); at sign-off the B0 packer's worst setup path is 14.4 ps, from the placing decision to the input queue's hold register.
+- Stepping B0: the ECOs were made again on r27's A0 databases. The packer's ECO now finds its terms by function, since the new synthesis built the gates around the placing decision differently. Both are equivalent to the patched RTL and equal A0 through M1 (19 layers compared on the packer, 20 on the top). The B0 packer passes its whole sign-off (`SIGNOFF PASS`, 27 checks, `--record`, r27). The B0 top's whole run was not made on r27's layout: its frozen (7 of 7), routing, LVS and electrical checks pass and its setup misses as A0's does (`--only`, r27). The slice's B0 configuration was not run again, since the slice's layout and RTL are unchanged; its bench (the patched top bench) passes in the B0 packer's run.
+- `make signoff` ran end to end last on 980dfb2 (r25), before r26 and r27; the run that release 1.0 needs is one on the final layouts in which every configuration gives `SIGNOFF PASS`, and the top's setup miss stands in its way.
+- `make handoff` built both steppings' views from r27's top (13 files each, both SDCs of each passing their check); neither top is signed off.
 - The sign-off command does not trace scan chains; `checks/` holds the project's own scan flush, four-state reset, SLVT, spare, power, flat timing and skew, floorplan and stage checks, each seen to fail on the damaged inputs in `tests/cases/`. See `doc/verification.rst` for the bench's known limits and the mutants that survive.
