@@ -141,9 +141,9 @@ Sign-off
      - 4 passed, slack open
      - frozen 7 of 7; setup -21.0 ps as A0's
    * - ``xfb_slice_b0``
-     - not run
-     - 
-     - the slice's layout and RTL are unchanged since r17
+     - whole, ``--record``, from the B0 copy
+     - ``SIGNOFF PASS``, 27 checks
+     - as the slice's A0 run, with the patched bench
 
 The slice's first whole run failed its design check on the bench's fifteen runs (at most twelve), which led to the merged runs above; the run in the table is the second. The top's mutant draw on the repaired RTL catches 25 of 30 against 26; the survivors keep clock enables on longer or reload a frozen held result with the value that it already holds, and none shows at the ports (Verification, Mutants). It stands in the pending list.
 
@@ -161,5 +161,5 @@ Not done
 --------
 
 - The top does not meet setup and its mutant draw is one short of the bar, so neither top configuration is signed off, and release 1.0 is not declared.
-- The B0 top's whole run and the slice's B0 configuration were not run on r27, so their rows in ``runs/signoff.csv`` are still those of r26's runs.
+- The B0 top's whole run was not made on r27, so its rows in ``runs/signoff.csv`` are still those of r26's run.
 - ``make signoff`` from an empty build folder was not run on r27; every result here comes from the stage scripts run one by one, and trials a to e of the top's ECO stage ran from the routed database of the first r27 top with ``-o``. The stages before the ECO stage do not read the settings that changed, so a clean build should give the same layout, but that was not checked.

@@ -102,7 +102,7 @@ Every sign-off miss below stands in `signoff/pending` with its figure.
 - The top misses setup by 21.0 ps at SS in functional mode on 29 of 13,053 endpoints (r27): `scan_in[6]` into slice 1, the AXI inputs into the packer, the port write-data register of bit 115 beside slice 1 and the slices' `res_valid` into the pair registers. The packer's clock cannot come later: two delay cells ahead of it met the AXI inputs (r27 trial b) but took the fabric skew to 163.3 ps against 100 ps and put 342 packer inputs before their minimum input delays. Slice 1's clock is held on one side by `scan_in[6]`, whose port and pin lie on one line across slice 3, and on the other by its `res_valid` paths. Flat timing misses by 30.9 ps on 16 ends, the write-data register of bit 115 and the `res_valid` paths.
 - Three packer inputs (`cmd_restart`, `res_valid`, `cmd_stop`) reach the packer up to 12.1 ps before its minimum input delay of 25 ps at FF, in both modes (r27). Flat hold is met (+13.0 ps at FF), so the packer's own sign-off holds with less margin than its budget gives on those three pins.
 - No path that enters the packer's append loop from outside it keeps the 250 ps reserve (91.9 ps from other registers and 79.1 ps from inputs in r27). On r27's packer change 1 leaves the loop 4.3 ps in the flow's timing, where it took 150 to 200 ps before (Timing constraints); at sign-off the B0 packer's worst setup path is 14.4 ps, from the placing decision to the input queue's hold register.
-- Stepping B0: the ECOs were made again on r27's A0 databases. The packer's ECO now finds its terms by function, since the new synthesis built the gates around the placing decision differently. Both are equivalent to the patched RTL and equal A0 through M1 (19 layers compared on the packer, 20 on the top). The B0 packer passes its whole sign-off (`SIGNOFF PASS`, 27 checks, `--record`, r27). The B0 top's whole run was not made on r27's layout: its frozen (7 of 7), routing, LVS and electrical checks pass and its setup misses as A0's does (`--only`, r27). The slice's B0 configuration was not run again, since the slice's layout and RTL are unchanged; its bench (the patched top bench) passes in the B0 packer's run.
+- Stepping B0: the ECOs were made again on r27's A0 databases. The packer's ECO now finds its terms by function, since the new synthesis built the gates around the placing decision differently. Both are equivalent to the patched RTL and equal A0 through M1 (19 layers compared on the packer, 20 on the top). The B0 packer passes its whole sign-off (`SIGNOFF PASS`, 27 checks, `--record`, r27). The B0 top's whole run was not made on r27's layout: its frozen (7 of 7), routing, LVS and electrical checks pass and its setup misses as A0's does (`--only`, r27). The slice's B0 configuration passes its whole sign-off from the B0 copy (`SIGNOFF PASS`, 27 checks, `--record`, r27).
 - `make signoff` ran end to end last on 980dfb2 (r25), before r26 and r27; the run that release 1.0 needs is one on the final layouts in which every configuration gives `SIGNOFF PASS`, and the top's setup miss stands in its way.
 - `make handoff` built both steppings' views from r27's top (13 files each, both SDCs of each passing their check); neither top is signed off.
 - The sign-off command does not trace scan chains; `checks/` holds the project's own scan flush, four-state reset, SLVT, spare, power, flat timing and skew, floorplan and stage checks, each seen to fail on the damaged inputs in `tests/cases/`. See `doc/verification.rst` for the bench's known limits and the mutants that survive.
