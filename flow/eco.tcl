@@ -117,9 +117,11 @@ foreach pin $spare_clock_pins {
 }
 
 # HOLD DELAYS
-# The flow times the functional mode alone, where the resets are asynchronous
-# and have no hold check. In scan shift they are driven from their ports, and
-# these pins get delay cells ahead of them.
+# Delay cells ahead of pins whose early arrival the flow's hold repair does
+# not see: the flow times the functional mode alone, where the resets are
+# asynchronous and have no hold check, and a partition's timing view holds
+# its inner hold checks but not the minimum input delay that the partition
+# was built to.
 foreach {pin count} $ECO_HOLD_DELAYS {
   for {set index 0} {$index < $count} {incr index} {
     set buffer [insert_buffer -buffer_cell $ECO_HOLD_DELAY_CELL -load_pins [get_pins $pin] \

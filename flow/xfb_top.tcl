@@ -128,8 +128,16 @@ set ECO_SPARE_CLOCK_CELL BUFx2_ASAP7_75t_R
 set ECO_PORTS_REPADDED {axi_*}
 set ECO_HOLD_MARGIN 10              ;# ps
 # In scan shift presetn reaches the first stage of its synchronizer 8.5 ps
-# too early at FF (r12).
-set ECO_HOLD_DELAYS {{u_reset_apb.stage1$_DFF_P_/D} 2}
+# too early at FF (r12). Three packer inputs reach its first cells 12.9 to
+# 14.2 ps after its mean clock arrival at FF, against its minimum input delay
+# of 25 ps (r27); two cells add about 20 ps there and take about 50 ps of the
+# 206 to 265 ps of setup slack that these pins have at SS.
+set ECO_HOLD_DELAYS {
+  {u_reset_apb.stage1$_DFF_P_/D} 2
+  u_packer/cmd_restart 2
+  u_packer/cmd_stop 2
+  u_packer/res_valid 2
+}
 set ECO_HOLD_DELAY_CELL BUFx2_ASAP7_75t_R
 # Slow edges on routed wires (r24): pins within ECO_SLEW_NEAR of the limit,
 # which is the libraries' default maximum transition and sign-off's limit.
