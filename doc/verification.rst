@@ -49,6 +49,8 @@ The sign-off command draws 30 mutants over all modules and 20 in control logic a
 - lost resets of the vertex read flag and of the AW-done flag, which reload from reset state within two cycles, well inside the minimum reset length;
 - extra index reads while the slice is idle, which no result uses.
 
+For the seven survivors of the top's draw on r27's RTL (five of all modules, two of control logic) every output port of the top was traced at every clock edge of all twelve runs, with the mutant on and off, from the mutated build of that sign-off run. The traces are identical, although every mutant changes its own net in each run (in 3 to 121,575 cycles, or in every cycle for the two inversions), so none of them shows at a port under the bench's stimulus. No other stimulus was tried, and the tracing harness is not part of the repository.
+
 Coverage
 --------
 
