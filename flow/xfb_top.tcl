@@ -143,9 +143,9 @@ set ECO_HOLD_DELAY_CELL BUFx2_ASAP7_75t_R
 # which is the libraries' default maximum transition and sign-off's limit.
 # The flow's extraction read slews 15 to 30 ps above sign-off's on the data
 # nets of r22 b, but under 300 ps on a pin that sign-off read at 321.4 ps
-# in r27.
+# in r27, and 286.0 ps on one that it read at 321.3 ps in r28's first trial.
 set ECO_SLEW_LIMIT 320              ;# ps
-set ECO_SLEW_NEAR 30                ;# ps
+set ECO_SLEW_NEAR 40                ;# ps
 set ECO_SLEW_SPLIT_CELL BUFx4
 set ECO_SLEW_SPLIT_SLACK 40         ;# ps of setup slack at the loads
 set ECO_SLEW_GAP_REACH 30           ;# um from the middle to a free gap
