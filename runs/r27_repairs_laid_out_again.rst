@@ -140,6 +140,10 @@ Sign-off
      - ``--only frozen,routing,lvs,electrical,slack``, from the B0 copy
      - 4 passed, slack open
      - frozen 7 of 7; setup -21.0 ps as A0's
+   * - ``xfb_top_b0``, trial e
+     - whole, ``--record``, from the B0 copy
+     - ``SIGNOFF FAIL``, 27 passed, slack open, mutants failed
+     - setup -21.0 ps as A0's, hold +11.2 ps, frozen 7 of 7, DRC and LVS pass; mutants 25 of 30 with A0's survivors, which the pending list named for A0 only
    * - ``xfb_slice_b0``
      - whole, ``--record``, from the B0 copy
      - ``SIGNOFF PASS``, 27 checks
@@ -161,5 +165,5 @@ Not done
 --------
 
 - The top does not meet setup and its mutant draw is one short of the bar, so neither top configuration is signed off, and release 1.0 is not declared.
-- The B0 top's whole run was not made on r27, so its rows in ``runs/signoff.csv`` are still those of r26's run.
+- The B0 top's whole run was made on r27 afterwards. It failed only on the mutant draw, whose row the pending list then gave for A0 alone, and the B0 row was added (6e40501).
 - ``make signoff`` from an empty build folder was not run on r27; every result here comes from the stage scripts run one by one, and trials a to e of the top's ECO stage ran from the routed database of the first r27 top with ``-o``. The stages before the ECO stage do not read the settings that changed, so a clean build should give the same layout, but that was not checked.
