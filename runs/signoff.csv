@@ -58,19 +58,19 @@ xfb_slice_b0,timed_endpoints,14610
 xfb_slice_b0,wire_length_um,194678
 xfb_top,bench_cycles_per_ktri,1000
 xfb_top,bench_end_to_beat_cycles,12
-xfb_top,cell_area_um2,4425.26
+xfb_top,cell_area_um2,4421.91
 xfb_top,core_area_um2,89124.6
 xfb_top,die_area_um2,91777.5
 xfb_top,excepted_endpoints,2064
 xfb_top,exceptions,13
-xfb_top,hold_slack_ns,0.011184
+xfb_top,hold_slack_ns,0.011181
 xfb_top,max_delays_ns,10.888
 xfb_top,period_ns,0.888
-xfb_top,power_mw,142.903
-xfb_top,setup_slack_ns,-0.020975
+xfb_top,power_mw,142.905
+xfb_top,setup_slack_ns,-0.020295
 xfb_top,synth_cells,16735
 xfb_top,timed_endpoints,27447
-xfb_top,wire_length_um,806791
+xfb_top,wire_length_um,807262
 xfb_top_b0,bench_cycles_per_ktri,1000
 xfb_top_b0,bench_end_to_beat_cycles,12
 xfb_top_b0,cell_area_um2,4425.26
