@@ -257,7 +257,7 @@ We laid out the packer with the old and the new minimum delays (``make final-xfb
 
 The packer loses 1,155 hold buffers (18%), most of them behind ``res_data`` (2,117 to 1,138). Behind the AXI inputs they rise from 12 to 58, because these now start 45 ps ahead of the mean. The clock tree stage's hold repair then stopped short of its 10 ps margin (RSZ-0064, +3.7 ps at FF), and the repair on routed wires made it up. Setup after routing came out 10 ps lower but met. The slice gains nothing. Its write bus, which holds most of its port hold buffers, keeps a budget of 0 because the earliest bits (slice 0's ``wr_data[247]`` and ``wr_data[241]``) arrive only 10 to 11 ps after the mean at FF, while half the bus arrives after 34.6 ps. Padding those few bits at the top, or placing their launch registers on a later clock branch, would let the bus's budget rise.
 
-The budgets hold only for a top that delivers its inputs as r12 does. When the top is rebuilt on a smaller floor plan, the wire and buffer part of each arrival (7 to 10 ps at FF) can shrink, and the clock tree that balances the top's launch registers against the partitions is built anew. The flat timing check (``make check-flat-timing``) therefore judges an item ``input budgets`` in each of its sessions. It reads the minimum input delays from both partition files and fails when any partition input arrives at its first cells earlier after the partition's mean clock arrival than its budget. On the r12 unit it passed at FF in functional mode (2,217 inputs, ``cfg_base[115]`` the tightest with 14.2 ps), and with the packer's configuration budget raised to 40 ps it failed on 345 inputs, as it should. The other three sessions were not run with it. It must pass at FF and SS in both modes after the rebuild. Where it fails, the group's budget must come down to the new arrival less the margin, and the partition must be laid out again. The flat hold item stays the final word on the boundary. On r24's top (the 45 um strip) it failed on up to 1,265 inputs, because the ECO stage delayed slice 0's clock by two cells; on r26's top, where no clock delay cell stands ahead of a partition, it passes in all four sessions.
+The budgets hold only for a top that delivers its inputs as r12 does. When the top is rebuilt on a smaller floor plan, the wire and buffer part of each arrival (7 to 10 ps at FF) can shrink, and the clock tree that balances the top's launch registers against the partitions is built anew. The flat timing check (``make check-flat-timing``) therefore judges an item ``input budgets`` in each of its sessions. It reads the minimum input delays from both partition files and fails when any partition input arrives at its first cells earlier after the partition's mean clock arrival than its budget. On the r12 unit it passed at FF in functional mode (2,217 inputs, ``cfg_base[115]`` the tightest with 14.2 ps), and with the packer's configuration budget raised to 40 ps it failed on 345 inputs, as it should. The other three sessions were not run with it. It must pass at FF and SS in both modes after the rebuild. Where a few inputs fail, the top's ECO stage puts delay cells ahead of their pins, as long as their setup slack allows. Where a whole group fails, the group's budget must come down to the new arrival less the margin, and the partition must be laid out again. The flat hold item stays the final word on the boundary. On r24's top (the 45 um strip) it failed on up to 1,265 inputs, because the ECO stage delayed slice 0's clock by two cells; on r26's top, where no clock delay cell stands ahead of a partition, it passes in all four sessions. On r27's top ``cmd_restart``, ``cmd_stop`` and ``res_valid`` reached the packer 10.8 to 12.1 ps before their 25 ps at FF. The ECO stage now puts two BUFx2 ahead of each of these pins, which had 206 to 265 ps of setup slack at SS, and on r28's top they arrive at 43.1 to 50.6 ps and the check passes in all four sessions.
 
 Crossings and resets
 --------------------

@@ -3,7 +3,7 @@ Integration notes
 
 The capture unit reaches the chip as one hardened block, ``xfb_top``, with four slices and the packer inside it. Its ports and registers are specified in the Interface document. It is built with ``CAPTURE_DWORDS`` = 6, which software reads from ``PARAMS``. Stepping B0 changes the packer and the top in metal only, so both steppings share one outline, one pin placement and one set of base layers.
 
-Figures from the built views come from run r27's hand-off build, on the 31 um strip's top. That top is routed clean but not signed off (see Known limits), so these figures are those of the current floor plan and not of a signed-off top.
+Figures from the built views come from run r28's hand-off build, on the 31 um strip's top. That top is routed clean but not signed off (see Known limits), so these figures are those of the current floor plan and not of a signed-off top.
 
 Outline and pins
 ----------------
@@ -217,10 +217,10 @@ Each SDC is the top's constraint file of the project, read on the routed top wit
 Known limits
 ------------
 
-- The top is routed clean on the current floor plan (r27) and meets its die-area goal. At sign-off it meets hold, the slew, capacitance and fanout limits, IR drop, DRC and LVS, but it is not signed off: setup misses by up to 21.0 ps at SS in functional mode on 29 endpoints, ``scan_in[6]`` into slice 1, the AXI inputs ``axi_wready``, ``axi_awready`` and ``axi_bresp`` into the packer, and paths inside the unit. Until that is closed, those inputs need about 21 ps more than their budgets give.
-- The project's own checks across the hierarchy find the fabric clock's skew at 78.1 ps at SS and 58.9 ps at FF, within 100 ps, and flat hold met (+13.0 ps at FF). Flat setup is 30.9 ps short in functional mode on 16 ends, and three packer inputs (``cmd_restart``, ``res_valid``, ``cmd_stop``) arrive up to 12.1 ps before the packer's minimum input delay at FF (r27).
+- The top is routed clean on the current floor plan (r28) and meets its die-area goal. At sign-off it meets hold, the slew, capacitance and fanout limits, IR drop, DRC and LVS, but it is not signed off: setup misses by up to 20.3 ps at SS in functional mode on 22 endpoints, ``scan_in[6]`` and ``scan_in[5]`` into slice 1, the AXI inputs ``axi_wready``, ``axi_awready``, ``axi_bresp`` and ``axi_bvalid`` into the packer, and paths inside the unit. Until that is closed, those inputs need about 21 ps more than their budgets give.
+- The project's own checks across the hierarchy find the fabric clock's skew at 77.8 ps at SS and 58.8 ps at FF, within 100 ps, flat hold met (+13.0 ps at FF) and every partition input within its minimum input delay. Flat setup is 6.3 ps short in functional mode on 14 ends, all between the slices and the top (r28).
 - No path that enters the packer's append loop from outside it keeps the 250 ps reserve that B0 needs (Timing constraints, section Crossings and resets). B0 meets setup on them with 72.6 ps at least (r27).
-- B0's top is made by its ECO on each new A0 top; on the current one (r27) it is equivalent to the patched RTL and equal to A0 through M1.
+- B0's top is made by its ECO on each new A0 top; on the current one (r28) it is equivalent to the patched RTL and equal to A0 through M1.
 - The SRAMs have a typical timing view only, which every corner uses with a 10% derate on their cell delays.
 - The SDC names one reference pin for SS, TT and FF, chosen with all three corners loaded, while sign-off chooses one for each corner. On r26's top the layout flow's choice, with SS and FF loaded, lay 8 ps before the pin nearest the SS mean, and the flow's own extraction put the SS mean another 22 ps before sign-off's; on r27's the flow and sign-off agree on the port paths to within 2 ps.
 - OpenSTA passes no clock through a clock gate whose test enable is held at 1, so in shift mode it reports the partitions' registers behind their root gates as unconstrained. The sign-off timing times them.
