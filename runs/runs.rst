@@ -506,3 +506,13 @@ One row for each layout run that decided something; records of bench and other r
      - 0
      - 32,187 after routing
      - 4,425 (top, flow)
+   * - r28
+     - top ECO stage from r27's routed top: two delay cells ahead of three packer inputs, slow edges sought within 40 ps of the limit (trial g; f6f6923, 0397569)
+     - GDS, whole sign-off of top and top B0, B0 ECO, own checks, hand-off
+     - top -19.4 (extracted, the flow's); -20.3 at sign-off
+     - -165.3 (flow)
+     - +11.2 (sign-off)
+     - as r27
+     - 0
+     - 32,188 after routing
+     - 4,422 (top, sign-off)

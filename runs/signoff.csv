@@ -73,16 +73,16 @@ xfb_top,timed_endpoints,27447
 xfb_top,wire_length_um,807262
 xfb_top_b0,bench_cycles_per_ktri,1000
 xfb_top_b0,bench_end_to_beat_cycles,12
-xfb_top_b0,cell_area_um2,4425.26
+xfb_top_b0,cell_area_um2,4421.91
 xfb_top_b0,core_area_um2,89124.6
 xfb_top_b0,die_area_um2,91777.5
 xfb_top_b0,excepted_endpoints,2064
 xfb_top_b0,exceptions,13
-xfb_top_b0,hold_slack_ns,0.011211
+xfb_top_b0,hold_slack_ns,0.011224
 xfb_top_b0,max_delays_ns,10.888
 xfb_top_b0,period_ns,0.888
-xfb_top_b0,power_mw,142.903
-xfb_top_b0,setup_slack_ns,-0.020975
+xfb_top_b0,power_mw,142.906
+xfb_top_b0,setup_slack_ns,-0.019793
 xfb_top_b0,synth_cells,16754
 xfb_top_b0,timed_endpoints,27449
-xfb_top_b0,wire_length_um,806961
+xfb_top_b0,wire_length_um,807426
