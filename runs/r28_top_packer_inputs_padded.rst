@@ -92,6 +92,8 @@ Own checks
      - 14.17%
      - 14.17% (idle 3.28 mW of full 23.14 mW at TT)
 
+``make handoff`` wrote 13 files for each stepping from r28's top, and both SDCs of each pass their check.
+
 Not done
 --------
 
