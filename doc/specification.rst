@@ -86,7 +86,7 @@ Slice ports
      - A write to this slice, one per cycle at most
    * - ``comp_sel[3*CAPTURE_DWORDS-1:0]``
      - in
-     - Captured dword selects, the top's copy for this slice, which follows the fabric's configuration copy while the slice is free, filling or full and is kept while it is armed or draining
+     - Captured dword selects, the top's copy for this slice, which follows the fabric's configuration copy while the slice is free, filling or full and is kept while it is armed or draining. Both copies reset on ``rst_n`` to the reset value of ``COMP_SEL``.
    * - ``arm``, ``arm_count[8:0]``
      - in
      - One-cycle pulse: the slice is full with ``arm_count`` triangles and may prefetch
@@ -121,7 +121,7 @@ Packer ports
      - Scan; outputs tied low in the RTL
    * - ``res_valid``, ``res_last``, ``res_empty``, ``res_data[RES_BITS-1:0]``
      - in
-     - Results from the select pipeline's last register
+     - Results from the select pipeline's last register. The pipeline passes a slice's results as empty from a start that changes ``COMP_SEL`` while the slice is armed or draining until the slice loads a copy again, so that they are neither written nor counted (Interface, Configuration).
    * - ``hold``
      - out
      - Input queue full with the results still on their way (registered)
