@@ -270,7 +270,7 @@ All registers reset to 0 on ``presetn``, apart from ``COMP_SEL``. ``STATUS`` bit
 Configuration
 ~~~~~~~~~~~~~
 
-``COMP_SEL``, ``BUF_*`` and ``COMP_MAP`` can be written only while ``CTRL.ENABLE`` is 0. A write to them while it is 1 completes with ``apb_pslverr`` 1 and changes nothing. The fabric copies them into its own registers when it starts capture. A start copies ``COMP_SEL`` into every slice that is free, filling or full. A slice that is armed or draining at that moment keeps its copy until its workgroup ends. Each triangle selected with a ``COMP_SEL`` other than the one that the start copied is neither written nor counted, like a triangle drained while capture is off, and neither are the later triangles of that slice's workgroup, even after a later start with the slice's ``COMP_SEL``. Until the first start after power-up or ``rst_n``, the copies hold the reset value of ``COMP_SEL``.
+``COMP_SEL``, ``BUF_*`` and ``COMP_MAP`` can be written only while ``CTRL.ENABLE`` is 0. A write to them while it is 1 completes with ``apb_pslverr`` 1 and changes nothing. The fabric copies them into its own registers when it starts capture. A start copies ``COMP_SEL`` into every slice that is free, filling or full. A slice that is armed or draining at that moment keeps its copy until its workgroup ends. If that start copies a ``COMP_SEL`` other than the slice's copy, none of the workgroup's triangles after the start is written or counted, like a triangle drained while capture is off, even after a later start with the slice's ``COMP_SEL``. Until the first start after power-up or ``rst_n``, the copies hold the reset value of ``COMP_SEL``.
 
 Commands
 ~~~~~~~~

@@ -19,7 +19,7 @@ Runs
    * - ``+test=latency +seed=3``
      - Strides of 1, 2 and 4 dwords with one to four buffers, zero- and one-triangle workgroups, first triangles with 0 to 2 bank conflicts, ends straight after the last write. Both west readies must stay high from a quiet point.
    * - ``+test=conflicts +seed=4``
-     - Bank conflicts at every workgroup boundary under hold, a stale conflicting index row, begin n+4 during the drain of slice n and ends while all slices are busy. Then starts that land while one slice drains and the next is armed, with ``COMP_SEL`` new since their copies (from reset, and through a stop, a write and a start) and with it written unchanged. Triangles selected with a ``COMP_SEL`` other than the one that the start copied must be neither written nor counted, and the triangles of a workgroup whose copy equals it written as usual.
+     - Bank conflicts at every workgroup boundary under hold, a stale conflicting index row, begin n+4 during the drain of slice n and ends while all slices are busy. Then starts that land while one slice drains and the next is armed, with ``COMP_SEL`` new since their copies (from reset, and through a stop, a write and a start) and with it written unchanged. If a start copies a ``COMP_SEL`` other than the copy of a slice that is armed or draining, none of that workgroup's triangles after the start may be written or counted. If it copies the slice's ``COMP_SEL``, the workgroup's triangles must be written as usual.
    * - ``+test=multibuf +seed=5``
      - Ten buffer layouts: one to four buffers, strides 1 to 32, colliding and out-of-stride offsets, invalid strides, beats without strobes, and the bound on writes per workgroup. Then packer rate outside the fast case, with the L2 always ready: 256 conflict-free triangles in one buffer of each stride from 6 to 10 must take at most 512 cycles from the first to the last W beat, and 64 in two buffers of strides 1 to 5 at most 129.
    * - ``+test=axi +seed=6``
@@ -194,7 +194,7 @@ Known limits
 - Scan shift is not exercised by the bench, since the RTL ties the scan outputs low. A separate scan shift simulation covers the stitched netlists.
 - On the top's final netlist, where the scan chains are real, the top's chains shift random values into the partitions' reset and control inputs during the bench's 64 scan shifts, while the partitions, simulated there as RTL, do not shift. In r11 the slice's ``write_before_arm`` assertion fired there in ``+test=apb`` from every start. The partitions' protocol and state checks are now off while ``scan_en`` is high and until the next reset has acted, because a shift leaves their state arbitrary. The synthesized netlist, which has no chains, passed the same run.
 - The lag of the status bits behind fabric state is not measured.
-- No run makes a second start while a workgroup that an earlier start found with another ``COMP_SEL`` is still draining. The Interface leaves that workgroup's later triangles unwritten and uncounted even after a start with the slice's own ``COMP_SEL``, and the RTL keeps the slice's flag set until the slice loads a copy. The bench's model compares each triangle's ``COMP_SEL`` with the capture's alone, so it would expect those triangles written, and the bench would report such a run as failing although the design follows the Interface.
+- No run makes two starts while one slice is armed or draining, the first of them with a ``COMP_SEL`` other than the slice's copy. Under the Interface, none of that workgroup's triangles after the first start is written or counted, even after a start with the slice's own ``COMP_SEL``, and the RTL keeps the slice's flag set until the slice loads a copy. The bench's model compares the ``COMP_SEL`` of each triangle's workgroup with the capture's alone, so it would expect the triangles after a second start with the slice's ``COMP_SEL`` written, and the bench would report such a run as failing although the design follows the Interface.
 - The A0 overflow pulse on the APB side drives nothing, so no A0 test observes it. The B0 bench observes it through ``STATUS.OVERFLOW`` (see Stepping B0).
 - Random runs beyond the fixed seeds are not part of the sign-off runs. A sweep of seeds 20 to 79 of ``+test=random`` found four failures, all in the bench's drain estimate, which the bench now follows (run record r05); the same sweep then passed 60 of 60.
 - Under L2 back-pressure, queue entries without strobes still take a turn in the AW and W registers, so some open cycles carry no write. The Interface document gives no write rate under back-pressure, so the bench does not bound it.
